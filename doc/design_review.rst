@@ -1,0 +1,184 @@
+========================
+Ezhou-HIST design review
+========================
+
+Before design work started, the plan was checked against the requirements by
+working concrete cases through it: ordinary operation, limits and mode
+changes, pin and area counts against the floorplan, and timing and power
+budgets. A second reading of the plan added R12 to R16. Each finding below is
+a fault shown by a failing case, and the plan was fixed for each. The fixes
+are part of the Ezhou-HIST specification and the Ezhou-HIST interface.
+
+Severity is high where counts or frames are lost or wrong, medium where a
+timing, area or measurement target cannot be met as planned, and low where an
+electrical rule is broken. The bench runs are those listed in the
+specification, section Verification and sign-off. A status of planned means
+that the covering run needs a database that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 18 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The FIFO is empty with both pointers at 8. A soft reset of the event
+       domain that zeroes only the write pointer makes the read side see 24
+       entries, so it pops old events and counts them again.
+     - high
+     - ``CTRL.EV_RESET`` never resets one pointer alone. It holds
+       ``ev_afull`` high and ignores ``ev_valid`` while the core discards
+       until the FIFO is empty, and ``STATUS.FLUSH_DONE`` shows the end.
+     - ``reset_ev``
+     - Bench, every landing
+   * - R2
+     - A BIST start left in the TAP survives a board ``rst_n`` while
+       ``tck`` is stopped and ``jtag_trst_n`` is high. The core sees the
+       request after reset and a March run overwrites the banks during
+       configuration.
+     - high
+     - ``rst_n`` also clears the TAP's MBIST registers, and the core acts only
+       on a request toggle that changes after its own reset, acknowledged
+       back to the TAP.
+     - ``jtag``, gate-level runs from all ones
+     - Bench, every landing. Gate-level planned, first synthesis.
+   * - R3
+     - One ``CTRL`` write ends the frame and requests a readout. An event
+       accepted just before, or one from the sender's tail, reaches its bank
+       in mid-sweep and lands in the next frame or on top of the zero.
+     - high
+     - The port takes a four-edge tail and then closes. A readout, clear or
+       BIST starts only after the end of the tail and with the FIFO and core
+       pipeline empty, and the dispatcher is held until it ends.
+     - ``frame_tail``
+     - Bench, every landing
+   * - R4
+     - The last update of a frame leaves word 37 at 120 in the write stage.
+       After the sweep clears it, the next frame's first update to word 37
+       matches on address and writes 121 instead of 1.
+     - medium
+     - Forward only a valid result of the immediately preceding read slot.
+       Zero writes go through the write stage, and writes that bypass it
+       clear its valid.
+     - ``make model``, ``single_bank``
+     - Model by ``make model``. Bench, every landing.
+   * - R5
+     - At one event per 20 ns the core sees at most 0.556 updates per cycle,
+       so the goal of one update per cycle cannot be read. Windows that
+       include fill and drain read 49.94 Mevents/s or more than 2.0 cycles per
+       update.
+     - high
+     - A ``core_rate`` run drives the event clock faster than the core. Each
+       figure is taken over a steady window between equal FIFO states and
+       printed to two decimals.
+     - ``workload``, ``core_rate``, ``single_bank``, sign-off goals
+     - Bench, every landing. Goals planned, first sign-off run.
+   * - R6
+     - At 7 banks the strip of four fixes the core at 3,340 x 2,620 um, and
+       4.23 mm2 of macros and cells fill only 48.3% of it.
+     - medium
+     - ``NUM_BANKS`` takes only 6, 8 or 10. At freeze the cell area is
+       checked against the floor that 53% needs, and the strip ends move to
+       the core edge if it falls short.
+     - Size count in runs/, floorplan check in CI
+     - Floorplan check in CI. Size count planned, first synthesis.
+   * - R7
+     - Abutted macros join their Metal3 word lines at the shared edge, so one
+       row's word line drives the neighbour's, and Metal1 shapes 0.12 um apart
+       break the 0.18 um rule. Mirroring does not help.
+     - high
+     - Neighbours keep 5 um gaps under placement blockages, and strip ends and
+       centre gaps keep a halo to the rows.
+     - Floorplan check in CI, DRC and LVS of the first full GDS
+     - Floorplan check in CI. DRC and LVS planned, first full GDS.
+   * - R8
+     - With the SRAM clock balanced to the bank registers, every ``A_ADDR``,
+       ``A_DIN`` and ``A_BM`` input misses hold by 0.9 to 1.06 ns at the slow
+       corner, about 80 delay cells a macro.
+     - medium
+     - The SRAM clock pins are clocked about 1 ns ahead of the bank
+       registers.
+     - Sign-off timing, slow and fast corners
+     - Planned, first routed database
+   * - R9
+     - If ``spi_miso`` changes on the falling ``spi_sclk`` edge, it reaches the
+       pin 41 ns later against a 50 ns half period, and one more register
+       misses. A push-pull ``spi_miso`` cannot share a bus.
+     - medium
+     - ``spi_miso`` changes after the synchronized rising edge and is released
+       while ``spi_cs_n`` is high.
+     - ``spi``
+     - Bench, every landing
+   * - R10
+     - Case analysis on ``A_BIST_EN`` selects no Liberty arc, and ``A_DOUT``
+       is timed from ``A_CLK`` while BIST reads use ``A_BIST_CLK``. The
+       datasheet also forbids an access next to a change of ``A_BIST_EN``.
+     - medium
+     - ``A_CLK`` and ``A_BIST_CLK`` share one ungated net per bank, the
+       ``bist`` case analysis sits on the MBIST-active register, and both
+       ports idle around the switch.
+     - ``bist`` on RTL and final netlist, sign-off timing in ``bist`` mode
+     - Bench, every landing. Netlist run and timing planned, first routed
+       database.
+   * - R11
+     - A ``sg13g2_buf_8`` driving 5 pF into an input gives a 4.1 ns edge at
+       the slow corner, over the input pad's 3.5 ns slew limit.
+     - low
+     - The 5 pF load applies to outputs only.
+     - Sign-off electrical checks
+     - Planned, first routed database
+   * - R12
+     - A BIST request during a readout starts the March run in mid-sweep and
+       destroys the unread part of the frame.
+     - high
+     - One arbiter owns the banks. A request during another operation is
+       refused with ``STATUS.REFUSED``, and requests in one cycle rank
+       READOUT, then CLEAR, then BIST.
+     - ``bist``
+     - Bench, every landing
+   * - R13
+     - Nothing clears the banks before the first frame after power-up, reset
+       or BIST, so that frame adds to random contents or BIST patterns.
+     - high
+     - The arbiter clears every bank after core reset and after BIST, with the
+       port closed and ``STATUS.CLEAR_BUSY`` set meanwhile.
+     - ``reset_rst_n``, ``bist``, gate-level runs from random memory contents
+     - Bench, every landing. Gate-level planned, first synthesis.
+   * - R14
+     - The throughput runs could count dropped events as updates and report a
+       rate that the banks did not reach.
+     - medium
+     - The ``workload`` and ``core_rate`` runs draw events only inside the
+       view window and the capacity, require ``CNT_DROPPED`` = 0 and check
+       ``CNT_UPDATES``.
+     - ``workload``, ``core_rate``
+     - Bench, every landing
+   * - R15
+     - The end-of-tail report and the FIFO write pointer cross on separate
+       synchronizers, so the report can arrive first and a readout start
+       with the last tail event still on its way.
+     - high
+     - The end of the tail is raised at least two ``ev_clk`` edges after the
+       last FIFO write pointer update that the tail can cause, and an RTL
+       assertion checks the order.
+     - ``frame_tail``
+     - Bench, every landing
+   * - R16
+     - A reset of the TAP alone returns the request toggle to 0 while the
+       core's copy is 1. The core reads the change as a request, starts BIST
+       and erases the frame.
+     - high
+     - The request toggle is reset by ``rst_n`` only, never by
+       ``jtag_trst_n``.
+     - ``reset_jtag`` after one completed BIST run
+     - Bench, every landing
+
+Two points were noted without a change. The locked ceiling of 62,000 cells is
+twice the planned size, so the size check alone would admit far more. It only
+bounds synthesis settings, and the count is reported against 31,000. The
+readout outputs are about 0.3 ns short of hold at the fast corner until the
+planned delay on the data is added, which the specification's budgets include.

@@ -1,0 +1,234 @@
+=============================
+Ezhou-HIST integration notes
+=============================
+
+Ezhou-HIST is a complete die with its own 79-pad ring, seal ring and fill. You
+connect it to a coincidence processor on the west edge, a readout receiver on
+the east edge, an SPI master and the core clock on the north edge, and JTAG
+and test mode on the south edge. These notes give what the board must provide.
+The behaviour at the pins and the register map are in the Ezhou-HIST
+interface, and the die's sizes and power figures in the Ezhou-HIST
+specification.
+
+
+Pad map
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 22 28
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+     - Fixed positions
+   * - West
+     - ``ev_data[26:0]``, ``ev_valid``, ``ev_clk``, ``ev_afull``
+     - VDD, VSS, IOVDD, IOVSS, one each
+     - ``ev_clk`` in the middle of the edge, ``ev_afull`` beside it
+   * - East
+     - ``ro_data[15:0]``, ``ro_valid``, ``ro_ready``, ``ro_clk``
+     - VDD, VSS, IOVDD, IOVSS, one each
+     - ``ro_clk`` in the middle of the edge
+   * - North
+     - ``clk``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``
+     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+     - ``clk`` at the centre of the edge
+   * - South
+     - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``,
+       ``jtag_trst_n``, ``test_mode``
+     - VDD, VSS, IOVDD, IOVSS, one each
+     - none
+
+The order of the other pads along each edge is given in the pad map that is
+delivered with the GDS.
+
+
+Clocks
+======
+
+The die has no PLL. Each clock pad drives its tree directly, so the tree's
+insertion delay is part of the port budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - Pin
+     - Dir
+     - Frequency
+     - Source and use
+   * - ``clk``
+     - in
+     - 90 MHz
+     - Board oscillator. Clocks the core and the SRAMs and oversamples SPI.
+   * - ``ev_clk``
+     - in
+     - 50 MHz
+     - The coincidence processor's clock, asynchronous to ``clk``. The event
+       port is timed against it.
+   * - ``ro_clk``
+     - out
+     - 45 MHz
+     - ``clk`` divided by two and forwarded with the readout data. The
+       receiver samples on its rising edge. It runs whenever ``clk`` runs and
+       the core is out of reset.
+   * - ``jtag_tck``
+     - in
+     - up to 10 MHz
+     - JTAG controller. Reaches only the TAP.
+   * - ``spi_sclk``
+     - in
+     - up to 10 MHz
+     - SPI master. Not a clock inside the chip, since it is oversampled on
+       ``clk``.
+
+In scan test, ``clk`` and ``ev_clk`` shift at 25 MHz.
+
+
+Board timing
+============
+
+Every figure is taken at the chip's pins against the rising edge of the named
+clock at its own pin. Inputs are assumed driven by a strong driver with a sharp
+edge (modelled as ``sg13g2_buf_8``), and each output drives 5 pF at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Ports
+     - Clock
+     - Maximum
+     - Minimum
+   * - ``ev_data``, ``ev_valid``
+     - ``ev_clk``
+     - Arrive 13.0 ns after the edge
+     - Change no earlier than 2.0 ns after the edge
+   * - ``ev_afull``
+     - ``ev_clk``
+     - Valid 13.0 ns before the next edge, so 7 ns after the edge
+     - Changes no earlier than the edge
+   * - ``ro_data``, ``ro_valid``
+     - ``ro_clk``
+     - Valid 10.0 ns before the next edge
+     - Change no earlier than the edge
+   * - ``ro_ready``
+     - ``ro_clk``
+     - Arrives 10.0 ns after the edge
+     - Changes no earlier than the edge
+
+The event figures are 65% of the event period. They follow from the
+processor's 12 ns clock-to-out, its sampling window and 1 ns of board flight,
+so keep the event bus and ``ev_clk`` within that flight. Route ``ro_clk`` with
+``ro_data`` and ``ro_valid`` at matched lengths, because the readout budget
+assumes that clock and data see the same flight time. The SPI timing is given
+in the Ezhou-HIST interface, section SPI.
+
+
+Event sender
+============
+
+The processor offers one event per ``ev_clk`` cycle with ``ev_valid`` high and
+must watch ``ev_afull``. When ``ev_afull`` is high at a rising edge, the port
+still takes the events sampled at that edge and at the next three edges. The
+processor must offer no further event until ``ev_afull`` is low again. A
+sender with two register stages between its ``ev_afull`` input and its
+``ev_valid`` output meets this with room to spare. Events offered after the
+tail while the port is closed are ignored and counted in ``CNT_PORT_DROP``,
+and events offered while the FIFO is full set ``STATUS.OVERFLOW``.
+
+``ev_afull`` is high from reset until the chip has cleared its banks and you
+start a frame, and again whenever a frame ends. Hold ``ev_valid`` low while
+the processor has nothing to send.
+
+Up to four parts can share one event bus and split the sinogram by view
+range, each with its own ``VIEW`` window. Give each part its own ``ev_afull``
+line and stop the bus when any of them is high. Each part keeps its own tail,
+so stopping on the first high ``ev_afull`` is safe for all of them.
+
+
+Readout receiver
+================
+
+The receiver samples ``ro_data`` and ``ro_valid`` on the rising edge of
+``ro_clk`` and answers with ``ro_ready``. It can hold ``ro_ready`` low for as
+long as it needs, and the chip holds the counter until it is taken. A readout
+sends ``(RO_LAST + 1) * 4 * NUM_BANKS`` counters in ascending bin order, each a
+16-bit two's-complement value. ``ro_valid`` may fall between counters.
+
+
+SPI bus
+=======
+
+The SPI port is a mode 0 slave at up to 10 MHz. ``spi_miso`` sits on a
+tri-state pad and is driven only while ``spi_cs_n`` is low, so up to four parts
+can share ``spi_sclk``, ``spi_mosi`` and ``spi_miso`` with one ``spi_cs_n``
+each. The chip releases ``spi_miso`` a few ``clk`` cycles after its
+``spi_cs_n`` rises. Leave at least 45 ns between raising one part's
+``spi_cs_n`` and lowering another's, and put a weak pull resistor on
+``spi_miso`` so that the line has a defined level when no part drives it.
+While ``rst_n`` is low the chip ignores SPI and releases ``spi_miso``.
+
+
+JTAG
+====
+
+The TAP is an IEEE 1149.1 TAP with IDCODE, BYPASS and an MBIST register, on
+``jtag_tck`` at up to 10 MHz. ``jtag_tdo`` is a tri-state output that changes
+on the falling edge of ``jtag_tck`` and is driven only in Shift-IR and
+Shift-DR, so the parts can be chained and a pull-up on the TDO line is
+advisable. ``jtag_trst_n`` resets the TAP alone and does not start or stop BIST.
+If no JTAG controller is fitted, tie ``jtag_trst_n`` and ``jtag_tck`` low.
+
+
+Test mode and scan
+==================
+
+``test_mode`` has no on-chip pull. Tie it to VSS on the board, and drive it
+only from a tester. With ``test_mode`` high, ``ev_valid`` becomes the scan
+enable, ``ev_data[15:0]`` the 16 scan inputs and ``ro_data[15:0]`` the 16 scan
+outputs, and every reset synchronizer is bypassed so that ``rst_n`` acts
+directly. Memory BIST runs in functional mode with ``test_mode`` low.
+
+
+Power pads and IR
+=================
+
+The core is fed by 5 VDD and 5 VSS pads at 1.2 V nominal, the pad ring by 4
+IOVDD and 4 IOVSS pads at the pads' 3.3 V, with at least one of each on every
+edge. Connect every supply pad, since the IR budget assumes all five core
+pairs.
+
+The die's static IR budget is 2% (24 mV) per rail at 1.25 times the heavier of
+its two loads, which is the all-macro BIST run. That budget covers the die's
+grid only. Drop in the package and on the board comes on top of it and is
+part of the board's own supply budget. The load figures are in the Ezhou-HIST
+specification, section Power and IR.
+
+
+Running a frame
+===============
+
+Each step is an SPI access unless stated.
+
+1. Release ``rst_n`` with ``clk`` running, and wait until ``STATUS.CLEAR_BUSY``
+   is 0. The banks then read zero.
+2. To test the memories, write ``CTRL`` = 0x10 (``BIST``), wait until
+   ``STATUS.PENDING``, ``BIST_BUSY`` and ``CLEAR_BUSY`` are all 0, check that
+   ``BIST_DONE`` is 1, and read ``BIST_RESULT``.
+3. Write ``XTAL``, ``FOLD``, ``VIEW``, ``TOF`` and ``RO_LAST``. The chip takes
+   these writes only while no frame runs and the core is drained.
+4. Write ``CTRL`` = 0x1 (``RUN``). The port opens, ``ev_afull`` falls and the
+   processor starts sending.
+5. To end the frame, write ``CTRL`` = 0x4 (``RUN`` cleared, ``READOUT``
+   requested). The port closes after the sender's tail, the core drains and
+   the readout starts by itself.
+6. Take the counters from the readout port.
+7. Wait until ``STATUS.READOUT_BUSY`` and ``STATUS.PENDING`` are 0. Read
+   ``CNT_EVENTS``, ``CNT_DROPPED``, ``CNT_UPDATES``, ``CNT_PORT_DROP`` and
+   ``STATUS``. ``REFUSED`` or ``OVERFLOW`` set means the frame had a fault.
+   Clear them by writing 1 to them.
+8. Write ``CTRL`` = 0x1 to start the next frame. This clears the three frame
+   counters, so read them first.

@@ -1,0 +1,632 @@
+========================
+Ezhou-HIST specification
+========================
+
+Ezhou-HIST is a standalone PET sinogram histogrammer in IHP SG13G2. A
+coincidence processor on the same board sends it one 27-bit event per 50 MHz
+cycle on the west edge. The core, at 90 MHz, turns each event into a sinogram
+bin and adds or subtracts one in a 16-bit signed saturating counter held in
+one of eight SRAM banks. Between frames the banks are swept, cleared and sent
+out on a 16-bit valid/ready port on the east edge. Configuration is over SPI,
+and the memories are tested by BIST, started over SPI or through a JTAG TAP.
+One to four parts can share a sinogram, each taking its own range of views.
+
+What the chip shows at its pins and registers, including the bin mapping, is
+specified in the Ezhou-HIST interface. This document is the plan that
+implements it: units, clocks, memories, floorplan, budgets and verification.
+The die is one flat level named ``ezhou_hist`` in every place (top module,
+sign-off configuration, build folder). A split into core and pad ring would add
+budgets and abstracts without shortening any long stage, since about 31,000
+cells and eight macros fit one run.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Banks (``NUM_BANKS``)
+     - 8, one SRAM each. The parameter also takes 6 or 10.
+   * - Capacity
+     - 8,192 bins a bank, 65,536 in all, one 16-bit counter each
+   * - Sustained event rate
+     - 50 Mevents/s on spread bins
+   * - Update rate
+     - One per core cycle across banks, one per two cycles into one bank
+   * - Logic cells
+     - About 31,000, an estimate until the first synthesis
+   * - Pads
+     - 79
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 52 16
+
+   * - Module
+     - Clock
+     - Function
+     - Cells (est.)
+   * - ``ev_frontend``
+     - ``ev_clk``, ``clk``
+     - Pad capture registers, 16 x 28 asynchronous FIFO with Gray pointers,
+       port states and registered almost-full
+     - 1,500
+   * - ``addresser``
+     - ``clk``
+     - Crystal remap, view and radial bin, ring fold into segment and plane,
+       view window, capacity check, bin linearization and bank select in six
+       stages, with no table memory
+     - 5,000
+   * - ``dispatcher``
+     - ``clk``
+     - One update per cycle into the bank queues, by credit
+     - 800
+   * - ``bank`` (x ``NUM_BANKS``)
+     - ``clk``
+     - Conflict queue of 8 entries, read-modify-write pipeline with one
+       qualified forward path, SRAM wrapper, read capture register, BIST
+       comparator
+     - 2,300 each
+   * - ``readout``
+     - ``clk``, ``ro_div_clk``
+     - Sweep and clear between frames, 16-bit valid/ready port, divider and
+       forwarded clock
+     - 1,500
+   * - ``spi_slave``, ``regs``
+     - ``clk``
+     - SPI mode 0 oversampled on ``clk``, configuration, status and frame
+       counters
+     - 2,000
+   * - ``mbist``
+     - ``clk``
+     - March C- sequencer driving every macro's BIST port in parallel
+     - 800
+   * - ``jtag_tap``
+     - ``tck``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST register
+     - 500
+   * - ``ezhou_hist``
+     - none
+     - Pad ring, clock control, reset synchronizers, test muxes, core
+     - 200 and pads
+
+The core proper, ``hist_core``, holds the addresser, dispatcher, banks,
+readout, MBIST sequencer and the arbiter ``frame_ctrl``, which owns the banks
+and runs one of IDLE, CLEAR, READOUT and BIST at a time. The total is about
+30,700 logic cells at 8 banks. ``NUM_BANKS`` moves it by about 2,300 a bank.
+It is set after the first synthesis to bring the logic cells (the
+``logic_cells`` figure of the synthesized netlist, buffers and ties aside,
+before scan) nearest to the planned size. It takes only the values 6, 8 and 10,
+because the two SRAM strips must hold equal numbers of macros for the core to
+reach 53% utilization. The locked ceiling of 62,000 cells only bounds synthesis
+settings, and the count is reported against the planned size.
+
+Events leave the pad capture registers into the FIFO and cross to ``clk``. The
+addresser pops the FIFO only when its in-flight count leaves room in a skid
+buffer ahead of the dispatcher, so no stall has to fan out over its six stages
+in one cycle. The dispatcher sends one update per cycle to the queue of the
+addressed bank and keeps one credit per queue entry, returned when the bank
+pops. Every hop between dispatcher and banks, credits included, is registered
+at both ends, and no ready signal is combinational across a hop. An update
+whose bank has no credit blocks those behind it, which the throughput allows
+on spread bins.
+
+
+Bank loop
+=========
+
+A free-running slot bit, in phase in every bank, alternates read slots and
+write slots, so a bank takes one update every two cycles. An update is issued
+at edge e0 of a read slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Slot
+     - Action
+   * - e0
+     - read
+     - The word address is presented and the SRAM reads.
+   * - e1
+     - write
+     - ``A_DOUT`` is captured in the read capture register, with no logic
+       between the pin and the register.
+   * - e1 to e2
+     -
+     - The lane is incremented or decremented with saturation, and the forward
+       select picks the operand.
+   * - e2
+     - read
+     - The result is loaded in the write stage and its valid is set. The next
+       update may read.
+   * - e3
+     - write
+     - The word is written.
+   * - e4
+     - read
+     - The write-stage valid is cleared unless a new result reloads it.
+
+From issue to written counter the loop takes 3 cycles of the 5 allowed. Add,
+saturation and forward select share one cycle, so runs of updates to one
+counter cannot be pipelined further.
+
+The next update's read at e2 cannot see the word written at e3, so the write
+stage forwards to the add stage. It does so only when the write stage holds a
+valid result from the immediately preceding read slot with the same word
+address. Writes that bypass the write stage (BIST) clear its valid. The zero
+writes of a readout or clear go through the write stage, so the last result of
+one frame is never forwarded into the next. Updates to one word keep their
+arrival order, which matters because of saturation.
+
+The loop is model-checked in Murphi before its RTL is written (``make model``,
+outside CI). The model steps one bank cycle by cycle through its read and write
+slots, with only the stalls and the forward path stated here. It is cut down to
+the smallest size at which updates collide: two words of two lanes, a queue of
+two entries and counters that saturate at -4 and 3. Besides updates it runs the
+readout sweep, whose zero writes pass the write stage, and a BIST write that
+bypasses it. It checks that every readout equals the reference, that each
+counter ends at its updates applied in arrival order with saturation, that no
+update is lost or applied twice, and that the pipeline drains and every request
+completes. It leaves out the other banks, the dispatcher and its credits, and
+the event path (updates reach the queue whenever it has room). A single
+background write stands for the March sequence, and CLEAR is covered by the
+sweep's zero writes. Each counterexample becomes a case of the ``single_bank``
+bench run.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 22 36
+
+   * - SDC clock
+     - Source
+     - Frequency
+     - Clocks
+   * - ``clk``
+     - Pad ``clk``, north
+     - 90 MHz (11.111 ns)
+     - Core logic, the SRAMs, SPI oversampling
+   * - ``ev_clk``
+     - Pad ``ev_clk``, west
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - Event capture, FIFO write side, ``ev_afull``
+   * - ``ro_div_clk``
+     - Divide-by-2 register of ``clk``, east
+     - 45 MHz
+     - Readout port registers
+   * - ``ro_clk``
+     - Generated on output port ``ro_clk``
+     - 45 MHz
+     - Forwarded with the readout data
+   * - ``tck``
+     - Pad ``jtag_tck``, south
+     - 10 MHz
+     - TAP only
+
+The readout port registers run on ``ro_div_clk`` itself rather than on ``clk``
+with an enable, so the port is timed against the forwarded clock without a
+multicycle path. ``ro_div_clk`` is defined on the output of the buffer
+``u_clock_ctrl/u_ro_div_buf`` after the divider register, not on the register
+itself. It is related to ``clk`` and timed as a synchronous clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 12 12 30 36
+
+   * - Mode
+     - ``test_mode``
+     - Scan enable
+     - Clocks
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - As above
+     - Histogramming, readout, SPI, JTAG
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``ev_clk`` at 25 MHz (40 ns), ``tck`` at 10 MHz, readout
+       registers on ``clk`` through the test clock mux
+     - Scan shift through every chain
+   * - ``bist``
+     - 0
+     - 0
+     - As ``func``
+     - Every macro through its BIST port at 90 MHz
+
+No Liberty arc of the SRAM depends on ``A_BIST_EN``, and ``A_DOUT`` has arcs
+from ``A_CLK`` only. Each bank therefore ties ``A_CLK`` and ``A_BIST_CLK`` to
+one ungated clock net, and BIST reads are timed from it. The ``func`` and
+``bist`` constraints differ by case analysis on the MBIST-active register (0 in
+``func``, 1 in ``bist``), which switches the bank-side selects between the
+update pipeline and the BIST slice.
+
+
+Resets
+======
+
+``rst_n`` asserts asynchronously in every domain except the TAP controller and
+instruction register. It is released through a two-flop ``reset_sync`` in each
+of ``clk``, ``ev_clk`` and ``ro_div_clk``, and through one more in ``tck`` for
+the TAP's MBIST registers. ``jtag_trst_n`` resets the TAP controller and
+instruction register alone. ``CTRL.EV_RESET`` holds the event domain in reset
+while the core flushes the FIFO. In test mode every reset synchronizer is
+bypassed so that scan controls the resets directly. What each reset does
+alone, and what the first access after it returns, is specified in the
+Ezhou-HIST interface, section Resets.
+
+
+Memories
+========
+
+Each bank holds one ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` (784.48 x 626.7 um)
+behind the wrapper ``sram_2048x64``. All its signal pins are on the bottom edge
+on Metal2, its power pins on Metal4, and it obstructs Metal1 to Metal4.
+``A_DLY`` is tied to 1. Functional writes use a full bit mask, since every
+update rewrites its whole word. The bank's BIST slice drives the BIST port from
+the central sequencer, with ``A_BIST_BM`` all ones and data backgrounds from
+two pattern nets.
+
+The SRAM read path sets the core clock. Clock to ``A_DOUT`` is 9.0 ns at the
+slow corner, 9.45 ns with the 5% derate. After the 0.3 ns setup uncertainty,
+11.111 - 0.3 - 9.45 = 1.36 ns of the period remain for the wire, the capture
+register's setup and skew. ``A_DOUT`` therefore goes straight into a capture
+register placed at the pin edge, and that one register serves the update
+pipeline, the readout and the BIST comparator.
+
+The SRAM's input setup is negative (about -0.7 ns), but its input hold at the
+slow corner is about 0.9 ns on ``A_ADDR`` and 1.0 to 1.06 ns on ``A_DIN`` and
+``A_BM``. The SRAM clock pins are therefore clocked about 1 ns ahead of the
+bank registers. That meets hold without about 80 delay cells a macro and adds
+the same 1 ns to the read path's budget. The datasheet forbids an access in the
+cycle before and the cycle after ``A_BIST_EN`` changes, so BIST entry and exit
+idle both ports for those cycles.
+
+Neighbouring macros must not abut. The kit's array edge cell draws Metal3 word
+lines out to both side edges at the same heights, and its Metal1 shapes end
+0.06 um from the edge, so abutted macros would short their word lines and break
+Metal1 spacing.
+
+
+Pads and ports
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Pads
+     - Contents
+   * - West
+     - 34
+     - ``ev_data[26:0]``, ``ev_valid``, ``ev_clk``, ``ev_afull``, 1 VDD, 1 VSS,
+       1 IOVDD, 1 IOVSS
+   * - East
+     - 23
+     - ``ro_data[15:0]``, ``ro_valid``, ``ro_ready``, ``ro_clk``, 1 VDD, 1 VSS,
+       1 IOVDD, 1 IOVSS
+   * - North
+     - 12
+     - ``clk``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+   * - South
+     - 10
+     - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``,
+       ``jtag_trst_n``, ``test_mode``, 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+
+Inputs use ``sg13g2_IOPadIn``. ``ev_afull``, ``ro_data``, ``ro_valid`` and
+``ro_clk`` use ``sg13g2_IOPadOut16mA``, which takes 3.43 ns into 5 pF at the
+slow corner (3.6 ns derated). ``spi_miso`` and ``jtag_tdo`` use
+``sg13g2_IOPadTriOut4mA`` (5.3 ns into 5 pF), so that up to four parts can
+share one SPI bus. ``ev_clk`` sits in the middle of the west pads with
+``ev_afull`` next to it, ``ro_clk`` in the middle of the east pads, and ``clk``
+at the centre of the north edge above the north strip's gap. Scan data shares
+the event and readout pads (see the Ezhou-HIST interface, section Test mode).
+
+Every output is constrained with a 5 pF load and every input with an
+``sg13g2_buf_8`` driver. Inputs carry no load, because 5 pF behind that driver
+would give a 4.1 ns edge at the slow corner, over the input pad's 3.5 ns slew
+limit.
+
+
+Floorplan
+=========
+
+Two SRAM strips of four lie against the north and south core edges. The north
+strip is placed in R0 with its pins facing south, the south strip in MX with
+its pins facing north, so every SRAM pin faces one central channel. Banks 0 to
+3 form the north strip and banks 4 to 7 the south strip, west to east. Each
+strip has a 100 um gap at its centre (between banks 1 and 2, and between banks
+5 and 6), through which the north and south pad signals and the core clock
+trunk reach the channel. Its other neighbours keep 5 um gaps under placement
+blockages, and the strip ends and centre gaps keep a halo to the rows.
+
+Core area is set at RTL freeze by 53% utilization, counted as standard cells
+(taps and spares included, fill and decap excluded) plus macros, over the core
+box. The width is set by the strips and the height by utilization, with a
+floor from the west pad row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Size
+     - Value
+     - Derivation
+   * - Macro area
+     - 3.933 mm2
+     - 8 x 784.48 x 626.7 um
+   * - Strip length
+     - 3,247.92 um
+     - 4 x 784.48 + 2 x 5 + 100 um
+   * - Core width
+     - 3,340 um
+     - Strip with about 46 um at each end for the west and east pads beside
+       the strips
+   * - West pad row
+     - 2,720 um
+     - 34 pads x 80 um
+   * - Usable pad row
+     - Core height + 100 um
+     - Die height less two corners. Each side adds 50 um ring gap, 180 um
+       pad and 140 um seal ring and bond pad, and each corner takes
+       180 + 140 um, so (core height + 2 x 370) - 2 x 320 um
+   * - Least core height
+     - 2,620 um
+     - 2,720 - 100 um
+   * - Core height
+     - 2,700 um
+     - (3.933 + 0.85 mm2 of cells after scan and the tree) / 0.53 / 3.340 mm
+   * - Die
+     - About 4,080 x 3,440 um
+     - Core + 2 x (50 + 180 + 140) um
+   * - Channel height
+     - About 1,447 um
+     - 2,700 - 2 x 626.7 um
+   * - Cell-area floor
+     - 0.705 mm2
+     - 0.53 x 3,340 x 2,620 um - 3.933 mm2
+
+Below the cell-area floor the west pads stop the core from shrinking and
+utilization falls under 53%. If the frozen netlist has less cell area, the
+strip ends move to the core edge, the pads beside the strips route in the ring
+gap, and the floor drops to about 0.58 mm2 (0.53 x 3,248 x 2,620 um less the
+macros). Below that the macro arrangement is redesigned before the outline is
+fixed. At 7 or 9 banks the longer strip sets the core and utilization stays
+near 49%.
+
+In the channel, each bank's queue, pipeline and capture register sit in a band
+in front of its own SRAM's pin edge. The event front end and addresser sit at
+the channel's west end beside the event pads, the readout engine and port
+registers at the east end beside the readout pads, and the dispatcher at the
+channel centre. ``spi_slave`` and ``regs`` sit below the north gap,
+``jtag_tap`` and ``mbist`` above the south gap. Every hop longer than about
+1 mm has a register at each end. The longest, from the readout engine to banks
+0 and 4, is about 3.4 mm and fits one cycle at the slow corner.
+
+Signals route on Metal2 to Metal5. The strips block Metal1 to Metal4, so the
+dispatcher's fanout to the banks and the strips' one-edge pins share the
+channel and Metal5 with the power grid.
+
+Power grid
+----------
+
+A TopMetal1 and TopMetal2 core ring is fed by the 5 VDD and 5 VSS pads.
+TopMetal1 straps run vertically and TopMetal2 straps horizontally over the
+whole core, Metal1 follow-pins run in the rows, and Metal5 straps over the SRAM
+strips cross the macros' Metal4 power pins. Strap widths and pitches come from
+the IR budget in `Power and IR`_.
+
+Spare cells, decap and fill
+---------------------------
+
+Spare cells make up about 2% of the logic instances (fill, decap and taps
+excluded), which is about 62 mixed clusters of about ten cells (NAND, NOR,
+inverter, buffer, mux, flip-flop). They are spread so that every point of the
+standard-cell rows is within 300 um of a cluster, which takes about 50
+clusters. Decap goes into every row gap of four sites or more that spares do
+not take, before detailed routing. Fill cells, metal and active fill meeting
+the PDK density rules, the seal ring and antenna diodes follow. Timing and IR
+are signed again after fill and spare insertion.
+
+
+Clock structure
+===============
+
+``clk`` enters at the north centre, runs down the north gap as a buffered trunk
+to the channel centre, and fans out as a balanced tree over the channel with
+the bank bands as taps. Each bank's SRAM clock net leaves its band's branch
+about 1 ns ahead of the band's registers (see `Memories`_). The flow builds
+that lead explicitly and its reports show it. IHP's fanout limit of 8 applies
+to the tree as well.
+
+``ev_clk`` has a small local tree in the front-end region, with the
+``ev_afull`` register next to its pad. ``ro_div_clk`` has a local tree at the
+east end, and ``ro_clk`` leaves through a 16 mA pad from the divider output.
+``tck`` reaches only the TAP. Clock gates are ``sg13g2_slgcp_1`` cells behind
+the wrapper ``clock_gate``, with scan enable on their test input, on the bank
+pipelines, the readout, the MBIST and the register-file enables.
+
+
+Key budgets
+===========
+
+The port budgets below start from the board timing given in the Ezhou-HIST
+integration notes, section Board timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Path
+     - Budget
+     - Plan
+   * - SRAM ``A_DOUT`` to capture register
+     - 11.111 - 0.3 - 9.45 = 1.36 ns, plus the SRAM clock's lead of about 1 ns
+     - Capture register at the pin edge
+   * - SRAM input hold
+     - About 1 ns at the slow corner
+     - SRAM clock about 1 ns early
+   * - ``ev_afull``
+     - 20 - 13 = 7 ns, less 0.5 ns uncertainty, for clock pad, tree,
+       clock-to-output and output pad at 5 pF
+     - 0.3 + 0.5 + 0.4 + 3.6 = 4.8 ns (estimate)
+   * - Event inputs
+     - Setup 20 - 13 - 0.5 = 6.5 ns. Hold from the 2.0 ns minimum input delay.
+     - Event tree insertion at the fast corner well under 2 ns, about 1.5 ns
+       of hold margin
+   * - Readout outputs
+     - Setup 22.222 - 10 - 0.3 = 11.9 ns after the forwarded edge, hold at 0
+       against it
+     - Data launched by ``ro_div_clk``. Hold is met by delay on the data, about
+       0.3 ns at the fast corner.
+   * - Dispatcher and readout hops
+     - One ``clk`` cycle each over up to 3.4 mm
+     - Registered at both ends
+   * - ``spi_miso`` at 10 MHz
+     - 100 ns from one rising ``spi_sclk`` to the next
+     - Changes after the synchronized rising edge, about 57 ns of setup
+
+Changing ``spi_miso`` on the falling edge instead would put it at the pin about
+41 ns after the edge against a 50 ns half period, and one more register would
+miss.
+
+
+Power and IR
+============
+
+An SRAM access costs about 155 pJ in the typical Liberty, so the power figures
+here are estimates. A BIST run accesses every macro in every cycle, about
+112 mW, plus about 15 mW of logic. Histogramming at 50 Mevents/s costs about
+15 mW in the SRAMs and 20 mW of logic. BIST is therefore the heavier load.
+
+The static IR limit is 2% (24 mV) per rail at 1.25 times the heavier load.
+Static drop is linear in load, so at the workload's own power the limit is
+1.6% (19.2 mV), which is the sign-off limit. The die is one level, so this
+level takes the whole budget. A resistor model of a stock TopMetal grid
+(2.2 um straps at a 75.6 um pitch) fed only at the five VDD pads drops about 8.8 mV
+at the BIST load (estimate). The sign-off power workload is the bench's BIST
+run, once the project's own script has confirmed from both runs' power that it
+is the heavier.
+
+
+Verification and sign-off
+=========================
+
+The interface specification and a Python reference model come before the RTL.
+The self-checking SystemVerilog testbench is written from the specification
+by an engineer other than the RTL's author. It has twelve runs, under 40 s
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Sustained uniformly random LORs on spread bins at the 20 ns event
+       clock, against the model. Measures the event rate and gives the
+       activity for power.
+   * - ``core_rate``
+     - Event clock driven faster than the core (about 10 ns) so that the FIFO
+       does not run empty. Measures updates per core cycle. This is a stress of
+       the core side, not an operating point of the event port.
+   * - ``single_bank``
+     - Every event to one bank. Forwarding, saturation at both limits, one
+       word updated last in a frame and first in the next. Measures core
+       cycles per update.
+   * - ``spi``
+     - Every register at 10 MHz with a 45% low time, reset values,
+       refusals, ``spi_miso`` released while ``spi_cs_n`` is high.
+   * - ``readout``
+     - Sweep and clear, counter order, ``ro_ready`` stalls, ``RO_LAST``.
+   * - ``frame_tail``
+     - Events up to the fall of ``RUN`` and through the sender's tail, every
+       frame's totals against the model, ``CNT_PORT_DROP``.
+   * - ``reset_rst_n``
+     - ``rst_n`` in mid-traffic, an access in the first cycle after, the
+       automatic clear.
+   * - ``reset_ev``
+     - ``CTRL.EV_RESET`` in mid-traffic, the flush, the first event after.
+   * - ``reset_jtag``
+     - ``jtag_trst_n`` after a completed BIST run. No BIST restarts and the
+       IDCODE comes first.
+   * - ``bist``
+     - BIST on every macro, results, refusal during a readout, the automatic
+       clear after it. Sign-off power workload.
+   * - ``jtag``
+     - IDCODE, BYPASS, BIST through the TAP, and a ``rst_n`` pulse after it
+       that must not restart BIST.
+   * - ``vectors``
+     - Fixed events against the bins that the reference model computes,
+       including every drop rule and the ends of each configuration field.
+
+The throughput figures sit at the hardware's own limits. Each is therefore
+taken over a steady window that leaves out pipeline fill and drain, and printed
+to two decimals, the precision of the method. In the ``workload`` and
+``core_rate`` runs, events are drawn only inside the view window and the
+capacity, the run requires ``CNT_DROPPED`` to be 0 and checks ``CNT_UPDATES``,
+so a dropped event cannot pass for an update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 42
+
+   * - Figure
+     - Goal
+     - Run
+     - Measured as
+   * - ``bench_event_rate_mevents``
+     - at least 50.0
+     - ``workload``
+     - Events accepted per event-clock cycle in which one was offered, times
+       50, with ``ev_afull`` low throughout
+   * - ``bench_updates_per_cycle``
+     - at least 1.0
+     - ``core_rate``
+     - Events accepted between two rising edges of ``ev_afull`` (equal FIFO
+       occupancy), over the core cycles between them
+   * - ``bench_bank_cycles_per_update``
+     - at most 2.0
+     - ``single_bank``
+     - Core cycles between two rising edges of ``ev_afull``, over the events
+       accepted between them, all to one bank
+
+The bank loop's Murphi model (``make model``) is described in `Bank loop`_.
+
+Sign-off is the installed ``signoff`` command with the configuration
+``signoff/ezhou_hist.toml``, which includes the locked limits of this
+specification. The configuration adds the design files, the three modes and
+their constraints, the pads' Liberty at each corner, the power workload, scan
+as inserted logic, the clock-domain crossings, port budgets for JTAG and for
+the scan ports in ``shift``, and the output pads as macro pins for timing. It
+checks the bench on RTL and netlists, coverage, mutants, equivalence, crossings,
+timing in every mode at the slow and fast corners with extracted parasitics and
+5% OCV, port budgets, electrical rules, placement, routing, antennas, the grid,
+static IR, DRC and LVS.
+
+Every landing runs ``signoff run --only lock,design,bench`` with mutants, and
+coverage from RTL freeze, then the flow through global placement, which fails
+on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply. It also runs ``signoff run --early`` on the
+placed database and a floorplan check of the placed design against utilization,
+keep-outs, pin sides, macro orientation, scan chains and routing layers. ``make
+signoff`` rebuilds everything from a clean checkout to GDS and runs the command
+with the project's own scripts: a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and
+the targets the command does not measure (utilization, spare-cell
+coverage, decap, and which load is the heavier). The
+design is signed off when one such run gives SIGNOFF PASS and those scripts
+pass.
