@@ -66,7 +66,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_rate",
+      "+test=single_bank",
+      "+test=spi",
+      "+test=readout",
+      "+test=frame_tail",
+      "+test=reset_rst_n",
+      "+test=reset_ev",
+      "+test=bist",
+      "+test=jtag",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -340,7 +340,9 @@ module bank
 
   // Check that sweep commands arrive in read slots only
   always @(posedge clk) begin
-    assert (!sweep_in_valid || read_slot);
+    if (rst_n) begin
+      assert (!sweep_in_valid || read_slot);
+    end
   end
 
 endmodule

@@ -152,3 +152,5 @@ reason = "the flow swaps every flop for its scan twin and stitches 16 chains bet
 # the BIST run is the heavier load.
 [power]
 workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
