@@ -3,7 +3,7 @@
 package ezhou_pkg;
 
   // Bank count
-  parameter int NUM_BANKS = 8;
+  parameter int NUM_BANKS = 10;
 
   // Bank geometry
   localparam int BINS_PER_BANK = 8192;

@@ -1,0 +1,324 @@
+# Ezhou-HIST floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Pad ring geometry
+set pad_width 80.0
+set pad_height 180.0
+set bondpad_size 70.0
+set sealring_offset 70.0
+set ring_gap 50.0
+set io_offset [expr {$sealring_offset + $bondpad_size}]
+set pad_margin [expr {$io_offset + $pad_height + $ring_gap}]
+
+# Pad order by edge
+# West and east run bottom to top, north and south left to right. A supply pad never
+# abuts another pad: the evenly spread edges leave a filler beside every pad, and the
+# north and south edges place theirs apart from the signal pads.
+set west_pads {
+  ev_data[0] ev_data[1] ev_data[2] ev_data[3] ev_data[4] ev_data[5]
+  IOVDD
+  ev_data[6] ev_data[7] ev_data[8] ev_data[9] ev_data[10] ev_data[11]
+  VDD
+  ev_data[12] ev_data[13]
+  ev_clk ev_afull ev_valid
+  ev_data[14] ev_data[15]
+  VSS
+  ev_data[16] ev_data[17] ev_data[18] ev_data[19] ev_data[20] ev_data[21]
+  IOVSS
+  ev_data[22] ev_data[23] ev_data[24] ev_data[25] ev_data[26]
+}
+set east_pads {
+  ro_data[0] ro_data[1] ro_data[2] ro_data[3] ro_data[4]
+  IOVDD
+  ro_data[5] ro_data[6] ro_data[7]
+  VDD
+  ro_data[8]
+  ro_clk
+  ro_valid ro_ready
+  VSS
+  ro_data[9] ro_data[10] ro_data[11]
+  IOVSS
+  ro_data[12] ro_data[13] ro_data[14] ro_data[15]
+}
+
+# North and south pads by offset of their centres from the core centre
+# The signal pads sit together above and below the strips' centre gaps, through which
+# their nets reach the channel, with clk exactly above the north gap.
+set north_pads {
+  IOVDD     -1400
+  VDD       -1000
+  VSS        -600
+  spi_sclk   -270
+  spi_cs_n   -180
+  spi_mosi    -90
+  clk           0
+  spi_miso     90
+  rst_n       180
+  VSS         600
+  VDD        1000
+  IOVSS      1400
+}
+set south_pads {
+  IOVDD       -1200
+  VDD          -700
+  jtag_trst_n  -225
+  jtag_tms     -135
+  jtag_tck      -45
+  jtag_tdi       45
+  jtag_tdo      135
+  test_mode     225
+  VSS           700
+  IOVSS        1200
+}
+
+# SRAM strips
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set banks_per_strip 4
+set neighbour_gap 5.0
+set centre_gap 100.0
+set strip_end_margin 46.0
+set strip_width [expr {$banks_per_strip * $sram_width + ($banks_per_strip - 2) * $neighbour_gap + $centre_gap}]
+
+# Halo from the macros to the rows
+set halo_x 10.0
+set halo_y 15.0
+
+# Core outline
+# The width follows the strips. The height is the first plan's until the netlist is frozen,
+# and then is set from the utilization target, never below what the west pads need.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width_plan [expr {$strip_width + 2 * $strip_end_margin}]
+set core_height_plan 2700.0
+set io_filler_min 1.0
+set west_count [llength $west_pads]
+set core_height_pads [expr {$west_count * $pad_width + ($west_count + 1) * $io_filler_min - 2 * $ring_gap}]
+if {$core_height_plan < $core_height_pads} {
+  utl::error FLW 16 "core height $core_height_plan um is below the $core_height_pads um that the west pads need"
+}
+set die_width [expr {round($core_width_plan + 2 * $pad_margin)}]
+set die_height [expr {round($core_height_plan + 2 * $pad_margin)}]
+
+# Snap the core to the rows
+set core_llx [expr {ceil($pad_margin / $site_width) * $site_width}]
+set core_lly [expr {ceil($pad_margin / $row_height) * $row_height}]
+set core_urx [expr {floor(($die_width - $pad_margin) / $site_width) * $site_width}]
+set core_ury [expr {$core_lly + floor($core_height_plan / $row_height) * $row_height}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (west pads need %.2f um)" \
+  $die_width $die_height $core_width $core_height $core_height_pads]
+
+# Report the height that the utilization target asks for
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+set macro_area [expr {2 * $banks_per_strip * $sram_width * $sram_height}]
+set height_for_target [expr {($cell_area + $macro_area) / $utilization_target / $core_width}]
+puts [format "floorplan: %.0f um2 of cells and %.0f um2 of macros fill %.1f%% of this core; %.0f%% would need a core %.0f um tall" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * $utilization_target}] $height_for_target]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury] \
+  -site CoreSite
+
+# Tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Find the pad of each port by its connection
+proc port_pad {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 10 "no port $port in the netlist"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  utl::error FLW 11 "port $port has no pad"
+}
+
+# Find the supply pads of one edge, in name order
+# Supply pads are named u_pad_<kind>_<edge><n>, for example u_pad_vdd_north1.
+proc supply_pads {kind edge} {
+  set block [ord::get_db_block]
+  set pads {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_pad_(vdd|vss|iovdd|iovss)_([a-z]+?)_?([0-9]+)$} $name -> k e n]
+        && $k eq [string tolower $kind]
+        && [string index $e 0] eq [string index $edge 0]} {
+      lappend pads [list $n $name]
+    }
+  }
+  return [lmap pad [lsort -integer -index 0 $pads] {lindex $pad 1}]
+}
+
+# Resolve an edge's list into instance names
+proc edge_instances {edge names} {
+  set used [dict create]
+  set insts {}
+  foreach name $names {
+    if {$name in {VDD VSS IOVDD IOVSS}} {
+      set candidates [supply_pads $name $edge]
+      dict incr used $name
+      set index [dict get $used $name]
+      set inst [lindex $candidates [expr {$index - 1}]]
+      if {$inst eq ""} {
+        utl::error FLW 12 "$edge edge: no pad left for $name"
+      }
+      lappend insts $inst
+    } else {
+      lappend insts [port_pad $name]
+    }
+  }
+  foreach kind {VDD VSS IOVDD IOVSS} {
+    set count [llength [supply_pads $kind $edge]]
+    if {[dict exists $used $kind] ? [dict get $used $kind] != $count : $count != 0} {
+      utl::error FLW 13 "$edge edge: the netlist has $count $kind pads, the plan another number"
+    }
+  }
+  return $insts
+}
+
+# Pad sites
+make_fake_io_site -name IOLibSite -width 1 -height $pad_height
+make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
+make_io_sites \
+  -horizontal_site IOLibSite \
+  -vertical_site IOLibSite \
+  -corner_site IOLibCSite \
+  -offset $io_offset
+
+# Place the west and east pads evenly
+place_pads -row IO_WEST {*}[edge_instances west $west_pads]
+place_pads -row IO_EAST {*}[edge_instances east $east_pads]
+
+# Place the north and south pads about the core centre
+set core_centre_x [expr {($core_llx + $core_urx) / 2.0}]
+foreach {edge row pads} [list north IO_NORTH $north_pads south IO_SOUTH $south_pads] {
+  set names [lmap {name offset} $pads {set name}]
+  foreach inst [edge_instances $edge $names] {name offset} $pads {
+    set location [expr {round($core_centre_x + $offset - $pad_width / 2.0)}]
+    place_pad -row $row -location $location $inst
+  }
+}
+
+# Connect the supplies
+# This comes before the ring is joined by abutment, so that the pads' rails join VDD and VSS
+# and not nets of their own.
+add_global_connection -net $power_net -pin_pattern {^vdd$} -power
+add_global_connection -net $ground_net -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+add_global_connection -net $power_net -pin_pattern {^VDD!$} -power
+add_global_connection -net $power_net -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS!$} -ground
+global_connect
+
+# Fill the ring
+place_corners sg13g2_Corner
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+
+# Bond pads outside every pad
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend pads [$inst getName]
+  }
+}
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] $pads
+remove_io_rows
+
+# Find the banks by master, in bank order
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+      utl::error FLW 14 "cannot read the bank index of [$inst getName]"
+    }
+    lappend banks [list $index [$inst getName]]
+  }
+}
+set banks [lmap bank [lsort -integer -index 0 $banks] {lindex $bank 1}]
+if {[llength $banks] != 2 * $banks_per_strip} {
+  utl::error FLW 15 "found [llength $banks] banks, the floorplan holds [expr {2 * $banks_per_strip}]"
+}
+
+# Place the strips
+# The macros are set by odb, since place_macro moves them onto the Metal2 tracks and so
+# narrows the gaps between neighbours.
+# Banks 0 to 3 go west to east along the north edge in R0, pins facing south; banks 4 to 7
+# along the south edge in MX, pins facing north, so every pin edge faces the channel.
+set strip_llx [expr {$core_llx + round(($core_width - $strip_width) / 2.0 / $site_width) * $site_width}]
+set grid 0.005
+set bank_x {}
+set x $strip_llx
+for {set i 0} {$i < $banks_per_strip} {incr i} {
+  lappend bank_x [expr {round($x / $grid) * $grid}]
+  set x [expr {$x + $sram_width + ($i == $banks_per_strip / 2 - 1 ? $centre_gap : $neighbour_gap)}]
+}
+set north_y [expr {round(($core_ury - $sram_height) / $grid) * $grid}]
+set south_y $core_lly
+for {set i 0} {$i < 2 * $banks_per_strip} {incr i} {
+  set x [lindex $bank_x [expr {$i % $banks_per_strip}]]
+  if {$i < $banks_per_strip} {
+    set y $north_y
+    set orient R0
+  } else {
+    set y $south_y
+    set orient MX
+  }
+  set inst [$block findInst [lindex $banks $i]]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "bank %d: %s at (%.3f, %.3f) %s" $i [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient]
+}
+
+# Block placement in the narrow gaps between neighbours
+for {set i 0} {$i < 2 * $banks_per_strip} {incr i} {
+  set position [expr {$i % $banks_per_strip}]
+  if {$position == $banks_per_strip - 1 || $position == $banks_per_strip / 2 - 1} {
+    continue
+  }
+  set left [[$block findInst [lindex $banks $i]] getBBox]
+  set right [[$block findInst [lindex $banks [expr {$i + 1}]]] getBBox]
+  odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]
+}
+
+# Cut the rows under the macros and their halos
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
