@@ -174,7 +174,7 @@ that the covering run needs a database that does not exist yet.
      - high
      - The request toggle is reset by ``rst_n`` only, never by
        ``jtag_trst_n``.
-     - ``reset_jtag`` after one completed BIST run
+     - ``jtag``, with ``jtag_trst_n`` after one completed BIST run
      - Bench, every landing
 
 Two points were noted without a change. The locked ceiling of 62,000 cells is

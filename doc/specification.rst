@@ -168,7 +168,7 @@ The loop is model-checked in Murphi before its RTL is written (``make model``,
 outside CI). The model steps one bank cycle by cycle through its read and write
 slots, with only the stalls and the forward path stated here. It is cut down to
 the smallest size at which updates collide: two words of two lanes, a queue of
-two entries and counters that saturate at -4 and 3. Besides updates it runs the
+two entries and 2-bit counters that saturate at -2 and +1. Besides updates it runs the
 readout sweep, whose zero writes pass the write stage, and a BIST write that
 bypasses it. It checks that every readout equals the reference, that each
 counter ends at its updates applied in arrival order with saturation, that no
@@ -176,8 +176,8 @@ update is lost or applied twice, and that the pipeline drains and every request
 completes. It leaves out the other banks, the dispatcher and its credits, and
 the event path (updates reach the queue whenever it has room). A single
 background write stands for the March sequence, and CLEAR is covered by the
-sweep's zero writes. Each counterexample becomes a case of the ``single_bank``
-bench run.
+sweep's zero writes. Each counterexample of a broken variant becomes a bench
+case, as the Bank loop model document lists.
 
 
 Clocks and modes
@@ -526,7 +526,7 @@ Verification and sign-off
 
 The interface specification and a Python reference model come before the RTL.
 The self-checking SystemVerilog testbench is written from the specification
-by an engineer other than the RTL's author. It has twelve runs, under 40 s
+by an engineer other than the RTL's author. It has eleven runs, under 40 s
 together.
 
 .. list-table::
@@ -560,15 +560,13 @@ together.
        automatic clear.
    * - ``reset_ev``
      - ``CTRL.EV_RESET`` in mid-traffic, the flush, the first event after.
-   * - ``reset_jtag``
-     - ``jtag_trst_n`` after a completed BIST run. No BIST restarts and the
-       IDCODE comes first.
    * - ``bist``
      - BIST on every macro, results, refusal during a readout, the automatic
        clear after it. Sign-off power workload.
    * - ``jtag``
      - IDCODE, BYPASS, BIST through the TAP, and a ``rst_n`` pulse after it
-       that must not restart BIST.
+       that must not restart BIST. Then ``jtag_trst_n`` in mid-traffic after
+       that completed BIST run: no BIST starts and the IDCODE comes first.
    * - ``vectors``
      - Fixed events against the bins that the reference model computes,
        including every drop rule and the ends of each configuration field.

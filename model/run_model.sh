@@ -9,6 +9,7 @@ build=$root/build/model
 threads=${MODEL_THREADS:-4}
 time_limit=300
 failures=0
+runs=0
 selected=" $* "
 
 # Check the tools
@@ -37,6 +38,7 @@ run_variant() {
   if [ "$selected" != "  " ] && [[ "$selected" != *" $variant "* ]]; then
     return
   fi
+  runs=$((runs + 1))
   echo "model: variant $variant, $title"
   sed "s/^  VARIANT : 0;/  VARIANT : $variant;/" "$model" > "$source"
   if ! grep -q "^  VARIANT : $variant;" "$source"; then
@@ -106,6 +108,10 @@ run_variant 3 "a bypass write leaves the valid set"
 run_variant 4 "valid never lapses"
 run_variant 5 "readout writes past the write stage"
 
+if [ "$runs" -eq 0 ]; then
+  echo "model: FAIL, no variant matches '$*'"
+  exit 1
+fi
 if [ "$failures" -ne 0 ]; then
   echo "model: FAIL, $failures run(s) failed"
   exit 1
