@@ -75,7 +75,7 @@
       "+test=reset_rst_n",
       "+test=reset_ev",
       "+test=bist",
-      "+test=jtag",
+      "+test=jtag +sram_fault_banks=321",
       "+test=vectors"
     ]
   },

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ezhou_model import Config, Histogram, make_event, map_event  # noqa: E402
+from ezhou_model import LANES, Config, Histogram, make_event, map_event  # noqa: E402
 
 BANK_COUNTS = (6, 8, 10)
 POOL_SIZE = 150
@@ -37,7 +37,16 @@ def case_configs(rng, num_banks):
         ("empty", Config(num_banks=num_banks, xtal_rot=rng.randrange(128), ring_flip=0,
                          span_half=1, max_ring_diff=15, view_lo=0, view_hi=63,
                          tof_min=9, tof_max=8, ro_last=7), 64),
+        ("span1", Config(num_banks=num_banks, xtal_rot=rng.randrange(128), ring_flip=rng.randrange(2),
+                         span_half=0, max_ring_diff=1, view_lo=single_view, view_hi=single_view,
+                         tof_min=0, tof_max=15, ro_last=span1_last_word(num_banks)), 120),
     ]
+
+
+def span1_last_word(num_banks):
+    # Sweep the 89 planes of a span of 1 with ring differences up to 1, in one view
+    bins = 89 * 128
+    return (bins + LANES * num_banks - 1) // (LANES * num_banks) - 1
 
 
 def random_word(rng):
@@ -65,6 +74,32 @@ def window_word(rng, config):
         if not mapping.drop and mapping.bin < config.readout_length:
             return word
     raise RuntimeError("no event found in the swept window")
+
+
+def ring_pair_word(rng, config, ring_a, ring_b, a_lower):
+    # Draw a line of response in the window for two raw rings, with crystal A on the lower or higher index
+    for _ in range(MAX_TRIES):
+        trans_a = rng.randrange(128)
+        trans_b = rng.randrange(128)
+        rotated_a = (trans_a + config.xtal_rot) % 128
+        rotated_b = (trans_b + config.xtal_rot) % 128
+        if (rotated_a < rotated_b) != a_lower:
+            continue
+        word = make_event(1 if rng.random() < 0.75 else 0, rng.randrange(16), ring_a, trans_a, ring_b, trans_b)
+        mapping = map_event(word, config)
+        if not mapping.drop and mapping.bin < config.readout_length:
+            return word
+    raise RuntimeError("no event found for the ring pair")
+
+
+def ring_pair_events(rng, config):
+    # Put every ring on both crystals with each kept neighbour, before and after the ordering swap
+    events = []
+    for ring_a in range(16):
+        for ring_b in range(max(0, ring_a - config.max_ring_diff), min(15, ring_a + config.max_ring_diff) + 1):
+            for a_lower in (True, False):
+                events.append(ring_pair_word(rng, config, ring_a, ring_b, a_lower))
+    return events
 
 
 def case_events(rng, config, count):
@@ -125,6 +160,9 @@ def main(argv=None):
         cases = []
         for name, config, count in case_configs(rng, num_banks):
             events = case_events(rng, config, count)
+            if name == "span1":
+                events += ring_pair_events(rng, config) * 2
+                rng.shuffle(events)
 
             # Run the frame through the model, from cleared banks as after CTRL.CLEAR
             histogram.clear()

@@ -154,3 +154,10 @@ reason = "the flow swaps every flop for its scan twin and stitches 16 chains bet
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
+
+# Bank SRAM model for simulation
+# It behaves as the kit's behavioural model, and a plusarg gives chosen banks a stuck cell so that a bench run
+# can show that BIST finds it.
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]

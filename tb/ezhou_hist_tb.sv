@@ -120,10 +120,14 @@ module ezhou_hist_tb;
   real    clk_period_ns;
   real    ev_period_ns;
   bit     ev_clock_stopped;
+  bit     core_clock_stopped;
   longint core_cycle;
   longint ev_edge;
   int     seed;
   bit     spi_busy;
+
+  // Banks whose macro model holds a stuck cell, from the plusarg that the model reads too
+  logic [31:0] faulty_banks;
 
   // ---------------------------------------------------------------------
   // Reporting
@@ -145,10 +149,11 @@ module ezhou_hist_tb;
   // ---------------------------------------------------------------------
   // Clocks
 
+  // Hold the core clock low while it is stopped, as for the event clock
   task automatic run_core_clock();
     forever begin
       #(clk_period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !core_clock_stopped) clk = ~clk;
     end
   endtask
 
@@ -425,6 +430,8 @@ module ezhou_hist_tb;
   bit          send_enable;
   bit          send_ignore_afull;
   longint      send_stop_edge;
+  longint      send_start_edge;
+  bit          send_window;
   logic [4:0]  afull_history;
   longint      sent_total;
   longint      demand_edges;
@@ -432,10 +439,12 @@ module ezhou_hist_tb;
   longint      afull_fall_edge;
   bit          tail_armed;
   longint      tail_edge;
+  int          tail_start_offset;
   int          tail_stop_offset;
   int          tail_clock_stop_offset;
   longint      rise_sent[$];
   longint      rise_cycle[$];
+  longint      rise_edge[$];
 
   always @(posedge ev_clk) ev_edge = ev_edge + 1;
 
@@ -447,8 +456,10 @@ module ezhou_hist_tb;
     if (afull_history[1:0] == 2'b01) begin
       rise_sent.push_back(sent_total);
       rise_cycle.push_back(core_cycle);
+      rise_edge.push_back(ev_edge);
       if (tail_armed && tail_edge < 0) begin
         tail_edge = ev_edge;
+        if (tail_start_offset >= 0) send_start_edge = ev_edge + tail_start_offset;
         if (tail_stop_offset >= 0) send_stop_edge = ev_edge + tail_stop_offset;
       end
     end
@@ -457,7 +468,8 @@ module ezhou_hist_tb;
       ev_clock_stopped = 1'b1;
 
     // Offer the next event
-    if (send_enable && send_queue.size() != 0 && ev_edge + 1 <= send_stop_edge) begin
+    send_window = ev_edge + 1 >= send_start_edge && ev_edge + 1 <= send_stop_edge;
+    if (send_enable && send_queue.size() != 0 && send_window) begin
       demand_edges = demand_edges + 1;
       if (afull_history[0]) demand_afull_edges = demand_afull_edges + 1;
       if (send_ignore_afull || afull_history != 5'b11111) begin
@@ -479,13 +491,16 @@ module ezhou_hist_tb;
     sent_log.delete();
     rise_sent.delete();
     rise_cycle.delete();
+    rise_edge.delete();
     sent_total = 0;
     demand_edges = 0;
     demand_afull_edges = 0;
     tail_armed = 1'b0;
     tail_edge = -1;
+    tail_start_offset = -1;
     tail_stop_offset = -1;
     tail_clock_stop_offset = -1;
+    send_start_edge = 0;
     send_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     send_ignore_afull = 1'b0;
   endfunction
@@ -777,7 +792,8 @@ module ezhou_hist_tb;
       if ($realtime > limit) fail($sformatf("BIST through the TAP does not complete, MBIST reads 0x%04h", captured));
       #(5000.0);
     end
-    if (captured[4] || captured[15:8] != 0) fail($sformatf("BIST through the TAP fails, MBIST reads 0x%04h", captured));
+    if (captured[4] != (faulty_banks != 0) || captured[15:8] != 8'(faulty_banks))
+      fail($sformatf("MBIST reads 0x%04h after BIST, expected failing banks 0x%0h", captured, faulty_banks));
   endtask
 
   // ---------------------------------------------------------------------
@@ -800,6 +816,40 @@ module ezhou_hist_tb;
     release_reset();
     repeat (8) @(posedge clk);
     ro_check_enable = 1'b1;
+  endtask
+
+  // Power up in test mode with the clocks stopped. The reset synchronizers are bypassed, so rst_n alone has to
+  // bring the chip to its reset state, whatever state its flip-flops power up in.
+  task automatic test_mode_power_up();
+    #(100.0);
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    #(100.0);
+    core_clock_stopped = 1'b0;
+    ev_clock_stopped = 1'b0;
+    note("rst_n pulsed in test mode with the clocks stopped");
+
+    // Read the reset values in test mode with scan enable low, before and after the automatic clear
+    spi_expect(REG_ID, ID_VALUE, "first access in test mode");
+    spi_expect(REG_CNT_EVENTS, 32'h0, "test mode reset");
+    spi_expect(REG_CNT_DROPPED, 32'h0, "test mode reset");
+    spi_expect(REG_CNT_UPDATES, 32'h0, "test mode reset");
+    wait_idle(200.0);
+    spi_expect(REG_STATUS, 32'h0000_0002, "test mode, after the automatic clear");
+    spi_expect(REG_CNT_EVENTS, 32'h0, "test mode, after the automatic clear");
+    spi_expect(REG_CNT_DROPPED, 32'h0, "test mode, after the automatic clear");
+    spi_expect(REG_CNT_UPDATES, 32'h0, "test mode, after the automatic clear");
+    note("registers read their reset values in test mode");
+
+    // Leave test mode with the clocks stopped
+    core_clock_stopped = 1'b1;
+    ev_clock_stopped = 1'b1;
+    #(100.0);
+    test_mode = 1'b0;
+    #(100.0);
+    core_clock_stopped = 1'b0;
+    ev_clock_stopped = 1'b0;
   endtask
 
   task automatic configure(input int xtal_rot, input int ring_flip, input int span_half, input int max_ring_diff,
@@ -997,6 +1047,45 @@ module ezhou_hist_tb;
   // ---------------------------------------------------------------------
   // Run: core_rate
 
+  // Hold the core clock so that nothing leaves the FIFO, and count the entries written when ev_afull rises
+  task automatic check_afull_level();
+    localparam int AFULL_LEVEL = 8;
+    localparam int FIFO_DEPTH = 16;
+    int written;
+    sender_reset_log();
+    wait_ev_edges(2);
+    core_clock_stopped = 1'b1;
+    wait_ev_edges(4);
+    note("core clock stopped with the port open");
+
+    // Fill the FIFO to one entry below the level, which keeps ev_afull low
+    for (int i = 0; i < AFULL_LEVEL - 1; i++) send_queue.push_back(spread_event());
+    send_enable = 1'b1;
+    wait_sender_empty(10.0);
+    wait_ev_edges(8);
+    if (ev_afull !== 1'b0 || rise_edge.size() != 0)
+      fail($sformatf("ev_afull rose with %0d entries in the FIFO", sent_log.size()));
+
+    // Send until ev_afull rises and the sender's tail ends
+    for (int i = 0; i < FIFO_DEPTH; i++) send_queue.push_back(spread_event());
+    wait (rise_edge.size() != 0);
+    wait_ev_edges(8);
+    written = 0;
+    foreach (sent_log[i]) if (sent_log[i].edge_index < rise_edge[0]) written++;
+    note($sformatf("ev_afull rose at the edge that wrote entry %0d, %0d events accepted in all", written,
+                   sent_log.size()));
+    if (written != AFULL_LEVEL) fail($sformatf("ev_afull rose at a fill of %0d, expected %0d", written, AFULL_LEVEL));
+    if (sent_log.size() > FIFO_DEPTH || ev_afull !== 1'b1)
+      fail($sformatf("%0d events accepted with the core clock stopped, ev_afull %b", sent_log.size(), ev_afull));
+
+    // Restart the core clock and let the FIFO drain
+    send_enable = 1'b0;
+    send_queue.delete();
+    core_clock_stopped = 1'b0;
+    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+    wait_port_open(20.0);
+  endtask
+
   task automatic test_core_rate();
     localparam int EVENTS = 12000;
     longint events;
@@ -1004,6 +1093,7 @@ module ezhou_hist_tb;
     ev_period_ns = EV_FAST_PERIOD_NS;
     configure_spread();
     start_frame();
+    check_afull_level();
     note("event clock at 10 ns, FIFO backlogged");
     for (int i = 0; i < EVENTS; i++) send_queue.push_back(spread_event());
     sender_reset_log();
@@ -1396,10 +1486,42 @@ module ezhou_hist_tb;
     sender_reset_log();
   endtask
 
+  // Run short frames that end with one event in the last tail cycle, mapped to word 0, with the readout pending.
+  // The sweep reads word 0 first, so a readout that starts before that event has reached its bank misses it.
+  task automatic last_tail_event_frames(input int frames);
+    set_ro_last(0);
+    for (int f = 0; f < frames; f++) begin
+      start_frame();
+      sender_reset_log();
+      for (int i = 0; i < 6; i++) send_queue.push_back(draw_event(0, WORD_BINS, -1, 0, 2, 75));
+      send_enable = 1'b1;
+      wait_sender_empty(20.0);
+
+      // Hold the last event for edge k+4 and end the frame with the readout request
+      send_queue.push_back(draw_event(0, WORD_BINS, -1, 0, 2, 100));
+      tail_armed = 1'b1;
+      tail_start_offset = 4;
+      tail_stop_offset = 4;
+      send_start_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+      send_ignore_afull = 1'b1;
+      ro_received.delete();
+      spi_write(REG_CTRL, CTRL_READOUT);
+      wait (tail_edge >= 0 && ev_edge > tail_edge + 6);
+      send_enable = 1'b0;
+      if (send_queue.size() != 0 || sent_log[sent_log.size() - 1].edge_index != tail_edge + 4)
+        fail("the sender missed the last tail cycle");
+      void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+      collect_readout($sformatf("frame %0d with its last event at edge k+4", f), 100.0);
+    end
+    sender_reset_log();
+    set_ro_last(ro_last_for(SPREAD_BINS));
+  endtask
+
   task automatic test_frame_tail();
     configure_spread();
     tail_frame("frame with the tail", -1);
     tail_frame("frame with the event clock stopped in the tail", 2);
+    last_tail_event_frames(16);
     readout("sweep after the tail frames, all zero", 0, 0);
     check_status_clean("frame_tail");
   endtask
@@ -1501,7 +1623,42 @@ module ezhou_hist_tb;
     configure_spread();
     readout("readout after rst_n in mid-readout, all zero", 0, 0);
     ro_stall_percent = 0;
+    release_under_events();
     check_status_clean("reset_rst_n");
+  endtask
+
+  // Release rst_n while the sender offers an event at every edge. The event domain leaves reset through its
+  // two-flop synchronizer after the second edge, so the closed port counts the events from the third edge on.
+  task automatic release_under_events();
+    localparam int EVENTS = 40;
+    logic [31:0] port_drops;
+    longint release_edge;
+    int expected;
+    sender_reset_log();
+    for (int i = 0; i < EVENTS; i++) send_queue.push_back(spread_event());
+    send_ignore_afull = 1'b1;
+    note("rst_n released while an event is offered at every edge");
+    rst_n = 1'b0;
+    send_enable = 1'b1;
+    repeat (8) @(posedge clk);
+
+    // Release between two event clock edges
+    @(negedge ev_clk);
+    #(3.0);
+    rst_n = 1'b1;
+    release_edge = ev_edge;
+    wait_sender_empty(20.0);
+    send_enable = 1'b0;
+    expected = 0;
+    foreach (sent_log[i]) if (sent_log[i].edge_index >= release_edge + 3) expected++;
+    spi_read(REG_CNT_PORT_DROP, port_drops);
+    if (port_drops != 32'(expected))
+      fail($sformatf("CNT_PORT_DROP is %0d after %0d events from the third edge after the release", port_drops,
+                     expected));
+    note($sformatf("%0d events offered, %0d from the third edge after the release counted", sent_log.size(),
+                   expected));
+    sender_reset_log();
+    wait_idle(200.0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1743,9 +1900,24 @@ module ezhou_hist_tb;
     tap_wait_bist(1000.0);
     wait_idle(200.0);
     read_status(status);
-    if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL] || status[ST_REFUSED])
+    if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL] != (faulty_banks != 0) || status[ST_REFUSED])
       fail($sformatf("STATUS 0x%08h after BIST through the TAP", status));
-    note("BIST through the TAP passed");
+    spi_expect(REG_BIST_RESULT, faulty_banks, "BIST_RESULT after BIST through the TAP");
+    note($sformatf("BIST through the TAP reports failing banks 0x%0h", faulty_banks));
+
+    // Pulse rst_n with the core clock stopped and both toggles at 1, and scan MBIST before the clock returns
+    note("rst_n pulse with the core clock stopped");
+    core_clock_stopped = 1'b1;
+    #(100.0);
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    #(1000.0);
+    tap_mbist(1'b0, captured);
+    if (captured !== 16'h0000)
+      fail($sformatf("MBIST reads 0x%04h after rst_n with the core clock stopped, expected 0", captured));
+    core_clock_stopped = 1'b0;
+    check_no_bist("after rst_n with the core clock stopped");
     jtag_reset_in_traffic();
 
     // Leave counts in the banks, and refuse a BIST request from the TAP while RUN is set
@@ -1985,6 +2157,7 @@ module ezhou_hist_tb;
     core_cycle = 0;
     ev_edge = 0;
     ev_clock_stopped = 1'b0;
+    core_clock_stopped = 1'b0;
     afull_history = 5'b11111;
     afull_fall_edge = -1;
     send_enable = 1'b0;
@@ -2002,10 +2175,18 @@ module ezhou_hist_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 11.111;
+    if (!$value$plusargs("sram_fault_banks=%h", faulty_banks)) faulty_banks = '0;
+    faulty_banks = faulty_banks & ((32'h1 << NUM_BANKS) - 1);
     ev_period_ns = EV_PERIOD_NS;
     void'($urandom(seed));
     note($sformatf("core clock %0.3f ns, %0d banks, seed %0d", clk_period_ns, NUM_BANKS, seed));
 
+    // Start the spi run in test mode, with the clocks held until its reset
+    if (test_name == "spi") begin
+      test_mode = 1'b1;
+      core_clock_stopped = 1'b1;
+      ev_clock_stopped = 1'b1;
+    end
     fork
       run_core_clock();
       run_event_clock();
@@ -2016,6 +2197,7 @@ module ezhou_hist_tb;
       watchdog();
     join_none
 
+    if (test_name == "spi") test_mode_power_up();
     power_on_reset();
     note("reset released");
     if (test_name != "spi") wait_idle(200.0);
