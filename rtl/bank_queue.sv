@@ -62,7 +62,9 @@ module bank_queue
 
   // Check that the credits bound the fill
   always @(posedge clk) begin
-    assert (!(push && !pop && fill == (POINTER_WIDTH + 1)'(QUEUE_DEPTH)));
+    if (rst_n) begin
+      assert (!(push && !pop && fill == (POINTER_WIDTH + 1)'(QUEUE_DEPTH)));
+    end
   end
 
 endmodule
