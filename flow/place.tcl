@@ -36,8 +36,17 @@ if {$setup_problems > 0} {
   utl::error FLW 30 "check_setup reported $setup_problems problems (see the log above)"
 }
 
-# Global placement, timing driven
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Global placement, timing driven, without region guidance
+# The placer already sets each bank's logic in front of its SRAM. A fence holding the front end's
+# and addresser's flops at the channel's west end lengthened the wires and failed legalization.
+# Buffers that placement sizes for its early, spread-out positions are not kept: repair sizes
+# them for the final ones.
+global_placement -timing_driven -keep_resize_below_overflow 0 \
+  -timing_driven_net_weight_max $place_net_weight_max \
+  -density $place_density -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by placed location
+source flow/scan.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -54,6 +63,18 @@ repair_design
 foreach {object value} $case_analysis_lifted {
   set_case_analysis $value $object
 }
+report_design_area
+
+# Cut the scan data inputs in func
+# OpenSTA times the setup check of every SCD pin, though its condition needs the scan enable,
+# which func holds low. Each clk chain head would show the event port's input delay against clk,
+# and repair would chase it.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] \
+  -filter "lib_pin_name == SCD"]
+set_false_path -to $scan_data_pins
+
+# Repair setup
+repair_timing -setup
 report_design_area
 
 # Legalize
@@ -84,16 +105,46 @@ foreach net [list $power_net $ground_net] {
 }
 
 # Report placed timing in func at the slow corner
+# The figures are given with the scan data inputs cut, as repaired, and as the constraints stand.
 set timing_report $report_dir/4_place_timing.rpt
+set report [open $timing_report w]
+puts $report "Placed timing in func at the $setup_corner corner"
+foreach label {"scan data inputs cut" "as constrained"} {
+  if {$label eq "as constrained"} {
+    unset_path_exceptions -to $scan_data_pins
+  }
+  set line [format "%s: worst slack %.3f ns, total negative slack %.3f ns" $label \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
+  puts $line
+  puts $report $line
+}
+close $report
+set_false_path -to $scan_data_pins
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_worst_slack -max -digits 3 > $timing_report
-report_tns -digits 3 >> $timing_report
 report_checks -path_delay max -corner $setup_corner -group_path_count 5 -endpoint_path_count 1 \
   -sort_by_slack -format end >> $timing_report
 report_checks -path_delay max -corner $setup_corner -group_path_count 10 -endpoint_path_count 1 \
   -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_drv.rpt
-report_design_area > $report_dir/4_place_area.rpt
+utl::teeStringBegin
+report_design_area
+set area_line [string trim [utl::teeStringEnd]]
+
+# Report the placed wire length
+set hpwl 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+    set box [$net getTermBBox]
+    incr hpwl [expr {[$box dx] + [$box dy]}]
+  }
+}
+set hpwl_line [format "placed HPWL %.0f um over signal and clock nets" \
+  [expr {$hpwl / double([$block getDbUnitsPerMicron])}]]
+puts $hpwl_line
+set report [open $report_dir/4_place_area.rpt w]
+puts $report $area_line
+puts $report $hpwl_line
+close $report
 
 save_stage 4_place

@@ -21,5 +21,16 @@ $moved setLocation [$left xMax] [[$moved getBBox] yMin]
 $moved setPlacementStatus FIRM
 puts "break_floorplan: [$moved getName] now abuts [[dict get $banks 0] getName]"
 
+# Cut one scan chain by looping a flop's scan input to its own output
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect [[$inst findITerm Q] getNet]
+    puts "break_floorplan: [$inst getName] now shifts into itself"
+    break
+  }
+}
+
 file mkdir $build_dir/selftest
 write_db $build_dir/selftest/4_place_abutted.odb

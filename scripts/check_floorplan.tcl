@@ -7,9 +7,10 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_d
 
 # Targets of the plan
 set utilization_tolerance 0.02
+set banks_per_strip 5
 set min_neighbour_gap 5.0
-set centre_gap 100.0
 set min_halo 5.0
+set clock_pad_offset_max 1.0
 set edge_of_port {
   ev_data west ev_valid west ev_clk west ev_afull west
   ro_data east ro_valid east ro_ready east ro_clk east
@@ -22,6 +23,10 @@ set supplies_of_edge {
   north {sg13g2_IOPadVdd 2 sg13g2_IOPadVss 2 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
   south {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
 }
+set domain_of_pad {u_pad_clk clk u_pad_ev_clk ev_clk u_pad_jtag_tck tck}
+
+# Flops allowed off the chains, with the reason
+# None: every flop, synchronizer first stages included, is on a chain.
 set scan_exceptions {}
 
 puts "check_floorplan: reading $database"
@@ -119,8 +124,25 @@ foreach inst $macros {
 }
 set north [lmap entry [lsort -integer -index 0 $north] {lindex $entry 1}]
 set south [lmap entry [lsort -integer -index 0 $south] {lindex $entry 1}]
-result [expr {[llength $north] == 4 && [llength $south] == 4}] strips \
-  "[llength $north] macros north, [llength $south] south"
+result [expr {[llength $north] == $banks_per_strip && [llength $south] == $banks_per_strip}] strips \
+  "[llength $north] macros north, [llength $south] south, plan $banks_per_strip each"
+
+# Strip ends flush with the core's west and east edges, strips against the north and south edges
+foreach {name strip edge_y} [list north $north [$core yMax] south $south [$core yMin]] {
+  set first [[lindex $strip 0] getBBox]
+  set last [[lindex $strip end] getBBox]
+  set west_gap [um [expr {[$first xMin] - [$core xMin]}]]
+  set east_gap [um [expr {[$core xMax] - [$last xMax]}]]
+  set edge_gap 0.0
+  foreach inst $strip {
+    set box [$inst getBBox]
+    set gap [um [expr {$name eq "north" ? $edge_y - [$box yMax] : [$box yMin] - $edge_y}]]
+    set edge_gap [expr {max($edge_gap, $gap)}]
+  }
+  result [expr {$west_gap < 0.01 && $east_gap < 0.01 && $edge_gap < 0.01}] strip_ends \
+    [format "%s strip %.3f um from the west edge, %.3f um from the east edge, %.3f um from its own edge" \
+      $name $west_gap $east_gap $edge_gap]
+}
 
 # Orientation, with the pins toward the channel
 foreach {strip orient} [list $north R0 $south MX] {
@@ -144,19 +166,13 @@ foreach {strip orient} [list $north R0 $south MX] {
   }
 }
 
-# Gaps between neighbours, their blockages, and the centre gaps
+# Gaps between neighbours and their blockages
 set blockages [$block getBlockages]
 foreach strip [list $north $south] {
   for {set i 0} {$i < [llength $strip] - 1} {incr i} {
     set left [[lindex $strip $i] getBBox]
     set right [[lindex $strip [expr {$i + 1}]] getBBox]
     set gap [um [expr {[$right xMin] - [$left xMax]}]]
-    if {$i == 1} {
-      result [expr {abs($gap - $centre_gap) < 0.5}] centre_gap \
-        [format "%s to %s: %.3f um, plan %.0f um" [[lindex $strip $i] getName] \
-          [[lindex $strip [expr {$i + 1}]] getName] $gap $centre_gap]
-      continue
-    }
     result [expr {$gap >= $min_neighbour_gap}] macro_spacing \
       [format "%s to %s: %.3f um, at least %.1f um" [[lindex $strip $i] getName] \
         [[lindex $strip [expr {$i + 1}]] getName] $gap $min_neighbour_gap]
@@ -270,11 +286,11 @@ foreach pad $pads {
 result [expr {[llength $abutting] == 0}] supply_pad_fillers \
   "[expr {[llength $abutting] ? [join $abutting {, }] : {no supply pad abuts another pad}}]"
 
-# Clock pads: ev_clk and ro_clk in the middle of their rows, clk above the north centre gap
+# Clock pads: ev_clk and ro_clk in the middle of their rows, clk at the centre of the north edge
 proc pad_of_port {port} {
   set block [ord::get_db_block]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
       return [$iterm getInst]
     }
   }
@@ -297,17 +313,16 @@ foreach {port edge} {ev_clk west ro_clk east} {
   result [expr {abs($above - $below) <= 1}] clock_pads "$port has $below pads below and $above above"
 }
 set clock_box [[pad_of_port clk] getBBox]
-set gap_left [[lindex $north 1] getBBox]
-set gap_right [[lindex $north 2] getBBox]
 set clock_centre [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-result [expr {$clock_centre > [$gap_left xMax] && $clock_centre < [$gap_right xMin]}] clock_pads \
-  [format "clk pad centre at x %.1f um, north centre gap %.1f to %.1f um" \
-    [um $clock_centre] [um [$gap_left xMax]] [um [$gap_right xMin]]]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+result [expr {abs([um [expr {$clock_centre - $core_centre}]]) <= $clock_pad_offset_max}] clock_pads \
+  [format "clk pad centre at x %.1f um, core centre %.1f um" [um $clock_centre] [um $core_centre]]
 
-# Scan: every flop a scan flop, and the chains once stitched
-# A placeholder ties SCD to the flop's own Q until the chains are stitched, so the source of each
-# SCD is traced back through repair buffers: a chain starts where that source is not a scan flop.
-proc scan_source {net} {
+# Scan: every flop a scan flop, stitched into the planned chains
+# Sources are traced back through repair buffers. Each chain must start at the core-side pin of
+# an ev_data[15:0] pad, end on the test input (A1, selected by test_mode) of the mux ahead of the
+# ro_data pad of the same bit, shift on one clock, and take its falling-edge flops first.
+proc driver_of {net} {
   while {$net ne "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -326,35 +341,222 @@ proc scan_source {net} {
   }
   return NULL
 }
+
+# Trace a clock pin to its pad, counting inversions
+# Buffers, inverters and clock gates pass the clock; the test clock mux passes its A1 input,
+# which test mode selects, and a divider register passes its own clock.
+proc clock_root {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_IOPadIn {
+        return [list [$inst getName] $inversions]
+      }
+      sg13g2_buf_* {
+        set iterm [$inst findITerm A]
+      }
+      sg13g2_inv_* {
+        set iterm [$inst findITerm A]
+        incr inversions
+      }
+      sg13g2_slgcp_* -
+      sg13g2_sdf* -
+      sg13g2_df* {
+        set iterm [$inst findITerm CLK]
+      }
+      sg13g2_mux2_* {
+        set iterm [$inst findITerm A1]
+      }
+      default {
+        return [list "$master [$inst getName]" $inversions]
+      }
+    }
+  }
+  return [list NULL $inversions]
+}
+
 set plain {}
 set scan_masters [dict values $scan_twins]
-set looped 0
-set chain_heads 0
+set scan_flops {}
 foreach inst $flops {
-  set master [[$inst getMaster] getName]
-  if {$master ni $scan_masters} {
-    if {[$inst getName] ni $scan_exceptions} {
-      lappend plain [$inst getName]
-    }
-    continue
-  }
-  set source [scan_source [[$inst findITerm SCD] getNet]]
-  if {$source eq "NULL"} {
-    incr chain_heads
-  } elseif {[[$source getInst] getName] eq [$inst getName]} {
-    incr looped
-  } elseif {[[[$source getInst] getMaster] getName] ni $scan_masters} {
-    incr chain_heads
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    lappend scan_flops $inst
+  } elseif {[$inst getName] ni $scan_exceptions} {
+    lappend plain [$inst getName]
   }
 }
 result [expr {[llength $plain] == 0}] scan_flops \
   "[llength $flops] flip-flops, [llength $plain] without scan[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
-if {$looped == [llength $flops]} {
-  puts "NOTE scan_chains: not stitched yet, every SCD takes its own Q; $scan_chains chains are planned"
-} else {
-  result [expr {$chain_heads == $scan_chains && $looped == 0}] scan_chains \
-    "$chain_heads chains, plan $scan_chains; $looped flops still loop to themselves"
+
+# Link each flop to the one ahead of it
+set successor [dict create]
+set head_of_bit [dict create]
+set looped 0
+set forks {}
+set strays {}
+foreach inst $scan_flops {
+  set name [$inst getName]
+  set source [driver_of [[$inst findITerm SCD] getNet]]
+  if {$source eq "NULL"} {
+    lappend strays "$name has no scan input"
+    continue
+  }
+  set from [$source getInst]
+  if {[[$from getMaster] getName] in $scan_masters && [[$source getMTerm] getName] eq "Q"} {
+    if {[$from getName] eq $name} {
+      incr looped
+    } elseif {[dict exists $successor [$from getName]]} {
+      lappend forks [$from getName]
+    } else {
+      dict set successor [$from getName] $name
+    }
+  } elseif {[regexp {^u_pad_ev_data_([0-9]+)$} [$from getName] -> bit] && $bit < 16
+            && [[$source getMTerm] getName] eq "p2c"} {
+    if {[dict exists $head_of_bit $bit]} {
+      lappend forks [$from getName]
+    } else {
+      dict set head_of_bit $bit $name
+    }
+  } else {
+    lappend strays "$name takes its scan input from [$from getName]"
+  }
 }
+
+if {$looped == [llength $scan_flops]} {
+  result 0 scan_chains "not stitched, every SCD takes its own Q; $scan_chains chains are planned"
+} else {
+  # Find each bit's chain end at its test mux
+  set problems {}
+  set tail_of_bit [dict create]
+  for {set bit 0} {$bit < $scan_chains} {incr bit} {
+    set pad [$block findInst u_pad_ro_data_$bit]
+    set mux [expr {$pad eq "NULL" ? "NULL" : [driver_of [[$pad findITerm c2p] getNet]]}]
+    if {$mux eq "NULL" || ![string match sg13g2_mux2_* [[[$mux getInst] getMaster] getName]]} {
+      lappend problems "ro_data\[$bit\] has no test mux"
+      continue
+    }
+    set source [driver_of [[[$mux getInst] findITerm A1] getNet]]
+    if {$source ne "NULL" && [[[$source getInst] getMaster] getName] in $scan_masters} {
+      dict set tail_of_bit $bit [[$source getInst] getName]
+    } else {
+      lappend problems "scan_out\[$bit\] is not driven by a scan flop"
+    }
+  }
+
+  # Walk each chain from its head
+  set on_chain [dict create]
+  set lengths {}
+  set domains_seen {}
+  set flop_of [dict create]
+  foreach inst $scan_flops {
+    dict set flop_of [$inst getName] $inst
+  }
+  foreach bit [lsort -integer [dict keys $head_of_bit]] {
+    set name [dict get $head_of_bit $bit]
+    set chain_domains {}
+    set rising_seen 0
+    set length 0
+    set last $name
+    while {$name ne ""} {
+      if {[dict exists $on_chain $name]} {
+        lappend problems "chain $bit meets $name twice"
+        break
+      }
+      dict set on_chain $name $bit
+      incr length
+      lassign [clock_root [[dict get $flop_of $name] findITerm CLK]] root inversions
+      set domain [expr {[dict exists $domain_of_pad $root] ? [dict get $domain_of_pad $root] : "unknown ($root)"}]
+      if {$domain ni $chain_domains} {
+        lappend chain_domains $domain
+      }
+      if {$inversions % 2} {
+        if {$rising_seen} {
+          lappend problems "chain $bit has falling-edge $name after a rising-edge flop"
+        }
+      } else {
+        set rising_seen 1
+      }
+      set last $name
+      set name [expr {[dict exists $successor $name] ? [dict get $successor $name] : ""}]
+    }
+    if {![dict exists $tail_of_bit $bit] || [dict get $tail_of_bit $bit] ne $last} {
+      lappend problems "chain $bit ends on $last, not at scan_out\[$bit\]"
+    }
+    if {[string match $scan_first_stage_pattern $last]} {
+      lappend problems "chain $bit ends on synchronizer first stage $last"
+    }
+    foreach pattern $scan_tail_avoided {
+      if {[string match $pattern $last]} {
+        lappend problems "chain $bit ends on $last"
+      }
+    }
+    if {[llength $chain_domains] != 1} {
+      lappend problems "chain $bit shifts on [join $chain_domains {, }]"
+    }
+    lappend lengths $length
+    lappend domains_seen "$bit:[join $chain_domains /]:$length"
+  }
+  set missing {}
+  foreach inst $scan_flops {
+    if {![dict exists $on_chain [$inst getName]] && [$inst getName] ni $scan_exceptions} {
+      lappend missing [$inst getName]
+    }
+  }
+  foreach item $strays {
+    lappend problems $item
+  }
+  foreach item $forks {
+    lappend problems "$item feeds more than one scan input"
+  }
+  if {[llength $missing] > 0} {
+    lappend problems "[llength $missing] flops on no chain, first [lindex $missing 0]"
+  }
+  if {$looped > 0} {
+    lappend problems "$looped flops loop to themselves"
+  }
+  set count [dict size $head_of_bit]
+  set on [dict size $on_chain]
+  result [expr {$count == $scan_chains && [llength $problems] == 0}] scan_chains \
+    [format "%d chains, plan %d; %d of %d scan flops on them, %d listed off; length %s to %s%s" \
+      $count $scan_chains $on [llength $scan_flops] [llength $scan_exceptions] \
+      [expr {$count ? [tcl::mathfunc::min {*}$lengths] : 0}] [expr {$count ? [tcl::mathfunc::max {*}$lengths] : 0}] \
+      [expr {[llength $problems] ? "; [llength $problems] problems, first: [lindex $problems 0]" : ""}]]
+  puts "NOTE scan_chains: bit:clock:length [join $domains_seen { }]"
+  foreach problem [lrange $problems 0 9] {
+    puts "  $problem"
+  }
+}
+
+# Scan enable on every SCE pin, flops and clock gates alike
+set enable_driver [driver_of [$block findNet scan_en]]
+set off_enable {}
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL"} {
+    continue
+  }
+  set driver [driver_of [$sce getNet]]
+  if {$enable_driver eq "NULL" || $driver eq "NULL" || [$driver getInst] ne [$enable_driver getInst]} {
+    lappend off_enable [$inst getName]
+  }
+}
+result [expr {$enable_driver ne "NULL" && [llength $off_enable] == 0}] scan_enable \
+  [expr {[llength $off_enable] ? "[llength $off_enable] SCE pins off the scan_en net, first [lindex $off_enable 0]" : "every SCE pin on the scan_en net"}]
 
 # Routing layers
 set tech [ord::get_db_tech]

@@ -44,82 +44,91 @@ set east_pads {
 }
 
 # North and south pads by offset of their centres from the core centre
-# The signal pads sit together above and below the strips' centre gaps, through which
-# their nets reach the channel, with clk exactly above the north gap.
+# The signal pads sit together about the centre, above and below the middle bank of each
+# strip, whose Metal5 channels between the SRAM straps carry their nets and the clock trunk
+# to the channel. The supply pads spread over the rest of the edge.
 set north_pads {
-  IOVDD     -1400
-  VDD       -1000
-  VSS        -600
+  IOVDD     -1700
+  VDD       -1200
+  VSS        -700
   spi_sclk   -270
   spi_cs_n   -180
   spi_mosi    -90
   clk           0
   spi_miso     90
   rst_n       180
-  VSS         600
-  VDD        1000
-  IOVSS      1400
+  VSS         700
+  VDD        1200
+  IOVSS      1700
 }
 set south_pads {
-  IOVDD       -1200
-  VDD          -700
+  IOVDD       -1500
+  VDD          -850
   jtag_trst_n  -225
   jtag_tms     -135
   jtag_tck      -45
   jtag_tdi       45
   jtag_tdo      135
   test_mode     225
-  VSS           700
-  IOVSS        1200
+  VSS           850
+  IOVSS        1500
 }
 
 # SRAM strips
+# Two strips of five, flush with the core's west and east edges, with 5 um gaps between
+# neighbours and no centre gap.
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
-set banks_per_strip 4
+set banks_per_strip 5
 set neighbour_gap 5.0
-set centre_gap 100.0
-set strip_end_margin 46.0
-set strip_width [expr {$banks_per_strip * $sram_width + ($banks_per_strip - 2) * $neighbour_gap + $centre_gap}]
+set strip_width [expr {$banks_per_strip * $sram_width + ($banks_per_strip - 1) * $neighbour_gap}]
 
 # Halo from the macros to the rows
 set halo_x 10.0
 set halo_y 15.0
 
-# Core outline
-# The width follows the strips. The height is the first plan's until the netlist is frozen,
-# and then is set from the utilization target, never below what the west pads need.
+# Find the row site
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} {
     break
   }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width_plan [expr {$strip_width + 2 * $strip_end_margin}]
-set core_height_plan 2700.0
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+
+# Core width from the strips, in whole sites
+set core_sites [expr {int(ceil($strip_width * $dbu / $site_dbu - 1e-6))}]
+set core_width [expr {$core_sites * $site_dbu / double($dbu)}]
+
+# Core height from the west pads, in whole rows
+# The west row holds its pads with at least a 1 um filler between neighbours and at both ends,
+# and spans the core height plus the two ring gaps.
 set io_filler_min 1.0
 set west_count [llength $west_pads]
 set core_height_pads [expr {$west_count * $pad_width + ($west_count + 1) * $io_filler_min - 2 * $ring_gap}]
-if {$core_height_plan < $core_height_pads} {
-  utl::error FLW 16 "core height $core_height_plan um is below the $core_height_pads um that the west pads need"
-}
-set die_width [expr {round($core_width_plan + 2 * $pad_margin)}]
-set die_height [expr {round($core_height_plan + 2 * $pad_margin)}]
+set core_rows [expr {int(ceil($core_height_pads * $dbu / $row_dbu - 1e-6))}]
+set core_height [expr {$core_rows * $row_dbu / double($dbu)}]
 
-# Snap the core to the rows
-set core_llx [expr {ceil($pad_margin / $site_width) * $site_width}]
-set core_lly [expr {ceil($pad_margin / $row_height) * $row_height}]
-set core_urx [expr {floor(($die_width - $pad_margin) / $site_width) * $site_width}]
-set core_ury [expr {$core_lly + floor($core_height_plan / $row_height) * $row_height}]
-set core_width [expr {$core_urx - $core_llx}]
-set core_height [expr {$core_ury - $core_lly}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (west pads need %.2f um)" \
-  $die_width $die_height $core_width $core_height $core_height_pads]
+# Snap the core to the rows and size the die around it
+set core_llx [expr {int(ceil($pad_margin * $dbu / $site_dbu)) * $site_dbu / double($dbu)}]
+set core_lly [expr {int(ceil($pad_margin * $dbu / $row_dbu)) * $row_dbu / double($dbu)}]
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_width [expr {ceil($core_urx + $pad_margin)}]
+set die_height [expr {ceil($core_ury + $pad_margin)}]
+puts [format "floorplan: core width %.2f um, %d sites for the strips' %.2f um (%d x %.2f + %d x %.1f um)" \
+  $core_width $core_sites $strip_width $banks_per_strip $sram_width [expr {$banks_per_strip - 1}] $neighbour_gap]
+puts [format "floorplan: core height %.2f um, %d rows for the %d west pads' %.2f um" \
+  $core_height $core_rows $west_count $core_height_pads]
+puts [format "floorplan: die %.2f x %.2f um, core (%.2f, %.2f) to (%.2f, %.2f) um" \
+  $die_width $die_height $core_llx $core_lly $core_urx $core_ury]
 
-# Report the height that the utilization target asks for
+# Estimate the utilization
+# Repair, the clock tree and the spare cells add to the netlist's cells. The figure is
+# derived again from the frozen netlist at RTL freeze.
+set cell_growth 1.12
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -128,10 +137,13 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_area [expr {2 * $banks_per_strip * $sram_width * $sram_height}]
-set height_for_target [expr {($cell_area + $macro_area) / $utilization_target / $core_width}]
-puts [format "floorplan: %.0f um2 of cells and %.0f um2 of macros fill %.1f%% of this core; %.0f%% would need a core %.0f um tall" \
-  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {100 * $utilization_target}] $height_for_target]
+set core_area [expr {$core_width * $core_height}]
+set utilization_netlist [expr {($cell_area + $macro_area) / $core_area}]
+set utilization_estimate [expr {($cell_growth * $cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells %.0f um2 in the netlist, about %.0f um2 with repair, tree and spares; macros %.0f um2; core %.0f um2" \
+  $cell_area [expr {$cell_growth * $cell_area}] $macro_area $core_area]
+puts [format "floorplan: utilization %.1f%% with the netlist, about %.1f%% estimated, target %.0f%%" \
+  [expr {100 * $utilization_netlist}] [expr {100 * $utilization_estimate}] [expr {100 * $utilization_target}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -278,21 +290,23 @@ if {[llength $banks] != 2 * $banks_per_strip} {
 
 # Place the strips
 # The macros are set by odb, since place_macro moves them onto the Metal2 tracks and so
-# narrows the gaps between neighbours.
-# Banks 0 to 3 go west to east along the north edge in R0, pins facing south; banks 4 to 7
+# narrows the gaps between neighbours. The core's rounding to sites goes into the gaps,
+# so that both strips end flush with the core's west and east edges.
+# Banks 0 to 4 go west to east along the north edge in R0, pins facing south; banks 5 to 9
 # along the south edge in MX, pins facing north, so every pin edge faces the channel.
-set strip_llx [expr {$core_llx + round(($core_width - $strip_width) / 2.0 / $site_width) * $site_width}]
-set grid 0.005
-set bank_x {}
-set x $strip_llx
-for {set i 0} {$i < $banks_per_strip} {incr i} {
-  lappend bank_x [expr {round($x / $grid) * $grid}]
-  set x [expr {$x + $sram_width + ($i == $banks_per_strip / 2 - 1 ? $centre_gap : $neighbour_gap)}]
+set grid [expr {round(0.005 * $dbu)}]
+set llx [expr {round($core_llx * $dbu)}]
+set urx [expr {round($core_urx * $dbu)}]
+set sram_dbu [$sram getWidth]
+set gap_dbu [expr {($urx - $llx - $banks_per_strip * $sram_dbu) / ($banks_per_strip - 1) / $grid * $grid}]
+if {$gap_dbu < round($neighbour_gap * $dbu)} {
+  utl::error FLW 17 "the core leaves [expr {$gap_dbu / double($dbu)}] um between neighbours, under $neighbour_gap um"
 }
-set north_y [expr {round(($core_ury - $sram_height) / $grid) * $grid}]
-set south_y $core_lly
+set north_y [expr {(round($core_ury * $dbu) - [$sram getHeight]) / $grid * $grid}]
+set south_y [expr {round($core_lly * $dbu)}]
 for {set i 0} {$i < 2 * $banks_per_strip} {incr i} {
-  set x [lindex $bank_x [expr {$i % $banks_per_strip}]]
+  set position [expr {$i % $banks_per_strip}]
+  set x [expr {$llx + $position * ($sram_dbu + $gap_dbu)}]
   if {$i < $banks_per_strip} {
     set y $north_y
     set orient R0
@@ -302,17 +316,19 @@ for {set i 0} {$i < 2 * $banks_per_strip} {incr i} {
   }
   set inst [$block findInst [lindex $banks $i]]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "bank %d: %s at (%.3f, %.3f) %s" $i [$inst getName] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient]
 }
+puts [format "floorplan: %.3f um between neighbours, strips end %.3f um from the core's east edge" \
+  [expr {$gap_dbu / double($dbu)}] \
+  [expr {($urx - [[[$block findInst [lindex $banks [expr {$banks_per_strip - 1}]]] getBBox] xMax]) / double($dbu)}]]
 
-# Block placement in the narrow gaps between neighbours
+# Block placement in the gaps between neighbours
 for {set i 0} {$i < 2 * $banks_per_strip} {incr i} {
-  set position [expr {$i % $banks_per_strip}]
-  if {$position == $banks_per_strip - 1 || $position == $banks_per_strip / 2 - 1} {
+  if {$i % $banks_per_strip == $banks_per_strip - 1} {
     continue
   }
   set left [[$block findInst [lindex $banks $i]] getBBox]

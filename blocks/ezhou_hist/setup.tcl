@@ -77,12 +77,33 @@ set scan_twins {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
+
+# Scan chains
+# Chain b runs from the ev_data[b] pad to the test mux ahead of the ro_data[b] pad, on one shift
+# clock. In shift the test clock mux runs the readout registers on clk, so they join the clk
+# chains. The event and JTAG chains keep fixed bits, which the shift constraints can name.
 set scan_chains 16
+set scan_clock_of {clk clk ro_div_clk clk ev_clk ev_clk tck tck}
+set scan_bits_of {
+  tck    {0}
+  ev_clk {13 14}
+  clk    {1 2 3 4 5 6 7 8 9 10 11 12 15}
+}
+set scan_first_stage_pattern {*.stage1_reg}
+
+# Flops that never end a chain
+# An event FIFO word is read under a one-period bound to clk, which would also cover its path to
+# a scan output.
+set scan_tail_avoided {*.u_fifo.memory*}
 
 # Supplies
 set power_net VDD
 set ground_net VSS
 
 # Placement
-set place_density 0.60
+# A density limit of 0.75 and a weight of up to 5 on critical nets keep the addresser's
+# bank divide compact. At 0.60 and the default weight it spread, and missed setup by 2.4 ns
+# after repair.
+set place_density 0.75
+set place_net_weight_max 5
 set utilization_target 0.53
