@@ -31,7 +31,21 @@ module addresser
 );
 
   localparam int INFLIGHT_WIDTH = $clog2(SKID_DEPTH + 1);
-  localparam int ROW_WIDTH = BIN_WIDTH - 7;
+
+  // Bin split by half the bank count
+  localparam int HALF_BANKS = NUM_BANKS / 2;
+  localparam int PLANE_QUOTIENT_WIDTH = $clog2(511 / HALF_BANKS + 1);
+  localparam int REMAINDER_WIDTH = $clog2(HALF_BANKS);
+  localparam int ROW_QUOTIENT_WIDTH = PLANE_QUOTIENT_WIDTH + 7;
+  localparam int LOCAL_WIDTH = REMAINDER_WIDTH + 7;
+  localparam int RESIDUAL_WIDTH = 2 * REMAINDER_WIDTH + 1;
+  localparam int LOW_PRODUCT_WIDTH = PLANE_QUOTIENT_WIDTH + 3;
+  localparam int HIGH_PRODUCT_WIDTH = PLANE_QUOTIENT_WIDTH + 4;
+
+  // Require an even bank count, which the bin split relies on
+  if (NUM_BANKS % 2 != 0) begin : gen_bank_check
+    $error("addresser: NUM_BANKS must be even");
+  end
 
   // Skid space
   logic                      dequeue_in;
@@ -94,34 +108,49 @@ module addresser
   logic [7:0] s3_plane_step;
 
   // Stage 3 logic
-  logic [6:0] radial;
-  logic       view_drop;
-  logic [8:0] plane;
+  logic [6:0]                      radial;
+  logic                            view_drop;
+  logic [8:0]                      plane;
+  logic [PLANE_QUOTIENT_WIDTH-1:0] plane_quotient;
+  logic [REMAINDER_WIDTH-1:0]      plane_remainder;
+  logic [5:0]                      view_offset;
 
-  // Stage 4: plane, view offset and radial bin
-  logic       s4_valid;
-  logic       s4_drop;
-  logic       s4_prompt;
-  logic [8:0] s4_plane;
-  logic [5:0] s4_view_offset;
-  logic [6:0] s4_radial;
+  // Stage 4: plane and view offset split by half the bank count, radial bin
+  logic                            s4_valid;
+  logic                            s4_drop;
+  logic                            s4_prompt;
+  logic [PLANE_QUOTIENT_WIDTH-1:0] s4_plane_quotient;
+  logic [REMAINDER_WIDTH-1:0]      s4_plane_remainder;
+  logic [5:0]                      s4_offset_quotient;
+  logic [REMAINDER_WIDTH-1:0]      s4_offset_remainder;
+  logic [6:0]                      s4_radial;
 
-  // Stage 5: partial products of plane times view count
-  logic        s5_valid;
-  logic        s5_drop;
-  logic        s5_prompt;
-  logic [11:0] s5_row_low;
-  logic [12:0] s5_row_high;
-  logic [5:0]  s5_view_offset;
-  logic [6:0]  s5_radial;
-  logic [6:0]  view_count;
+  // View count and its split by half the bank count
+  logic [6:0]                 window_views;
+  logic [6:0]                 view_count;
+  logic [6:0]                 view_quotient;
+  logic [REMAINDER_WIDTH-1:0] view_remainder;
+
+  // Stage 4 logic
+  logic [RESIDUAL_WIDTH-1:0] residual;
+  logic [7:0]                quotient_rest;
+
+  // Stage 5: partial products of the row quotient, and the row remainder
+  logic                            s5_valid;
+  logic                            s5_drop;
+  logic                            s5_prompt;
+  logic [LOW_PRODUCT_WIDTH-1:0]    s5_quotient_low;
+  logic [HIGH_PRODUCT_WIDTH-1:0]   s5_quotient_high;
+  logic [7:0]                      s5_quotient_rest;
+  logic [REMAINDER_WIDTH-1:0]      s5_row_remainder;
+  logic [6:0]                      s5_radial;
 
   // Stage 5 logic
-  logic [15:0]            row;
-  logic                   capacity_drop;
-  logic [BIN_WIDTH-1:0]   bin;
-  logic [BANK_WIDTH-1:0]  bank;
-  logic [INDEX_WIDTH-1:0] index;
+  logic [ROW_QUOTIENT_WIDTH-1:0] row_quotient;
+  logic                          capacity_drop;
+  logic [LOCAL_WIDTH-1:0]        local_bin;
+  logic [BANK_WIDTH-1:0]         bank;
+  logic [INDEX_WIDTH-1:0]        index;
 
   // Register the skid space returned by the dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,6 +284,13 @@ module addresser
   // Add the segment base to the plane
   assign plane = s3_segment_zero ? {4'b0000, s3_ring_sum} : {s3_plane_step, 1'b0} + {1'b0, s3_plane_tail};
 
+  // Split the plane and the view offset by half the bank count.
+  // The row quotient and remainder are built from these parts instead of dividing the row, because a
+  // divider after the row sum does not fit the cycle at 10 banks.
+  assign plane_quotient = PLANE_QUOTIENT_WIDTH'(plane / 9'(HALF_BANKS));
+  assign plane_remainder = REMAINDER_WIDTH'(plane % 9'(HALF_BANKS));
+  assign view_offset = s3_view - view_lo;
+
   // Register stage 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,22 +303,39 @@ module addresser
   always_ff @(posedge clk) begin
     s4_drop <= s3_drop || view_drop;
     s4_prompt <= s3_prompt;
-    s4_plane <= plane;
-    s4_view_offset <= s3_view - view_lo;
+    s4_plane_quotient <= plane_quotient;
+    s4_plane_remainder <= plane_remainder;
+    s4_offset_quotient <= view_offset / 6'(HALF_BANKS);
+    s4_offset_remainder <= REMAINDER_WIDTH'(view_offset % 6'(HALF_BANKS));
     s4_radial <= radial;
   end
 
-  // Derive the view count from the configuration.
-  // The window is frozen while a frame runs, so this register settles long before an event arrives.
+  // Derive the view count and its split from the configuration.
+  // The window is frozen while a frame runs, so these registers settle long before an event arrives.
+  assign window_views = {1'b0, view_hi} - {1'b0, view_lo} + 7'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       view_count <= '0;
+      view_quotient <= '0;
+      view_remainder <= '0;
     end else begin
-      view_count <= {1'b0, view_hi} - {1'b0, view_lo} + 7'd1;
+      view_count <= window_views;
+      view_quotient <= window_views / 7'(HALF_BANKS);
+      view_remainder <= REMAINDER_WIDTH'(window_views % 7'(HALF_BANKS));
     end
   end
 
-  // Split the plane times view count product over stage 5
+  // Sum the remainder terms of the row
+  assign residual = RESIDUAL_WIDTH'(s4_plane_remainder * view_remainder) + RESIDUAL_WIDTH'(s4_offset_remainder);
+
+  // Sum the small terms of the row quotient
+  assign quotient_rest = 8'(s4_plane_remainder * view_quotient) + 8'(s4_offset_quotient)
+                       + 8'(residual / RESIDUAL_WIDTH'(HALF_BANKS));
+
+  // Register stage 5 with the row quotient in three parts.
+  // For K = NUM_BANKS / 2, plane = K*pq + pr, NV = K*nq + nr and v = K*vq + vr give the row quotient
+  // pq*NV + pr*nq + vq + (pr*nr + vr) div K and the row remainder (pr*nr + vr) mod K.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
@@ -294,25 +347,25 @@ module addresser
   always_ff @(posedge clk) begin
     s5_drop <= s4_drop;
     s5_prompt <= s4_prompt;
-    s5_row_low <= 12'(s4_plane * view_count[2:0]);
-    s5_row_high <= 13'(s4_plane * view_count[6:3]);
-    s5_view_offset <= s4_view_offset;
+    s5_quotient_low <= LOW_PRODUCT_WIDTH'(s4_plane_quotient * view_count[2:0]);
+    s5_quotient_high <= HIGH_PRODUCT_WIDTH'(s4_plane_quotient * view_count[6:3]);
+    s5_quotient_rest <= quotient_rest;
+    s5_row_remainder <= REMAINDER_WIDTH'(residual % RESIDUAL_WIDTH'(HALF_BANKS));
     s5_radial <= s4_radial;
   end
 
-  // Sum the row and check the capacity
-  assign row = {4'b0000, s5_row_low} + {s5_row_high, 3'b000} + {10'd0, s5_view_offset};
-  assign capacity_drop = (row >= 16'(CAPACITY_ROWS));
-  assign bin = {row[ROW_WIDTH-1:0], s5_radial};
+  // Sum the row quotient and check the capacity.
+  // The capacity is 128*K rows, so a quotient of 128 or more is exactly a row beyond the capacity.
+  assign row_quotient = ROW_QUOTIENT_WIDTH'(s5_quotient_low) + {s5_quotient_high, 3'b000}
+                      + ROW_QUOTIENT_WIDTH'(s5_quotient_rest);
+  assign capacity_drop = (row_quotient >= ROW_QUOTIENT_WIDTH'(CAPACITY_ROWS / HALF_BANKS));
 
-  // Split the bin into bank and index
-  if ((NUM_BANKS & (NUM_BANKS - 1)) == 0) begin : gen_bank_bits
-    assign bank = bin[BANK_WIDTH-1:0];
-    assign index = bin[BANK_WIDTH +: INDEX_WIDTH];
-  end else begin : gen_bank_divide
-    assign bank = BANK_WIDTH'(bin % BIN_WIDTH'(NUM_BANKS));
-    assign index = INDEX_WIDTH'(bin / BIN_WIDTH'(NUM_BANKS));
-  end
+  // Split the bin into bank and index.
+  // With row = K*q + r the bin 128*row + radial is NUM_BANKS*64*q + (128*r + radial), so q forms the
+  // upper index bits, and 128*r + radial alone gives the bank and the lower six index bits.
+  assign local_bin = {s5_row_remainder, s5_radial};
+  assign bank = BANK_WIDTH'(local_bin % LOCAL_WIDTH'(NUM_BANKS));
+  assign index = {row_quotient[6:0], 6'(local_bin / LOCAL_WIDTH'(NUM_BANKS))};
 
   // Register the update for the dispatcher hop as stage 6
   always_ff @(posedge clk or negedge rst_n) begin

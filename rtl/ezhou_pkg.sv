@@ -15,7 +15,6 @@ package ezhou_pkg;
 
   // Derived widths
   localparam int BANK_WIDTH = (NUM_BANKS > 1) ? $clog2(NUM_BANKS) : 1;
-  localparam int BIN_WIDTH = $clog2(NUM_BANKS * BINS_PER_BANK);
   localparam int INDEX_WIDTH = WORD_WIDTH + LANE_WIDTH;
 
   // Capacity in rows of 128 radial bins
