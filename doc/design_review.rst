@@ -45,7 +45,7 @@ that the covering run needs a database that does not exist yet.
        on a request toggle that changes after its own reset, acknowledged
        back to the TAP.
      - ``jtag``, gate-level runs from all ones
-     - Bench, every landing. Gate-level planned, first synthesis.
+     - Bench, every landing. Gate-level planned, full sign-off run.
    * - R3
      - One ``CTRL`` write ends the frame and requests a readout. An event
        accepted just before, or one from the sender's tail, reaches its bank
@@ -75,26 +75,31 @@ that the covering run needs a database that does not exist yet.
      - A ``core_rate`` run drives the event clock faster than the core. Each
        figure is taken over a steady window between equal FIFO states and
        printed to two decimals.
-     - ``workload``, ``core_rate``, ``single_bank``, sign-off goals
-     - Bench, every landing. Goals planned, first sign-off run.
+     - ``workload`` and ``core_rate`` with ``CNT_DROPPED`` = 0,
+       ``single_bank``, sign-off goals
+     - Bench and goals, every landing
    * - R6
      - At 7 banks the strip of four fixes the core at 3,340 x 2,620 um, and
        4.23 mm2 of macros and cells fill only 48.3% of it.
      - medium
-     - ``NUM_BANKS`` takes only 6, 8 or 10. At freeze the cell area is
-       checked against the floor that 53% needs, and the strip ends move to
-       the core edge if it falls short.
-     - Size count in runs/, floorplan check in CI
-     - Floorplan check in CI. Size count planned, first synthesis.
+     - ``NUM_BANKS`` takes only 6, 8 or 10. The first synthesis left the cell
+       area below the floor that 53% needs with strips of four, so the macros
+       were rearranged as two strips of five, flush with the core edges and
+       without a centre gap.
+     - The run record Trial synthesis and bank count, placed-utilization
+       check in CI
+     - Size count done. Utilization checked in CI, every landing.
    * - R7
      - Abutted macros join their Metal3 word lines at the shared edge, so one
        row's word line drives the neighbour's, and Metal1 shapes 0.12 um apart
        break the 0.18 um rule. Mirroring does not help.
      - high
-     - Neighbours keep 5 um gaps under placement blockages, and strip ends and
-       centre gaps keep a halo to the rows.
-     - Floorplan check in CI, DRC and LVS of the first full GDS
-     - Floorplan check in CI. DRC and LVS planned, first full GDS.
+     - Neighbours keep 5 um gaps under placement blockages, and the macros
+       keep a halo to the rows.
+     - Macro-spacing item of the floorplan check in CI, DRC and LVS of the
+       first full GDS
+     - Spacing checked in CI, every landing. DRC and LVS planned, first full
+       GDS.
    * - R8
      - With the SRAM clock balanced to the bank registers, every ``A_ADDR``,
        ``A_DIN`` and ``A_BM`` input misses hold by 0.9 to 1.06 ns at the slow
@@ -147,7 +152,7 @@ that the covering run needs a database that does not exist yet.
      - The arbiter clears every bank after core reset and after BIST, with the
        port closed and ``STATUS.CLEAR_BUSY`` set meanwhile.
      - ``reset_rst_n``, ``bist``, gate-level runs from random memory contents
-     - Bench, every landing. Gate-level planned, first synthesis.
+     - Bench, every landing. Gate-level planned, full sign-off run.
    * - R14
      - The throughput runs could count dropped events as updates and report a
        rate that the banks did not reach.
@@ -155,7 +160,7 @@ that the covering run needs a database that does not exist yet.
      - The ``workload`` and ``core_rate`` runs draw events only inside the
        view window and the capacity, require ``CNT_DROPPED`` = 0 and check
        ``CNT_UPDATES``.
-     - ``workload``, ``core_rate``
+     - ``workload`` and ``core_rate`` with ``CNT_DROPPED`` = 0
      - Bench, every landing
    * - R15
      - The end-of-tail report and the FIFO write pointer cross on separate
@@ -179,6 +184,6 @@ that the covering run needs a database that does not exist yet.
 
 Two points were noted without a change. The locked ceiling of 62,000 cells is
 twice the planned size, so the size check alone would admit far more. It only
-bounds synthesis settings, and the count is reported against 31,000. The
-readout outputs are about 0.3 ns short of hold at the fast corner until the
+bounds synthesis settings, and the count is reported against the planned size.
+The readout outputs are about 0.3 ns short of hold at the fast corner until the
 planned delay on the data is added, which the specification's budgets include.

@@ -190,7 +190,9 @@ Test mode and scan
 only from a tester. With ``test_mode`` high, ``ev_valid`` becomes the scan
 enable, ``ev_data[15:0]`` the 16 scan inputs and ``ro_data[15:0]`` the 16 scan
 outputs, and every reset synchronizer is bypassed so that ``rst_n`` acts
-directly. Memory BIST runs in functional mode with ``test_mode`` low.
+directly. The chains and the levels to hold while you shift are given in the
+Ezhou-HIST interface, section Test mode. Memory BIST runs in functional mode
+with ``test_mode`` low.
 
 
 Power pads and IR

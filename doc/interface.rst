@@ -10,11 +10,12 @@ delayed event. Between frames you read the sinogram out on the readout port,
 which clears it as it goes. You configure the chip over SPI, and you can test
 its memories with BIST, started from SPI or from the JTAG TAP.
 
-The parameter ``NUM_BANKS`` sets the number of banks. It is 8 in the built
-design and may also be 6 or 10. Each bank holds 8,192 bins, so the capacity is
-``NUM_BANKS * 8192`` bins (65,536 at 8 banks). Sizes that depend on the
-parameter are given as formulas of it. The pin timing that the board must meet
-is in the Ezhou-HIST integration notes, section Board timing.
+The parameter ``NUM_BANKS`` sets the number of banks. It is 10 in the built
+design and may also be 6 or 8, since it must be even. Each bank holds 8,192
+bins, so the capacity is ``NUM_BANKS * 8192`` bins (81,920 at 10 banks). Sizes
+that depend on the parameter are given as formulas of it. The pin timing that
+the board must meet is in the Ezhou-HIST integration notes, section Board
+timing.
 
 
 Top-level ports
@@ -230,16 +231,17 @@ holds:
 * the event domain is in reset from ``rst_n``,
 * ``CTRL.EV_RESET`` is 1,
 * the port is not OPEN,
-* the FIFO fill seen by the write side is 8 or more of its 16 entries
-  (``AFULL_LEVEL``).
+* the FIFO fill seen by the write side, counting the entry written at the same
+  edge, is 8 or more of its 16 entries (``AFULL_LEVEL``).
 
 The write side counts the fill as its write pointer less the synchronized read
-pointer, so ``ev_afull`` falls a few ``ev_clk`` cycles after the core has
-popped entries. While the port is OPEN and ``ev_afull`` is high only because
-of the fill, the port still takes events. A sender that stops within the
-four-edge tail cannot fill the FIFO. An event that finds all 16 entries full is
-dropped and sets ``STATUS.OVERFLOW``, which marks a fault of the sender. Such
-an event is not counted in ``CNT_PORT_DROP``.
+pointer. While the core pops nothing, ``ev_afull`` is therefore launched high
+at the same edge that writes the 8th entry. It falls a few ``ev_clk`` cycles
+after the core has popped entries. While the port is OPEN and ``ev_afull`` is
+high only because of the fill, the port still takes events. A sender that stops
+within the four-edge tail cannot fill the FIFO. An event that finds all 16
+entries full is dropped and sets ``STATUS.OVERFLOW``, which marks a fault of
+the sender. Such an event is not counted in ``CNT_PORT_DROP``.
 
 End of the tail
 ---------------
@@ -303,9 +305,14 @@ reference for the RTL, the model and the bench.
 
 The reset values of FOLD and VIEW select ring differences up to 15 and all 64
 views, which gives 181 planes and far more bins than the capacity. Narrow FOLD
-or VIEW before a frame, or most events are dropped at step 9. For example, ``SPAN_HALF`` 1 with
-``MAX_RING_DIFF`` 1 keeps segment 0 alone (31 planes), and a window of 16
-views then fills 63,488 of the 65,536 bins.
+or VIEW before a frame, or most events are dropped at step 9. For example,
+``SPAN_HALF`` 1 with ``MAX_RING_DIFF`` 1 keeps segment 0 alone (31 planes),
+and a window of 20 views then fills 79,360 bins, nearly the whole capacity.
+
+With ``SPAN_HALF`` 0 and ``MAX_RING_DIFF`` 15, step 7 numbers 481 planes, but
+only 256 of them can occur. For a given ring difference only one parity of
+the ring sum occurs, so every second plane of each segment stays empty. The
+empty planes keep their bins, because step 9 uses the numbering of step 7.
 
 Every event popped from the FIFO outside an event-domain flush counts in
 ``CNT_EVENTS``. An event dropped at step 2, 3, 6, 8 or 9 counts once in
@@ -414,10 +421,10 @@ go out lane by lane, and within a lane bank by bank:
 
 The port therefore carries bins 0, 1, 2 and so on in ascending order, up to
 ``(RO_LAST + 1) * 4 * NUM_BANKS - 1``, one 16-bit two's-complement counter per
-transfer. With the reset value of ``RO_LAST`` that is 65,536 transfers, which
-take at least 1.46 ms. Words above ``RO_LAST`` are neither sent nor cleared,
-so use CLEAR if a frame may have counted into them. ``STATUS.READOUT_BUSY``
-falls after the last transfer.
+transfer. With the reset value of ``RO_LAST`` every bin is sent, which takes
+at least 1.82 ms at 10 banks. Words above ``RO_LAST`` are neither sent
+nor cleared, so use CLEAR if a frame may have counted into them.
+``STATUS.READOUT_BUSY`` falls after the last transfer.
 
 
 SPI
@@ -924,8 +931,8 @@ Data registers shift least significant bit first.
      - ``FAIL``
      - ``BIST_RESULT`` for banks 0 to 7, zero-extended.
 
-Update-DR ignores bits 15:1. At ``NUM_BANKS`` = 10, banks 8 and 9 show only in
-``BIST_FAIL`` and in the ``BIST_RESULT`` register.
+Update-DR ignores bits 15:1. Banks 8 and 9 show only in ``BIST_FAIL`` and in
+the ``BIST_RESULT`` register.
 
 To start BIST from the TAP, load MBIST and shift a DR word with bit 0 at 1. The
 core sees the toggle change through a synchronizer, treats it as a BIST request
@@ -1011,7 +1018,9 @@ is bypassed, see `Test mode`_.
        and ``spi_miso`` is released. ``ro_valid`` and ``ro_clk`` are 0. The
        MBIST request toggle cannot change.
      - An SPI read returns reset values (ID 0x1E201001, STATUS 0x0000000A).
-       The port is CLOSED, so an offered event is ignored and counted in
+       The event domain leaves reset at the second ``ev_clk`` edge after
+       ``rst_n`` rises. The port is then CLOSED, so the event sampled at the
+       third edge is the first that is ignored and counted in
        ``CNT_PORT_DROP``. The MBIST DR captures 0.
    * - ``CTRL.EV_RESET``
      - The event domain's capture, state and almost-full logic. No FIFO pointer
@@ -1076,5 +1085,33 @@ function.
 In test mode every reset synchronizer is bypassed, so ``rst_n`` drives the
 resets directly, and the readout port registers are clocked by ``clk`` through
 a test clock mux instead of the divided clock. Shift runs at 25 MHz on ``clk``
-and ``ev_clk``, with ``tck`` at 10 MHz. The flow stitches the 16 chains.
-``test_mode`` must be static, and 0 in functional use and during BIST.
+and ``ev_clk``, with ``tck`` at 10 MHz. ``test_mode`` must be static, and 0 in
+functional use and during BIST.
+
+Chain b runs from ``scan_in[b]`` to ``scan_out[b]`` and shifts on one clock.
+Its first flop takes ``scan_in[b]``, and its last flop drives
+``scan_out[b]``. The table gives the chains of the placed netlist. The flow
+stitches them after placement, so their lengths are set again with each
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Shift clock
+     - Length
+   * - 0
+     - ``jtag_tck``
+     - 87 flops. The first two shift on the falling edge of ``jtag_tck``.
+   * - 13, 14
+     - ``ev_clk``
+     - 262 flops each
+   * - 1 to 12, 15
+     - ``clk``
+     - 375 flops each, one chain 374. The readout port registers are on
+       these chains.
+
+Hold ``rst_n`` and ``jtag_trst_n`` high while you shift. The TAP controller
+and instruction register on chain 0 are reset by ``jtag_trst_n`` directly, so
+a low level there stops chain 0 from shifting.

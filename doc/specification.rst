@@ -6,7 +6,7 @@ Ezhou-HIST is a standalone PET sinogram histogrammer in IHP SG13G2. A
 coincidence processor on the same board sends it one 27-bit event per 50 MHz
 cycle on the west edge. The core, at 90 MHz, turns each event into a sinogram
 bin and adds or subtracts one in a 16-bit signed saturating counter held in
-one of eight SRAM banks. Between frames the banks are swept, cleared and sent
+one of ten SRAM banks. Between frames the banks are swept, cleared and sent
 out on a 16-bit valid/ready port on the east edge. Configuration is over SPI,
 and the memories are tested by BIST, started over SPI or through a JTAG TAP.
 One to four parts can share a sinogram, each taking its own range of views.
@@ -16,8 +16,8 @@ specified in the Ezhou-HIST interface. This document is the plan that
 implements it: units, clocks, memories, floorplan, budgets and verification.
 The die is one flat level named ``ezhou_hist`` in every place (top module,
 sign-off configuration, build folder). A split into core and pad ring would add
-budgets and abstracts without shortening any long stage, since about 31,000
-cells and eight macros fit one run.
+budgets and abstracts without shortening any long stage, since the whole
+design with its ten macros fits one run.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -26,15 +26,15 @@ cells and eight macros fit one run.
    * - Item
      - Value
    * - Banks (``NUM_BANKS``)
-     - 8, one SRAM each. The parameter also takes 6 or 10.
+     - 10, one SRAM each. The parameter also takes 6 or 8.
    * - Capacity
-     - 8,192 bins a bank, 65,536 in all, one 16-bit counter each
+     - 8,192 bins a bank, one 16-bit counter each
    * - Sustained event rate
      - 50 Mevents/s on spread bins
    * - Update rate
      - One per core cycle across banks, one per two cycles into one bank
    * - Logic cells
-     - About 31,000, an estimate until the first synthesis
+     - Counted by the first synthesis, see `Units and pipeline`_
    * - Pads
      - 79
 
@@ -44,66 +44,68 @@ Units and pipeline
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 52 16
+   :widths: 20 16 64
 
    * - Module
      - Clock
      - Function
-     - Cells (est.)
    * - ``ev_frontend``
      - ``ev_clk``, ``clk``
      - Pad capture registers, 16 x 28 asynchronous FIFO with Gray pointers,
        port states and registered almost-full
-     - 1,500
    * - ``addresser``
      - ``clk``
      - Crystal remap, view and radial bin, ring fold into segment and plane,
        view window, capacity check, bin linearization and bank select in six
        stages, with no table memory
-     - 5,000
    * - ``dispatcher``
      - ``clk``
      - One update per cycle into the bank queues, by credit
-     - 800
    * - ``bank`` (x ``NUM_BANKS``)
      - ``clk``
      - Conflict queue of 8 entries, read-modify-write pipeline with one
        qualified forward path, SRAM wrapper, read capture register, BIST
        comparator
-     - 2,300 each
    * - ``readout``
      - ``clk``, ``ro_div_clk``
      - Sweep and clear between frames, 16-bit valid/ready port, divider and
        forwarded clock
-     - 1,500
    * - ``spi_slave``, ``regs``
      - ``clk``
      - SPI mode 0 oversampled on ``clk``, configuration, status and frame
        counters
-     - 2,000
    * - ``mbist``
      - ``clk``
      - March C- sequencer driving every macro's BIST port in parallel
-     - 800
    * - ``jtag_tap``
      - ``tck``
      - IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST register
-     - 500
    * - ``ezhou_hist``
      - none
      - Pad ring, clock control, reset synchronizers, test muxes, core
-     - 200 and pads
 
 The core proper, ``hist_core``, holds the addresser, dispatcher, banks,
 readout, MBIST sequencer and the arbiter ``frame_ctrl``, which owns the banks
-and runs one of IDLE, CLEAR, READOUT and BIST at a time. The total is about
-30,700 logic cells at 8 banks. ``NUM_BANKS`` moves it by about 2,300 a bank.
-It is set after the first synthesis to bring the logic cells (the
-``logic_cells`` figure of the synthesized netlist, buffers and ties aside,
-before scan) nearest to the planned size. It takes only the values 6, 8 and 10,
-because the two SRAM strips must hold equal numbers of macros for the core to
-reach 53% utilization. The locked ceiling of 62,000 cells only bounds synthesis
-settings, and the count is reported against the planned size.
+and runs one of IDLE, CLEAR, READOUT and BIST at a time.
+
+``NUM_BANKS`` is the sizing parameter, and the first synthesis set it. The
+plan takes the setting whose logic cells (sign-off's ``logic_cells`` of the
+synthesized netlist, buffers and ties aside, before scan) come nearest to the
+planned 31,000. The count was 14,685 at 6 banks, 17,295 at 8 and 20,229 at
+10, so ``NUM_BANKS`` is 10 (see the run record Trial synthesis and bank
+count). The locked ceiling of 62,000 cells only bounds synthesis settings, and
+the count is reported against the planned size. ``NUM_BANKS`` must be even,
+because the two SRAM strips hold equal numbers of macros and the addresser
+splits its bin by ``NUM_BANKS / 2``.
+
+The last addresser stage would otherwise divide the whole bin by
+``NUM_BANKS``. Instead, one stage earlier, the plane and the view offset are
+each split by ``K = NUM_BANKS / 2``, which gives the row of 128 bins as
+``row = K q + r``. The bin ``128 row + radial`` is then
+``NUM_BANKS * 64 * q + (128 r + radial)``, so ``q`` forms the upper bits of
+the index. The last stage divides only ``128 r + radial``, a 10-bit value at
+10 banks, by ``NUM_BANKS`` for the bank and the lower index bits. The result
+equals the mapping in the Ezhou-HIST interface, section Bin mapping.
 
 Events leave the pad capture registers into the FIFO and cross to ``clk``. The
 addresser pops the FIFO only when its in-flight count leaves room in a skid
@@ -168,16 +170,16 @@ The loop is model-checked in Murphi before its RTL is written (``make model``,
 outside CI). The model steps one bank cycle by cycle through its read and write
 slots, with only the stalls and the forward path stated here. It is cut down to
 the smallest size at which updates collide: two words of two lanes, a queue of
-two entries and 2-bit counters that saturate at -2 and +1. Besides updates it runs the
-readout sweep, whose zero writes pass the write stage, and a BIST write that
-bypasses it. It checks that every readout equals the reference, that each
-counter ends at its updates applied in arrival order with saturation, that no
-update is lost or applied twice, and that the pipeline drains and every request
-completes. It leaves out the other banks, the dispatcher and its credits, and
-the event path (updates reach the queue whenever it has room). A single
-background write stands for the March sequence, and CLEAR is covered by the
-sweep's zero writes. Each counterexample of a broken variant becomes a bench
-case, as the Bank loop model document lists.
+two entries and 2-bit counters that saturate at -2 and +1. Besides updates it
+runs the readout sweep, whose zero writes pass the write stage, and a BIST
+write that bypasses it. It checks that every readout equals the reference, that
+each counter ends at its updates applied in arrival order with saturation, that
+no update is lost or applied twice, and that the pipeline drains and every
+request completes. It leaves out the other banks, the dispatcher and its
+credits, and the event path (updates reach the queue whenever it has room). A
+single background write stands for the March sequence, and CLEAR is covered by
+the sweep's zero writes. Each counterexample of a broken variant becomes a
+bench case, as the Bank loop model document lists.
 
 
 Clocks and modes
@@ -266,6 +268,28 @@ alone, and what the first access after it returns, is specified in the
 Ezhou-HIST interface, section Resets.
 
 
+Scan
+====
+
+The floorplan stage swaps every flip-flop for its scan twin, and the flow
+stitches 16 chains by location after global placement. Chain b runs from the
+``ev_data[b]`` pad to the test mux ahead of the ``ro_data[b]`` pad, and each
+chain shifts on one clock. Chain 0 holds the ``tck`` flops, chains 13 and 14
+the ``ev_clk`` flops, and the other 13 chains the ``clk`` flops. The 20
+readout port registers shift on ``clk`` through the test clock mux, so they
+join the ``clk`` chains. Each clock's flops are cut into bands from south to
+north, which follow the order of the scan pads on the west and east edges, and
+each band is ordered in columns west to east.
+
+A flop clocked on the falling edge goes to the head of its chain, ahead of the
+rising-edge flops, so that no bit passes two flops in one shift cycle. The
+TAP's two falling-edge flops therefore start chain 0. All 51 synchronizer
+first stages are on chains, each directly ahead of its own second stage, which
+it already drives. A first stage thus feeds no other flop and never ends a
+chain. The chain lengths and what you hold while you shift are in the
+Ezhou-HIST interface, section Test mode.
+
+
 Memories
 ========
 
@@ -330,9 +354,12 @@ Inputs use ``sg13g2_IOPadIn``. ``ev_afull``, ``ro_data``, ``ro_valid`` and
 slow corner (3.6 ns derated). ``spi_miso`` and ``jtag_tdo`` use
 ``sg13g2_IOPadTriOut4mA`` (5.3 ns into 5 pF), so that up to four parts can
 share one SPI bus. ``ev_clk`` sits in the middle of the west pads with
-``ev_afull`` next to it, ``ro_clk`` in the middle of the east pads, and ``clk``
-at the centre of the north edge above the north strip's gap. Scan data shares
-the event and readout pads (see the Ezhou-HIST interface, section Test mode).
+``ev_afull`` next to it, and ``ro_clk`` in the middle of the east pads. The
+north and south signal pads sit together about the centre of their edge,
+above and below the middle bank of each strip, with ``clk`` at the centre of
+the north edge. The supply pads spread over the rest of those edges. Scan data
+shares the event and readout pads (see the Ezhou-HIST interface, section Test
+mode).
 
 Every output is constrained with a 5 pF load and every input with an
 ``sg13g2_buf_8`` driver. Inputs carry no load, because 5 pF behind that driver
@@ -343,19 +370,25 @@ limit.
 Floorplan
 =========
 
-Two SRAM strips of four lie against the north and south core edges. The north
-strip is placed in R0 with its pins facing south, the south strip in MX with
-its pins facing north, so every SRAM pin faces one central channel. Banks 0 to
-3 form the north strip and banks 4 to 7 the south strip, west to east. Each
-strip has a 100 um gap at its centre (between banks 1 and 2, and between banks
-5 and 6), through which the north and south pad signals and the core clock
-trunk reach the channel. Its other neighbours keep 5 um gaps under placement
-blockages, and the strip ends and centre gaps keep a halo to the rows.
+Two SRAM strips of five lie against the north and south core edges, and each
+strip is flush with the core's west and east edges. The north strip is placed
+in R0 with its pins facing south, the south strip in MX with its pins facing
+north, so every SRAM pin faces the central channel. Banks 0 to 4 form the north
+strip and banks 5 to 9 the south strip, west to east. Neighbours keep 5 um gaps
+under placement blockages, and the strips have no centre gap. The macros keep a
+halo to the rows. The west and east pads beside the strips route in the ring
+gap. The north and south pad nets and the clock trunk cross the strips on
+Metal5 between the Metal5 power straps, or pass through the gaps.
 
-Core area is set at RTL freeze by 53% utilization, counted as standard cells
+The first floorplan had strips of four with a 100 um centre gap. The first
+synthesis left the cell area below the floor that 53% utilization needs with
+those strips (see the run record Trial synthesis and bank count), so the macro
+arrangement was redesigned before the outline was fixed. The core width is now
+set by the strips and its height by the west pad row, so the pads and macros
+leave the core no room to shrink. Utilization is counted as standard cells
 (taps and spares included, fill and decap excluded) plus macros, over the core
-box. The width is set by the strips and the height by utilization, with a
-floor from the west pad row.
+box. The outline and its utilization are derived again at RTL freeze from the
+frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -364,56 +397,49 @@ floor from the west pad row.
    * - Size
      - Value
      - Derivation
-   * - Macro area
-     - 3.933 mm2
-     - 8 x 784.48 x 626.7 um
    * - Strip length
-     - 3,247.92 um
-     - 4 x 784.48 + 2 x 5 + 100 um
+     - 3,942.4 um
+     - 5 x 784.48 + 4 x 5 um
    * - Core width
-     - 3,340 um
-     - Strip with about 46 um at each end for the west and east pads beside
-       the strips
+     - 3,942.72 um
+     - Strip length rounded up to whole sites of 0.48 um. The rounding goes
+       into the four gaps of each strip.
    * - West pad row
-     - 2,720 um
-     - 34 pads x 80 um
+     - 2,755 um
+     - 34 pads x 80 um, with a filler of at least 1 um between neighbours and
+       at both ends
    * - Usable pad row
      - Core height + 100 um
      - Die height less two corners. Each side adds 50 um ring gap, 180 um
        pad and 140 um seal ring and bond pad, and each corner takes
        180 + 140 um, so (core height + 2 x 370) - 2 x 320 um
-   * - Least core height
-     - 2,620 um
-     - 2,720 - 100 um
    * - Core height
-     - 2,700 um
-     - (3.933 + 0.85 mm2 of cells after scan and the tree) / 0.53 / 3.340 mm
+     - 2,657.34 um
+     - 2,755 - 100 = 2,655 um, rounded up to whole rows of 3.78 um
    * - Die
-     - About 4,080 x 3,440 um
-     - Core + 2 x (50 + 180 + 140) um
+     - 4,683 x 3,398 um
+     - Core + 2 x (50 + 180 + 140) um, rounded up to whole microns
    * - Channel height
-     - About 1,447 um
-     - 2,700 - 2 x 626.7 um
-   * - Cell-area floor
-     - 0.705 mm2
-     - 0.53 x 3,340 x 2,620 um - 3.933 mm2
+     - About 1,404 um
+     - 2,657.34 - 2 x 626.7 um
+   * - Macro area
+     - 4,916,336 um2
+     - 10 x 784.48 x 626.7 um
+   * - Core area
+     - 10,477,148 um2
+     - 3,942.72 x 2,657.34 um
+   * - Cell area
+     - 557,600 um2
+     - Placed design, with scan and repair
+   * - Utilization
+     - 52.2%
+     - (557,600 + 4,916,336) / 10,477,148 after placement, within the
+       floorplan check's 2 points of 53%
 
-Below the cell-area floor the west pads stop the core from shrinking and
-utilization falls under 53%. If the frozen netlist has less cell area, the
-strip ends move to the core edge, the pads beside the strips route in the ring
-gap, and the floor drops to about 0.58 mm2 (0.53 x 3,248 x 2,620 um less the
-macros). Below that the macro arrangement is redesigned before the outline is
-fixed. At 7 or 9 banks the longer strip sets the core and utilization stays
-near 49%.
-
-In the channel, each bank's queue, pipeline and capture register sit in a band
-in front of its own SRAM's pin edge. The event front end and addresser sit at
-the channel's west end beside the event pads, the readout engine and port
-registers at the east end beside the readout pads, and the dispatcher at the
-channel centre. ``spi_slave`` and ``regs`` sit below the north gap,
-``jtag_tap`` and ``mbist`` above the south gap. Every hop longer than about
-1 mm has a register at each end. The longest, from the readout engine to banks
-0 and 4, is about 3.4 mm and fits one cycle at the slow corner.
+The flow places the logic timing-driven and without region guidance. Each
+bank's queue, pipeline and capture register settle in a band in front of its
+own SRAM's pin edge, and the shared logic gathers near the middle of the
+channel.
 
 Signals route on Metal2 to Metal5. The strips block Metal1 to Metal4, so the
 dispatcher's fanout to the banks and the strips' one-edge pins share the
@@ -432,24 +458,24 @@ Spare cells, decap and fill
 ---------------------------
 
 Spare cells make up about 2% of the logic instances (fill, decap and taps
-excluded), which is about 62 mixed clusters of about ten cells (NAND, NOR,
-inverter, buffer, mux, flip-flop). They are spread so that every point of the
-standard-cell rows is within 300 um of a cluster, which takes about 50
-clusters. Decap goes into every row gap of four sites or more that spares do
-not take, before detailed routing. Fill cells, metal and active fill meeting
-the PDK density rules, the seal ring and antenna diodes follow. Timing and IR
-are signed again after fill and spare insertion.
+excluded), in mixed clusters of about ten cells (NAND, NOR, inverter, buffer,
+mux, flip-flop). They are spread so that every point of the standard-cell rows
+is within 300 um of a cluster. Decap goes into every row gap of four sites or
+more that spares do not take, before detailed routing. Fill cells, metal and
+active fill meeting the PDK density rules, the seal ring and antenna diodes
+follow. Timing and IR are signed again after fill and spare insertion.
 
 
 Clock structure
 ===============
 
-``clk`` enters at the north centre, runs down the north gap as a buffered trunk
-to the channel centre, and fans out as a balanced tree over the channel with
-the bank bands as taps. Each bank's SRAM clock net leaves its band's branch
-about 1 ns ahead of the band's registers (see `Memories`_). The flow builds
-that lead explicitly and its reports show it. IHP's fanout limit of 8 applies
-to the tree as well.
+``clk`` enters at the centre of the north edge, above the middle bank of the
+north strip. A chain of repeaters carries it across the strip on Metal5,
+between the power straps, to the channel centre, where a balanced tree fans out
+over the channel with the bank bands as taps. Each bank's SRAM clock net leaves
+its band's branch about 1 ns ahead of the band's registers (see `Memories`_).
+The flow builds that lead explicitly and its reports show it. IHP's fanout
+limit of 8 applies to the tree as well.
 
 ``ev_clk`` has a small local tree in the front-end region, with the
 ``ev_afull`` register next to its pad. ``ro_div_clk`` has a local tree at the
@@ -492,7 +518,7 @@ integration notes, section Board timing.
      - Data launched by ``ro_div_clk``. Hold is met by delay on the data, about
        0.3 ns at the fast corner.
    * - Dispatcher and readout hops
-     - One ``clk`` cycle each over up to 3.4 mm
+     - One ``clk`` cycle each
      - Registered at both ends
    * - ``spi_miso`` at 10 MHz
      - 100 ns from one rising ``spi_sclk`` to the next
@@ -506,28 +532,28 @@ miss.
 Power and IR
 ============
 
-An SRAM access costs about 155 pJ in the typical Liberty, so the power figures
-here are estimates. A BIST run accesses every macro in every cycle, about
-112 mW, plus about 15 mW of logic. Histogramming at 50 Mevents/s costs about
-15 mW in the SRAMs and 20 mW of logic. BIST is therefore the heavier load.
+The project's power comparison (see `Verification and sign-off`_) takes the
+power of a window of the bench's ``workload`` run and of its ``bist`` run from
+the typical Liberty in OpenSTA, so its figures are estimates. The BIST window
+draws 120.6 mW against at most 29.8 mW for the workload, because BIST accesses
+every macro in every cycle and an SRAM access costs about 155 pJ. BIST is
+therefore the heavier load and the sign-off power workload.
 
 The static IR limit is 2% (24 mV) per rail at 1.25 times the heavier load.
-Static drop is linear in load, so at the workload's own power the limit is
+Static drop is linear in load, so at the BIST run's own power the limit is
 1.6% (19.2 mV), which is the sign-off limit. The die is one level, so this
-level takes the whole budget. A resistor model of a stock TopMetal grid
-(2.2 um straps at a 75.6 um pitch) fed only at the five VDD pads drops about 8.8 mV
-at the BIST load (estimate). The sign-off power workload is the bench's BIST
-run, once the project's own script has confirmed from both runs' power that it
-is the heavier.
+level takes the whole budget. The core straps are 2.2 um wide at a 75.6 um
+pitch. A resistor model of such a grid, fed only at the five VDD pads, dropped
+about 8.8 mV at the BIST load on the plan's first outline (estimate). Static IR
+has not been run on the ten-bank design.
 
 
 Verification and sign-off
 =========================
 
 The interface specification and a Python reference model come before the RTL.
-The self-checking SystemVerilog testbench is written from the specification
-by an engineer other than the RTL's author. It has eleven runs, under 40 s
-together.
+The self-checking SystemVerilog testbench is written from the specification,
+independently of the RTL. It has eleven runs, under 40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -542,22 +568,28 @@ together.
    * - ``core_rate``
      - Event clock driven faster than the core (about 10 ns) so that the FIFO
        does not run empty. Measures updates per core cycle. This is a stress of
-       the core side, not an operating point of the event port.
+       the core side, not an operating point of the event port. With the core
+       clock stopped, ``ev_afull`` must rise at the edge that writes the 8th
+       FIFO entry.
    * - ``single_bank``
      - Every event to one bank. Forwarding, saturation at both limits, one
        word updated last in a frame and first in the next. Measures core
        cycles per update.
    * - ``spi``
-     - Every register at 10 MHz with a 45% low time, reset values,
-       refusals, ``spi_miso`` released while ``spi_cs_n`` is high.
+     - Power-up in test mode with the clocks stopped, then reset values.
+       Every register at 10 MHz with a 45% low time, refusals, ``spi_miso``
+       released while ``spi_cs_n`` is high.
    * - ``readout``
      - Sweep and clear, counter order, ``ro_ready`` stalls, ``RO_LAST``.
    * - ``frame_tail``
      - Events up to the fall of ``RUN`` and through the sender's tail, every
-       frame's totals against the model, ``CNT_PORT_DROP``.
+       frame's totals against the model, ``CNT_PORT_DROP``. Then 16 short
+       frames, each ending with one event to word 0 in the last tail cycle
+       while a readout is pending.
    * - ``reset_rst_n``
      - ``rst_n`` in mid-traffic, an access in the first cycle after, the
-       automatic clear.
+       automatic clear. A release of ``rst_n`` under an event at every edge,
+       to check the edge at which the event domain leaves reset.
    * - ``reset_ev``
      - ``CTRL.EV_RESET`` in mid-traffic, the flush, the first event after.
    * - ``bist``
@@ -567,9 +599,15 @@ together.
      - IDCODE, BYPASS, BIST through the TAP, and a ``rst_n`` pulse after it
        that must not restart BIST. Then ``jtag_trst_n`` in mid-traffic after
        that completed BIST run: no BIST starts and the IDCODE comes first.
+       With one stuck cell in each of a few chosen banks, BIST must flag
+       exactly those banks.
    * - ``vectors``
      - Fixed events against the bins that the reference model computes,
-       including every drop rule and the ends of each configuration field.
+       including every drop rule, the ends of each configuration field, and a
+       ``SPAN_HALF`` = 0 case that exercises every ring value.
+
+The bench's SRAM model behaves as the kit's, except that a plusarg can give
+chosen banks one stuck cell. Only the ``jtag`` run sets that plusarg.
 
 The throughput figures sit at the hardware's own limits. Each is therefore
 taken over a steady window that leaves out pipeline fill and drain, and printed
@@ -615,16 +653,49 @@ timing in every mode at the slow and fast corners with extracted parasitics and
 5% OCV, port budgets, electrical rules, placement, routing, antennas, the grid,
 static IR, DRC and LVS.
 
-Every landing runs ``signoff run --only lock,design,bench`` with mutants, and
-coverage from RTL freeze, then the flow through global placement, which fails
-on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply. It also runs ``signoff run --early`` on the
-placed database and a floorplan check of the placed design against utilization,
-keep-outs, pin sides, macro orientation, scan chains and routing layers. ``make
-signoff`` rebuilds everything from a clean checkout to GDS and runs the command
-with the project's own scripts: a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, and
-the targets the command does not measure (utilization, spare-cell
-coverage, decap, and which load is the heavier). The
-design is signed off when one such run gives SIGNOFF PASS and those scripts
-pass.
+The project's own scripts check what the command does not measure. Each has a
+self-test that breaks a copy of its input and must then fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - What it checks
+     - Self-test
+   * - ``scripts/fourstate.sh``
+     - An Icarus simulation of the RTL with the kit's cell, SRAM and pad
+       models, in which no control output is unknown after reset
+     - One copy of the RTL loses the almost-full register's reset, another
+       the bank owner's
+   * - ``scripts/power_compare.sh``
+     - The power of the ``workload`` and ``bist`` windows (see
+       `Power and IR`_), and that BIST is the heavier load
+     - The two windows swap labels
+   * - ``scripts/scan_shift.sh``
+     - A shift simulation through every chain of the stitched netlist
+     - One chain has two flops swapped and another is cut, and exactly those
+       two must fail
+   * - ``scripts/check_floorplan.tcl``
+     - The placed design against utilization, macro legality, strips,
+       orientation, macro spacing, keep-outs, halos, pad sides, supply and
+       clock pads, scan flops and chains, and routing layers
+     - One macro abuts its neighbour and one chain is cut
+   * - ``scripts/check_finish.tcl``
+     - The finished design against utilization, spare-cell share and reach,
+       and decap
+     - One spare cluster is removed
+
+``make ci`` is the continuous integration run on every landing. It runs
+``signoff run --only lock,design,bench,goals,coverage,mutants`` on the RTL,
+then the flow through global placement, which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, with the floorplan check and its self-test. It then runs
+``signoff run --early`` on the placed database, the scan shift simulation on
+that database and the four-state check.
+
+``make signoff`` rebuilds everything from a clean checkout to GDS, runs the
+command, and then every script above with its self-test. The design is signed
+off when one such run gives SIGNOFF PASS and those scripts pass. Routing, fill,
+GDS, DRC, LVS, static IR and the full sign-off run have not yet been run on the
+ten-bank design.

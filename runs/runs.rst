@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are in
+``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
+uncertainty; hold at the fast corner. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - nb8_place
+     - fd5378e
+     - global placement
+     - +1.011
+     - 0
+     - -
+     - 0 (trial)
+     - -
+     - 471,733
+     - 48.9%
+     - nb8_place: first placement of the 8-bank trial netlist
