@@ -5,7 +5,8 @@ Ezhou-HIST design review
 Before design work started, the plan was checked against the requirements by
 working concrete cases through it: ordinary operation, limits and mode
 changes, pin and area counts against the floorplan, and timing and power
-budgets. A second reading of the plan added R12 to R16. Each finding below is
+budgets. A second reading of the plan added R12 to R16, and a review of the
+ten-bank floorplan redesign added R17 to R21. Each finding below is
 a fault shown by a failing case, and the plan was fixed for each. The fixes
 are part of the Ezhou-HIST specification and the Ezhou-HIST interface.
 
@@ -181,6 +182,52 @@ that the covering run needs a database that does not exist yet.
        ``jtag_trst_n``.
      - ``jtag``, with ``jtag_trst_n`` after one completed BIST run
      - Bench, every landing
+   * - R17
+     - The ten-bank floorplan sent the north and south pad nets and the
+       ``clk`` net across the strips on Metal5. The SRAM straps run along
+       Metal5 over every macro (31 over one bank), so a crossing wire has no
+       free Metal5 track, and ``clk`` stood 395 um from the nearest gap.
+     - medium
+     - The signal pads of both edges are centred on the gap west of each
+       strip's middle bank, with ``clk`` exactly above it, and their nets
+       cross through the gap.
+     - The floorplan check in CI (``clk`` within 1 um of a gap centre)
+     - CI, every landing
+   * - R18
+     - The readout's bank and lane select was reported to fail once 5% OCV
+       is applied, on the claim that no flow stage sets a derate.
+     - none
+     - No change. The mode constraints set the 5% derates, so every flow
+       timing report, including the placed -0.022 ns on this path, already
+       holds them.
+     - Sign-off timing
+     - Planned
+   * - R19
+     - The MBIST data register shows per-bank results for banks 0 to 7 only.
+       A fault in bank 8 or 9 shows over JTAG only as the any-bank fail bit.
+     - low
+     - None yet. ``BIST_RESULT`` over SPI names every bank. Widening the
+       register to all ``NUM_BANKS`` bits is an open change.
+     - ``jtag`` (checks the present layout)
+     - Open
+   * - R20
+     - The chain lengths stated in the interface did not match the stitched
+       chains (375 to 377 flops), so a shift pattern written from the text
+       would drop bits.
+     - low
+     - The interface gives the chains' domains and leaves lengths to the
+       flow's chain report, which the scan shift simulation reads.
+     - Scan shift simulation
+     - CI, every landing
+   * - R21
+     - The requirement puts every core point within 300 um of a spare
+       cluster, but a point on a strip's outer edge lies 627 um from the
+       nearest row, where no cluster can stand.
+     - low
+     - The rule is held on every point of the rows, and the deviation is
+       stated in the specification, section Floorplan.
+     - The finish check
+     - Planned
 
 Two points were noted without a change. The locked ceiling of 62,000 cells is
 twice the planned size, so the size check alone would admit far more. It only

@@ -34,7 +34,7 @@ Pad map
      - ``clk``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
        ``spi_miso``
      - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
-     - ``clk`` at the centre of the edge
+     - ``clk`` about 395 um west of the edge's centre, above a gap of the north strip
    * - South
      - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``,
        ``jtag_trst_n``, ``test_mode``

@@ -1103,14 +1103,18 @@ netlist.
      - Length
    * - 0
      - ``jtag_tck``
-     - 87 flops. The first two shift on the falling edge of ``jtag_tck``.
+     - All TAP flops. The first two shift on the falling edge of ``jtag_tck``.
    * - 13, 14
      - ``ev_clk``
-     - 262 flops each
+     - The event domain's flops, split evenly
    * - 1 to 12, 15
      - ``clk``
-     - 375 flops each, one chain 374. The readout port registers are on
-       these chains.
+     - The core's flops, split evenly (375 to 377 each in the placed
+       design). The readout port registers are on these chains.
+
+The flow stitches the chains by location, so their exact lengths and order
+come from its chain report for each netlist, and a pattern you shift must
+take its length from there.
 
 Hold ``rst_n`` and ``jtag_trst_n`` high while you shift. The TAP controller
 and instruction register on chain 0 are reset by ``jtag_trst_n`` directly, so

@@ -355,9 +355,9 @@ slow corner (3.6 ns derated). ``spi_miso`` and ``jtag_tdo`` use
 ``sg13g2_IOPadTriOut4mA`` (5.3 ns into 5 pF), so that up to four parts can
 share one SPI bus. ``ev_clk`` sits in the middle of the west pads with
 ``ev_afull`` next to it, and ``ro_clk`` in the middle of the east pads. The
-north and south signal pads sit together about the centre of their edge,
-above and below the middle bank of each strip, with ``clk`` at the centre of
-the north edge. The supply pads spread over the rest of those edges. Scan data
+north and south signal pads sit together about 395 um west of the centre of
+their edge, centred on the gap west of each strip's middle bank, with ``clk``
+exactly above the north strip's gap. The supply pads spread over the rest of those edges. Scan data
 shares the event and readout pads (see the Ezhou-HIST interface, section Test
 mode).
 
@@ -377,8 +377,10 @@ north, so every SRAM pin faces the central channel. Banks 0 to 4 form the north
 strip and banks 5 to 9 the south strip, west to east. Neighbours keep 5 um gaps
 under placement blockages, and the strips have no centre gap. The macros keep a
 halo to the rows. The west and east pads beside the strips route in the ring
-gap. The north and south pad nets and the clock trunk cross the strips on
-Metal5 between the Metal5 power straps, or pass through the gaps.
+gap. The SRAM straps run along Metal5 over the strips, so the north and south
+pad nets and the clock trunk cross the strips through the 5 um gap west of each
+strip's middle bank. Their pads stand centred on that gap, and each gap holds
+about ten tracks on each of Metal2 and Metal4 for the six signals of its edge.
 
 The first floorplan had strips of four with a 100 um centre gap. The first
 synthesis left the cell area below the floor that 53% utilization needs with
@@ -460,7 +462,11 @@ Spare cells, decap and fill
 Spare cells make up about 2% of the logic instances (fill, decap and taps
 excluded), in mixed clusters of about ten cells (NAND, NOR, inverter, buffer,
 mux, flip-flop). They are spread so that every point of the standard-cell rows
-is within 300 um of a cluster. Decap goes into every row gap of four sites or
+is within 300 um of a cluster. The requirement asks this of every core point,
+but the strips cover most of the core and no cell can stand on a macro, so a
+point on a strip's outer edge lies 627 um from the nearest row. The rule is
+therefore held on the rows, where a spare can be connected, and this deviation
+is listed in the design review. Decap goes into every row gap of four sites or
 more that spares do not take, before detailed routing. Fill cells, metal and
 active fill meeting the PDK density rules, the seal ring and antenna diodes
 follow. Timing and IR are signed again after fill and spare insertion.
@@ -469,9 +475,10 @@ follow. Timing and IR are signed again after fill and spare insertion.
 Clock structure
 ===============
 
-``clk`` enters at the centre of the north edge, above the middle bank of the
-north strip. A chain of repeaters carries it across the strip on Metal5,
-between the power straps, to the channel centre, where a balanced tree fans out
+``clk`` enters above the gap west of the north strip's middle bank. The pad
+drives its net through that gap unbuffered, about 630 um, since no cell can
+stand over the strip or in the gap. A chain of repeaters then carries it from
+the strip's edge to the channel centre, where a balanced tree fans out
 over the channel with the bank bands as taps. Each bank's SRAM clock net leaves
 its band's branch about 1 ns ahead of the band's registers (see `Memories`_).
 The flow builds that lead explicitly and its reports show it. IHP's fanout

@@ -312,11 +312,31 @@ foreach {port edge} {ev_clk west ro_clk east} {
   }
   result [expr {abs($above - $below) <= 1}] clock_pads "$port has $below pads below and $above above"
 }
+# The clk pad must stand above a gap of the north strip, through which its net crosses
 set clock_box [[pad_of_port clk] getBBox]
 set clock_centre [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
-result [expr {abs([um [expr {$clock_centre - $core_centre}]]) <= $clock_pad_offset_max}] clock_pads \
-  [format "clk pad centre at x %.1f um, core centre %.1f um" [um $clock_centre] [um $core_centre]]
+set north_strip {}
+foreach macro $macros {
+  if {[[$macro getBBox] yMax] == [$core yMax]} {
+    lappend north_strip [list [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
+  }
+}
+set north_strip [lsort -integer -index 0 $north_strip]
+set gap_distance ""
+foreach left [lrange $north_strip 0 end-1] right [lrange $north_strip 1 end] {
+  set gap_centre [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+  set distance [expr {abs([um [expr {$clock_centre - $gap_centre}]])}]
+  if {$gap_distance eq "" || $distance < $gap_distance} {
+    set gap_distance $distance
+    set nearest_gap $gap_centre
+  }
+}
+if {$gap_distance eq ""} {
+  result 0 clock_pads "no gap found in the north strip"
+} else {
+  result [expr {$gap_distance <= $clock_pad_offset_max}] clock_pads \
+    [format "clk pad centre at x %.1f um, nearest north strip gap at x %.1f um" [um $clock_centre] [um $nearest_gap]]
+}
 
 # Scan: every flop a scan flop, stitched into the planned chains
 # Sources are traced back through repair buffers. Each chain must start at the core-side pin of

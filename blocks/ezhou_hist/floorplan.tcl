@@ -44,13 +44,13 @@ set east_pads {
 }
 
 # North and south pads by offset of their centres from the core centre
-# The signal pads sit together about the centre, above and below the middle bank of each
-# strip, whose Metal5 channels between the SRAM straps carry their nets and the clock trunk
-# to the channel. The supply pads spread over the rest of the edge.
+# The signal offsets count from the gap west of each strip's middle bank, not from the centre.
+# The SRAM straps run along Metal5 over the strips, so a net can cross a strip only through a
+# gap between two macros. The supply pads spread over the rest of the edge.
 set north_pads {
-  IOVDD     -1700
-  VDD       -1200
-  VSS        -700
+  IOVDD     -1800
+  VDD       -1400
+  VSS       -1000
   spi_sclk   -270
   spi_cs_n   -180
   spi_mosi    -90
@@ -228,12 +228,14 @@ make_io_sites \
 place_pads -row IO_WEST {*}[edge_instances west $west_pads]
 place_pads -row IO_EAST {*}[edge_instances east $east_pads]
 
-# Place the north and south pads about the core centre
+# Place the north and south pads about the core centre and the crossing gap
 set core_centre_x [expr {($core_llx + $core_urx) / 2.0}]
+set crossing_gap_x [expr {$core_centre_x - ($sram_width + $neighbour_gap) / 2.0}]
 foreach {edge row pads} [list north IO_NORTH $north_pads south IO_SOUTH $south_pads] {
   set names [lmap {name offset} $pads {set name}]
   foreach inst [edge_instances $edge $names] {name offset} $pads {
-    set location [expr {round($core_centre_x + $offset - $pad_width / 2.0)}]
+    set centre [expr {$name in {VDD VSS IOVDD IOVSS} ? $core_centre_x : $crossing_gap_x}]
+    set location [expr {round($centre + $offset - $pad_width / 2.0)}]
     place_pad -row $row -location $location $inst
   }
 }
