@@ -22,7 +22,8 @@ FLOW_SETUP := flow/common.tcl $(BLOCK_DIR)/setup.tcl
 SYNTH_NEEDED := $(if $(filter $(BUILD_DIR)/1_synth.v,$(NETLIST)),synth)
 
 .PHONY: all synth floorplan pdn place cts route finish flow-ci ci \
-        check-floorplan check-floorplan-selftest picture model bench signoff early clean
+        check-floorplan check-floorplan-selftest check-finish check-finish-selftest \
+        own-checks picture model bench signoff early clean
 
 all: finish
 
@@ -46,55 +47,81 @@ pdn: floorplan
 # Global placement, repair and legalization
 place: pdn
 	@$(STAMP) 4_place $(BUILD_DIR)/4_place.odb -- \
-	  flow/place.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/3_pdn.odb -- \
+	  flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/3_pdn.odb -- \
 	  $(OPENROAD) flow/place.tcl
 
-# Clock tree
+# Clock tree, then timing repair at one corner and in one mode a session
+# A session with several corners mixes the divided clocks' latencies between them.
 cts: place
 	@$(STAMP) 5_cts $(BUILD_DIR)/5_cts.odb -- \
-	  flow/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/4_place.odb -- \
-	  $(OPENROAD) flow/cts.tcl
+	  flow/cts.tcl flow/cts_repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
+	  constraints/bist.sdc constraints/shift.sdc $(BUILD_DIR)/4_place.odb -- \
+	  $(SHELL) -c '$(OPENROAD) flow/cts.tcl \
+	    && CTS_CORNER=slow CTS_MODE=func CTS_FROM=5_1_cts_tree CTS_TO=5_2_cts_slow $(OPENROAD) flow/cts_repair.tcl \
+	    && CTS_CORNER=fast CTS_MODE=func CTS_FROM=5_2_cts_slow CTS_TO=5_3_cts_fast $(OPENROAD) flow/cts_repair.tcl \
+	    && CTS_CORNER=fast CTS_MODE=shift CTS_FROM=5_3_cts_fast CTS_TO=5_4_cts_shift_fast $(OPENROAD) flow/cts_repair.tcl \
+	    && CTS_CORNER=slow CTS_MODE=shift CTS_FROM=5_4_cts_shift_fast CTS_TO=5_5_cts_shift_slow $(OPENROAD) flow/cts_repair.tcl \
+	    && CTS_CORNER=slow CTS_MODE=func CTS_FROM=5_5_cts_shift_slow CTS_TO=5_cts $(OPENROAD) flow/cts_repair.tcl'
 
-# Routing
+# Spare cells, global route, antennas, decap and detailed route
 route: cts
 	@$(STAMP) 6_route $(BUILD_DIR)/6_route.odb -- \
-	  flow/route.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
+	  flow/route.tcl flow/spares.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
 	  $(OPENROAD) flow/route.tcl
 
-# Fill, seal ring and GDS
+# Fill cells, seal ring, GDS and metal fill
 finish: route
 	@$(STAMP) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
-	  flow/finish.tcl flow/gds.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_route.odb -- \
+	  flow/finish.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_route.odb -- \
 	  $(OPENROAD) flow/finish.tcl
+
+# Finished design against the utilization, spare cell and decap targets
+check-finish: finish
+	$(OPENROAD) scripts/check_finish.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_finish.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must fail on a database with one spare cluster removed
+check-finish-selftest: finish
+	$(OPENROAD) scripts/break_finish.tcl
+	@if CHECK_DB=$(BUILD_DIR)/selftest/6_final_no_cluster.odb $(OPENROAD) scripts/check_finish.tcl \
+	    > $(BUILD_DIR)/reports/check_finish_selftest.txt 2>&1; then \
+	  echo "check-finish-selftest: FAILED, the check passed a missing cluster"; exit 1; \
+	elif grep -q '^FAIL spare_coverage' $(BUILD_DIR)/reports/check_finish_selftest.txt; then \
+	  grep '^FAIL' $(BUILD_DIR)/reports/check_finish_selftest.txt; \
+	  echo "check-finish-selftest: passed, the check failed on the missing cluster"; \
+	else \
+	  tail -n 5 $(BUILD_DIR)/reports/check_finish_selftest.txt; \
+	  echo "check-finish-selftest: FAILED, the check did not report the coverage"; exit 1; \
+	fi
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_floorplan.txt; \
 	  exit $${PIPESTATUS[0]}
 
-# The check must fail on a database with one macro abutting its neighbour
+# The check must fail on a database with one macro abutting its neighbour and one chain cut
 check-floorplan-selftest: place
 	$(OPENROAD) scripts/break_floorplan.tcl
 	@if CHECK_DB=$(BUILD_DIR)/selftest/4_place_abutted.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD_DIR)/reports/check_floorplan_selftest.txt 2>&1; then \
-	  echo "check-floorplan-selftest: FAILED, the check passed abutted macros"; exit 1; \
-	elif grep -q '^FAIL macro_spacing' $(BUILD_DIR)/reports/check_floorplan_selftest.txt; then \
-	  grep '^FAIL macro_spacing' $(BUILD_DIR)/reports/check_floorplan_selftest.txt; \
-	  echo "check-floorplan-selftest: passed, the check failed on the abutted macros"; \
+	  echo "check-floorplan-selftest: FAILED, the check passed abutted macros and a cut chain"; exit 1; \
+	elif grep -q '^FAIL macro_spacing' $(BUILD_DIR)/reports/check_floorplan_selftest.txt \
+	    && grep -q '^FAIL scan_chains' $(BUILD_DIR)/reports/check_floorplan_selftest.txt; then \
+	  grep -E '^FAIL (macro_spacing|scan_chains)' $(BUILD_DIR)/reports/check_floorplan_selftest.txt; \
+	  echo "check-floorplan-selftest: passed, the check failed on the abutted macros and the cut chain"; \
 	else \
 	  tail -n 5 $(BUILD_DIR)/reports/check_floorplan_selftest.txt; \
-	  echo "check-floorplan-selftest: FAILED, the check did not report the spacing"; exit 1; \
+	  echo "check-floorplan-selftest: FAILED, the check missed the spacing or the cut chain"; exit 1; \
 	fi
 
 flow-ci: place check-floorplan check-floorplan-selftest
 
 # Continuous integration
-ci: flow-ci
-	signoff run $(SIGNOFF) --only lock,design,bench
-	signoff run $(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 early: place
-	signoff run $(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
+	signoff run $(SIGNOFF) --early $(BUILD_DIR)/4_place.odb --out build/signoff/early
 
 # Layout picture of the placed design
 picture: place
@@ -106,10 +133,21 @@ model:
 	model/run_model.sh
 
 bench:
-	signoff run $(SIGNOFF) --only bench
+	signoff run $(SIGNOFF) --only lock,design,bench,goals --out build/signoff/bench
 
+# The project's own checks on the finished design
+own-checks: finish check-finish check-finish-selftest
+	scripts/fourstate.sh
+	scripts/fourstate.sh --selftest
+	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb
+	scripts/scan_shift.sh --selftest
+	scripts/power_compare.sh
+	scripts/power_compare.sh --selftest
+
+# Every check, then the project's own ones
 signoff: finish
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -20,12 +20,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Reference registers for the port budgets
-# Port delays count from the register nearest the mean clock arrival once the tree is built.
-source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival clk]
-set tck_reference [at_mean_arrival tck]
-
 # Asynchronous inputs
 # The reset, the SPI pins and the JTAG reset have no clock. A zero input delay gives the timer an
 # arrival, the bound then holds each path from the pad to the first flops it reaches, and hold is
@@ -52,16 +46,20 @@ set fifo_words [get_cells u_ev_frontend.u_fifo.memory*_reg]
 set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
 set_false_path -hold -from $fifo_words -to [get_clocks clk]
 
+# Pad ports
+# Every port sits on a pad, and its budget counts from the clock's edge at its own pad, so the
+# tree's insertion counts against the budget and no register is named as a reference.
+
 # JTAG port
 # The host drives TMS and TDI on the falling edge of TCK, up to 10 ns after it, and samples TDO on
 # the rising edge with 20 ns for its setup and the board. TDO leaves on the falling edge.
-set_input_delay {*}$tck_reference -max 60.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tck_reference -min 50.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tck_reference -max 20.0 [get_ports jtag_tdo]
-set_output_delay {*}$tck_reference -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock tck -max 60.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -min 50.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay -clock tck -max 20.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 
 # SPI MISO
 # MISO changes after the synchronized rising edge of SCLK and is sampled on the next one, about
 # 57 ns later at 10 MHz, so it only has to reach the pin within the core cycle.
-set_output_delay {*}$core_reference -max 0.0 [get_ports spi_miso]
-set_output_delay {*}$core_reference -min 0.0 [get_ports spi_miso]
+set_output_delay -clock clk -max 0.0 [get_ports spi_miso]
+set_output_delay -clock clk -min 0.0 [get_ports spi_miso]

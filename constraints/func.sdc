@@ -8,15 +8,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # Readout clock, core divided by two
 # The clock is defined on the buffer after the divider register, since one on the register's own
 # output stops the tree builder.
-create_generated_clock -name ro_div_clk -source [get_ports clk] -divide_by 2 \
+create_generated_clock -name ro_div_clk -source [get_ports clk] -master_clock clk -divide_by 2 \
   [get_pins u_clock_ctrl.u_ro_div_buf/X]
 set_clock_uncertainty -setup 0.3 [get_clocks ro_div_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ro_div_clk]
 
 # Forwarded readout clock
 # The receiver samples on ro_clk at its pin, so the readout port counts from there.
-create_generated_clock -name ro_clk -source [get_pins u_clock_ctrl.u_ro_div_buf/X] -divide_by 1 \
-  [get_ports ro_clk]
+create_generated_clock -name ro_clk -source [get_pins u_clock_ctrl.u_ro_div_buf/X] \
+  -master_clock ro_div_clk -divide_by 1 [get_ports ro_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks ro_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ro_clk]
 
@@ -40,6 +40,18 @@ set_clock_uncertainty -hold 0.05 [get_clocks tck]
 # passes its synchronizer and the scan enable is off.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan data inputs
+# The netlist before scan replacement has no SCD pin.
+set scan_data [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
+if {[llength $scan_data] > 0} {
+  # The kit's scan flops check setup and hold on SCD whatever SCE holds, so the chains are timed
+  # here too, from the event data pads and across clock domains. With test_mode low the scan
+  # enable stays off and no flop takes SCD, so each hop keeps only a bound, the event port's
+  # 13 ns input delay plus the crossings' 10 ns, and its hold is checked in shift.
+  set_max_delay 23.0 -ignore_clock_latency -to $scan_data
+  set_false_path -hold -to $scan_data
+}
+
 # Memory BIST idle
 # Held low, the MBIST-active register keeps every bank's BIST slice disabled. No SRAM arc depends
 # on A_BIST_EN, so both SRAM ports stay timed in this mode and in bist.
@@ -49,11 +61,11 @@ set_case_analysis 0 [get_pins u_core.u_mbist.bist_enable_reg/Q]
 source [file join [file dirname [info script]] common.tcl]
 
 # Event port
-set event_reference [at_mean_arrival ev_clk]
-set_input_delay {*}$event_reference -max 13.0 [get_ports {ev_data[*] ev_valid}]
-set_input_delay {*}$event_reference -min 2.0 [get_ports {ev_data[*] ev_valid}]
-set_output_delay {*}$event_reference -max 13.0 [get_ports ev_afull]
-set_output_delay {*}$event_reference -min 0.0 [get_ports ev_afull]
+# With no PLL, the event clock's pad and tree count against the sender's budgets.
+set_input_delay -clock ev_clk -max 13.0 [get_ports {ev_data[*] ev_valid}]
+set_input_delay -clock ev_clk -min 2.0 [get_ports {ev_data[*] ev_valid}]
+set_output_delay -clock ev_clk -max 13.0 [get_ports ev_afull]
+set_output_delay -clock ev_clk -min 0.0 [get_ports ev_afull]
 
 # Readout port, against the forwarded clock
 set_output_delay -clock ro_clk -max 10.0 [get_ports {ro_data[*] ro_valid}]

@@ -1,51 +1,140 @@
 # Routing stage
 
 source flow/common.tcl
+
+# Load the tree at the setup corner alone
+# With several corners in one session, OpenSTA gives a divided clock the slow corner's latency
+# up to its divider at every corner, so the reports here stay at the setup corner.
+set corners [list $setup_corner]
 load_stage $build_dir/5_cts.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_min_layer-$signal_max_layer \
   -clock $clock_min_layer-$clock_max_layer
+
+# Check the tracks against the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set pitch_x [expr {[lindex [$grid getGridPatternX 0] 2] / double($dbu)}]
+  set pitch_y [expr {[lindex [$grid getGridPatternY 0] 2] / double($dbu)}]
+  if {abs($pitch_x - $track_pitch_x) > 1e-6 || abs($pitch_y - $track_pitch_y) > 1e-6} {
+    utl::error FLW 50 "$layer tracks at $pitch_x x $pitch_y um, not $track_pitch_x x $track_pitch_y um"
+  }
+}
+
+# Add the spare cell clusters
+source flow/spares.tcl
+
+# Global route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Global route
+set start [clock seconds]
 global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
+puts "route: global route in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair antennas and timing on the global routes
-repair_antennas -iterations 5 -ratio_margin 30
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-detailed_placement
+# Repair antennas on the global routes
+# The repair places its diodes legally and updates the global routes itself.
+set start [clock seconds]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+puts "route: antenna repair in [expr {[clock seconds] - $start}] s"
 
-# Fill the row gaps before detailed routing
-# Decap breaks the kit's Metal1 spacing beside some cells, so the gaps take plain fill cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill the row gaps with decap
+# Gaps of four sites or more take as much decap as fits, 7 sites for the larger cell and 4 for
+# the smaller one. The few sites left over take plain fill cells at the finishing stage. Decap is
+# placed ahead of detailed routing, so that the router keeps its wires clear of the cells' Metal1.
+set decap_large [[ord::get_db] findMaster sg13g2_decap_8]
+set decap_small [[ord::get_db] findMaster sg13g2_decap_4]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set large_sites [expr {[$decap_large getWidth] / $site_width}]
+set small_sites [expr {[$decap_small getWidth] / $site_width}]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set decap_count 0
+set decap_sites 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  set spans {}
+  if {[dict exists $occupied $y]} {
+    set spans [lsort -integer -index 0 [dict get $occupied $y]]
+  }
+  lappend spans [list [$row_box xMax] [$row_box xMax]]
+  set x [$row_box xMin]
+  foreach span $spans {
+    lassign $span start end
+    if {$end <= [$row_box xMin] || $start > [$row_box xMax]} {
+      continue
+    }
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site_width - 1) / $site_width * $site_width}]
+    set sites [expr {($start - $x) / $site_width}]
+    if {$sites >= $small_sites} {
+      set best_large 0
+      set best_small 0
+      for {set small 0} {$small < $large_sites && $small * $small_sites <= $sites} {incr small} {
+        set large [expr {($sites - $small * $small_sites) / $large_sites}]
+        if {$large * $large_sites + $small * $small_sites > $best_large * $large_sites + $best_small * $small_sites} {
+          set best_large $large
+          set best_small $small
+        }
+      }
+      set cells [concat [lrepeat $best_large $decap_large] [lrepeat $best_small $decap_small]]
+      foreach master $cells {
+        set decap [odb::dbInst_create $block $master "DECAP_$decap_count"]
+        $decap setOrient [$row getOrient]
+        $decap setLocation $x $y
+        $decap setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        incr decap_sites [expr {[$master getWidth] / $site_width}]
+        incr decap_count
+      }
+    }
+    set x [expr {max($x, $end)}]
+  }
+}
+puts "route: $decap_count decap cells over $decap_sites sites"
+check_placement -verbose
 global_connect
 
 # Detailed route
+set start [clock seconds]
 detailed_route \
-  -bottom_routing_layer $signal_min_layer \
-  -top_routing_layer $signal_max_layer \
   -output_drc $report_dir/6_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+puts "route: detailed route in [expr {[clock seconds] - $start}] s"
+
+# Check antennas on the routed wires
 check_antennas -report_file $report_dir/6_antennas.rpt
 
 # Report
+report_wire_length -detailed_route -summary
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $report_dir/6_route_timing.rpt
-report_worst_slack -min -digits 3 >> $report_dir/6_route_timing.rpt
-report_tns -digits 3 >> $report_dir/6_route_timing.rpt
+set timing_report $report_dir/6_route_timing.rpt
+report_worst_slack -max -digits 3 > $timing_report
+report_worst_slack -min -digits 3 >> $timing_report
+report_tns -digits 3 >> $timing_report
 
 save_stage 6_route

@@ -4,21 +4,76 @@
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 
+# Fanout
+# The kit's limit of 8 binds the tree too, and the branches that the flow adds.
+set max_fanout 8
+
 # Clustering
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
-set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
+# Leaf clusters hold at most the fanout limit's 8 sinks. Clusters of 60 um left sinks on upper
+# levels' long wires, with edges up to 0.5 ns at the slow corner.
+set clock_cluster_size $max_fanout
+set clock_cluster_diameter 200
+
+# Buffer distance
+# A 16x buffer drives 300 um of Metal4 with a sharp edge. At 100 um the tree was 0.65 ns deeper
+# at the slow corner, with no better skew.
+set clock_buffer_distance 300
+
+# Clock pin edges
+# A register clock pin slower than this at the slow corner gets a buffer of its own. It keeps
+# the typical corner's 150 ps limit with margin.
+set clock_pin_slew 0.15
 
 # Wires of the tree
 set clock_wire_layer Metal4
 
+# Repeaters
+# The clk pad drives a chain of repeaters from the north strip's edge down to the channel centre,
+# where the tree over the bank bands starts, and ro_clk reaches its pad over another from the
+# divider's buffer. Repeaters stand at most one step apart.
+set repeater_cell sg13g2_buf_16
+set repeater_step 1000.0
+
+# Repeater delay
+# A branch is first judged with this much for each of its repeaters at the slow corner, which
+# spares timing the taps that cannot be early enough.
+set repeater_delay 0.15
+
+# Branch tolerance
+# A branch hung ahead of its registers lands at most this much before its target.
+set branch_tolerance 0.15
+
 # SRAM clock lead
-# Each bank's SRAM clock pins hang on its band's branch about 1 ns ahead of the band's registers,
-# which meets the macro's input hold of about 1 ns at the slow corner without delay cells.
+# Each bank's SRAM clock pins hang on a branch of their own, tapped from the clock path about 1 ns
+# ahead of the bank registers that drive the SRAM, which meets the macro's input hold of about
+# 1 ns at the slow corner without delay cells.
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_lead 1.0
 
+# Early nets
+# Two repeaters beside the trunk's first one take up to 16 branches that must leave ahead of
+# the whole trunk, such as the far SRAMs of the south strip.
+set early_net_count 2
+
+# Output registers clocked early
+# ev_afull and spi_miso have fixed budgets from their clock's pad through a slow pad into 5 pF.
+# Their launching registers are hung this much ahead of their clock's mean arrival, within the
+# 0.5 ns that port registers may stand from it.
+set early_output_ports {ev_afull spi_miso}
+set output_register_lead 0.25
+
+# Branch buffer
+# A clock pin with a slow edge, and the divider's loads other than the divided clock, take a
+# buffer of this cell.
+set branch_buffer sg13g2_buf_8
+
 # Repair after the tree
-set setup_margin 0.05
-set hold_margin 0.05
+# Setup is repaired at the slow corner in func, and hold in func and shift at the slow and the
+# fast corner.
+set setup_margin 0.1
+set hold_margin 0.1
+
+# Case analysis that repair lifts
+# The func and bist constraints differ only in the MBIST-active register's value, so repair
+# runs with it free and covers both modes.
+set repair_lifted_case {u_core.u_mbist.bist_enable_reg/Q}

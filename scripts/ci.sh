@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-6}
+config=signoff/ezhou_hist.toml
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its verdict
+step() {
+  local name=$1
+  shift
+  echo "ci: === $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Function: design, bench, goals, coverage and mutants on the RTL
+step function signoff run "$config" -j "$threads" --out build/signoff/ci_function \
+  --only lock,design,bench,goals,coverage,mutants
+
+# Flow through global placement, with its own checks
+step flow make flow-ci THREADS="$threads"
+
+# Constraints and taps on the placed database
+step early signoff run "$config" -j "$threads" --out build/signoff/ci_early \
+  --early build/ezhou_hist/4_place.odb
+
+# Scan shift through every chain of the placed database
+step scan_shift scripts/scan_shift.sh build/ezhou_hist/4_place.odb
+
+# Four-state reset check on the RTL
+step fourstate scripts/fourstate.sh
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
