@@ -65,14 +65,6 @@ foreach {object value} $case_analysis_lifted {
 }
 report_design_area
 
-# Cut the scan data inputs in func
-# OpenSTA times the setup check of every SCD pin, though its condition needs the scan enable,
-# which func holds low. Each clk chain head would show the event port's input delay against clk,
-# and repair would chase it.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] \
-  -filter "lib_pin_name == SCD"]
-set_false_path -to $scan_data_pins
-
 # Repair setup
 repair_timing -setup
 report_design_area
@@ -105,21 +97,12 @@ foreach net [list $power_net $ground_net] {
 }
 
 # Report placed timing in func at the slow corner
-# The figures are given with the scan data inputs cut, as repaired, and as the constraints stand.
 set timing_report $report_dir/4_place_timing.rpt
 set report [open $timing_report w]
 puts $report "Placed timing in func at the $setup_corner corner"
-foreach label {"scan data inputs cut" "as constrained"} {
-  if {$label eq "as constrained"} {
-    unset_path_exceptions -to $scan_data_pins
-  }
-  set line [format "%s: worst slack %.3f ns, total negative slack %.3f ns" $label \
-    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
-  puts $line
-  puts $report $line
-}
+puts $report [format "worst slack %.3f ns, total negative slack %.3f ns" \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
 close $report
-set_false_path -to $scan_data_pins
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -corner $setup_corner -group_path_count 5 -endpoint_path_count 1 \

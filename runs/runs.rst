@@ -30,3 +30,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 471,733
      - 48.9%
      - nb8_place: first placement of the 8-bank trial netlist
+   * - nb10_cts
+     - 568309f
+     - clock tree
+     - +0.307
+     - 0
+     - +0.100
+     - -
+     - -
+     - 557,600 (placed)
+     - 52.2%
+     - nb10_cts: ten banks through the clock tree
