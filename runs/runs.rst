@@ -41,3 +41,25 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 557,600 (placed)
      - 52.2%
      - nb10_cts: ten banks through the clock tree
+   * - route_nb8
+     - 568309f
+     - detailed route (eight-bank trial)
+     - -0.126 (unextracted)
+     - -0.126
+     - +0.192
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - Routing trials
+   * - route_nb10
+     - 568309f
+     - detailed route, unfinished
+     - +0.481 (global route)
+     - 0
+     - +0.277
+     - 0
+     - 8,872 after iteration 0
+     - -
+     - -
+     - Routing trials
