@@ -39,8 +39,8 @@ from sign-off's function checks in CI at commit `568309f`.
 | SRAM clock lead on its bank's registers | about 1 ns | 0.84 to 1.21 ns | `nb10_cts` |
 | Utilization | 53% | 52.2% (placed, within the check's 2 points) | `nb10_cts` |
 | Die area | from 53% and the west pad row | 15,912,834 um2 (4,683 x 3,398 um) | floorplan of `nb10_cts` |
-| Spare cells | about 2%, 300 um | 658 cells, 2.06%, 47 clusters | route stage of `nb10_cts`'s database |
-| Global route overflow | 0 | 0 | route stage of `nb10_cts`'s database |
+| Spare cells | about 2%, 300 um | 658 cells, 2.06%, 47 clusters | `route_nb10` |
+| Global route overflow | 0 | 0 | `route_nb10` |
 | Power, BIST against workload (typical Liberty estimate) | BIST the heavier | 120.6 mW against at most 29.8 mW | `scripts/power_compare.sh` |
 | Routing, DRC, LVS, antennas, static IR, sign-off timing | sign-off limits | not run | - |
 
