@@ -86,7 +86,7 @@ reruns only when the content of its inputs changes.
 | `constraints/` | One SDC per mode: `func`, `shift`, `bist` |
 | `flow/` | The Tcl flow library, one script per stage |
 | `blocks/ezhou_hist/` | The block's setup, floorplan and clock settings |
-| `scripts/` | The project's own checks and helpers |
+| `scripts/` | The project's own checks and utility scripts |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records, layout picture |
