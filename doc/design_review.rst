@@ -206,10 +206,10 @@ that the covering run needs a database that does not exist yet.
      - The MBIST data register shows per-bank results for banks 0 to 7 only.
        A fault in bank 8 or 9 shows over JTAG only as the any-bank fail bit.
      - low
-     - None yet. ``BIST_RESULT`` over SPI names every bank. Widening the
-       register to all ``NUM_BANKS`` bits is an open change.
-     - ``jtag`` (checks the present layout)
-     - Open
+     - The register is widened to 8 + ``NUM_BANKS`` bits (18), with a fail
+       flag for every bank in bits 17:8, as ``BIST_RESULT`` has.
+     - ``jtag``, which reads faults in banks 8 and 9 over JTAG
+     - Bench, every landing
    * - R20
      - The chain lengths stated in the interface did not match the stitched
        chains (375 to 377 flops), so a shift pattern written from the text

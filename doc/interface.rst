@@ -894,7 +894,7 @@ Data registers shift least significant bit first.
      - Captures 0x1E201001.
    * - MBIST
      - ``1000``
-     - 16
+     - 18
      - BIST request and result, below.
    * - BYPASS
      - ``1111`` and every unlisted code
@@ -927,12 +927,12 @@ Data registers shift least significant bit first.
    * - 7:5
      - none
      - Capture 0.
-   * - 15:8
+   * - 17:8
      - ``FAIL``
-     - ``BIST_RESULT`` for banks 0 to 7, zero-extended.
+     - ``BIST_RESULT`` for banks 0 to 9, bank b in bit 8 + b.
 
-Update-DR ignores bits 15:1. Banks 8 and 9 show only in ``BIST_FAIL`` and in
-the ``BIST_RESULT`` register.
+The register is 8 + ``NUM_BANKS`` bits long, one ``FAIL`` bit a bank. Update-DR
+ignores bits 17:1.
 
 To start BIST from the TAP, load MBIST and shift a DR word with bit 0 at 1. The
 core sees the toggle change through a synchronizer, treats it as a BIST request

@@ -25,7 +25,13 @@ module jtag_tap
   localparam logic [3:0] IR_MBIST   = 4'b1000;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
-  localparam int SHOWN_BANKS = (NUM_BANKS < 8) ? NUM_BANKS : 8;
+  // The MBIST data register holds five flags, three unused bits and one result bit a bank
+  localparam int MBIST_BITS = 8 + NUM_BANKS;
+
+  // Require the MBIST data register to fit the shift register
+  if (MBIST_BITS > 32) begin : gen_mbist_check
+    $error("jtag_tap: NUM_BANKS must be 24 or fewer");
+  end
 
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
   localparam logic [3:0] RUN_TEST_IDLE    = 4'd1;
@@ -49,7 +55,7 @@ module jtag_tap
   logic [3:0]           ir_shift;
   logic [3:0]           instruction;
   logic [31:0]          dr_shift;
-  logic [15:0]          mbist_capture;
+  logic [MBIST_BITS-1:0] mbist_capture;
 
   logic                 ack_synced;
   logic                 busy_synced;
@@ -138,7 +144,7 @@ module jtag_tap
   end
 
   assign mbist_capture = {
-    8'(fail_synced[SHOWN_BANKS-1:0]),
+    fail_synced,
     3'd0,
     |fail_synced,
     done_synced,
@@ -152,13 +158,13 @@ module jtag_tap
     if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE: dr_shift <= ID_VALUE;
-        IR_MBIST:  dr_shift <= {16'd0, mbist_capture};
+        IR_MBIST:  dr_shift <= 32'(mbist_capture);
         default:   dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
       case (instruction)
         IR_IDCODE: dr_shift <= {tdi, dr_shift[31:1]};
-        IR_MBIST:  dr_shift[15:0] <= {tdi, dr_shift[15:1]};
+        IR_MBIST:  dr_shift[MBIST_BITS-1:0] <= {tdi, dr_shift[MBIST_BITS-1:1]};
         default:   dr_shift[0] <= tdi;
       endcase
     end

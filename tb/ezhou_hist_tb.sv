@@ -52,6 +52,9 @@ module ezhou_hist_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
+  // MBIST data register, five flags, three zero bits and one fail flag a bank
+  localparam int MBIST_BITS = 8 + NUM_BANKS;
+
   // Board timing
   localparam real EV_PERIOD_NS = 20.0;
   localparam real EV_FAST_PERIOD_NS = 10.0;
@@ -760,10 +763,11 @@ module ezhou_hist_tb;
     if (value !== ID_VALUE) fail($sformatf("%s: IDCODE scan reads 0x%08h, expected 0x%08h", what, value, ID_VALUE));
   endtask
 
-  task automatic tap_mbist(input logic start, output logic [15:0] captured);
+  task automatic tap_mbist(input logic start, output logic [MBIST_BITS-1:0] captured);
     logic [31:0] value;
-    tap_shift_dr({31'h0, start}, 16, value);
-    captured = value[15:0];
+    tap_shift_dr({31'h0, start}, MBIST_BITS, value);
+    captured = value[MBIST_BITS-1:0];
+    if (captured[7:5] != 3'b000) fail($sformatf("MBIST reads 0x%0h, bits 7:5 are not zero", captured));
   endtask
 
   // Assert rst_n 1 ns after the Update-DR edge that flips the BIST request
@@ -772,7 +776,7 @@ module ezhou_hist_tb;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 16; i++) tap_step(i == 15, i == 0, tdo);
+    for (int i = 0; i < MBIST_BITS; i++) tap_step(i == MBIST_BITS - 1, i == 0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     @(negedge jtag_tck);
     #(1.0);
@@ -783,17 +787,17 @@ module ezhou_hist_tb;
 
   // Poll the MBIST register until the acknowledgement matches the request and BIST is done
   task automatic tap_wait_bist(input real timeout_us);
-    logic [15:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     realtime limit;
     limit = $realtime + timeout_us * 1000.0;
     forever begin
       tap_mbist(1'b0, captured);
       if (captured[0] == captured[1] && !captured[2] && captured[3]) break;
-      if ($realtime > limit) fail($sformatf("BIST through the TAP does not complete, MBIST reads 0x%04h", captured));
+      if ($realtime > limit) fail($sformatf("BIST through the TAP does not complete, MBIST reads 0x%0h", captured));
       #(5000.0);
     end
-    if (captured[4] != (faulty_banks != 0) || captured[15:8] != 8'(faulty_banks))
-      fail($sformatf("MBIST reads 0x%04h after BIST, expected failing banks 0x%0h", captured, faulty_banks));
+    if (captured[4] != (faulty_banks != 0) || captured[MBIST_BITS-1:8] != faulty_banks[NUM_BANKS-1:0])
+      fail($sformatf("MBIST reads 0x%0h after BIST, expected failing banks 0x%0h", captured, faulty_banks));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1728,7 +1732,7 @@ module ezhou_hist_tb;
   // Run jtag, part: jtag_trst_n alone in mid-traffic, after a completed BIST run
 
   task automatic jtag_reset_in_traffic();
-    logic [15:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     logic [31:0] status;
     logic tdo;
 
@@ -1753,7 +1757,7 @@ module ezhou_hist_tb;
     tap_instruction(IR_MBIST);
     tap_mbist(1'b0, captured);
     if (captured[0] != captured[1] || captured[2])
-      fail($sformatf("MBIST reads 0x%04h after jtag_trst_n, expected no request outstanding", captured));
+      fail($sformatf("MBIST reads 0x%0h after jtag_trst_n, expected no request outstanding", captured));
     wait_sender_empty(200.0);
     void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
     send_enable = 1'b0;
@@ -1868,7 +1872,7 @@ module ezhou_hist_tb;
 
   task automatic test_jtag();
     logic [31:0] value;
-    logic [15:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     logic [31:0] status;
     logic [31:0] pattern;
 
@@ -1888,15 +1892,22 @@ module ezhou_hist_tb;
     if (value !== {pattern[30:0], 1'b0}) fail($sformatf("unused instruction shifts 0x%08h for 0x%08h", value, pattern));
     note("IDCODE and BYPASS");
 
-    // Start BIST through the MBIST register
+    // Shift a marker through the MBIST register to check its length, with a zero left in bit 0
     tap_instruction(IR_MBIST);
+    pattern = $urandom & ((32'h1 << (32 - MBIST_BITS)) - 1);
+    tap_shift_dr(pattern, 32, value);
+    if ((value >> MBIST_BITS) !== pattern || value[7:5] != 3'b000)
+      fail($sformatf("MBIST shifts 0x%08h for 0x%08h, expected a %0d-bit register", value, pattern, MBIST_BITS));
+    note($sformatf("MBIST register of %0d bits", MBIST_BITS));
+
+    // Start BIST through the MBIST register
     tap_mbist(1'b0, captured);
-    if (captured[2:0] != 3'b000) fail($sformatf("MBIST reads 0x%04h before any request", captured));
+    if (captured[2:0] != 3'b000) fail($sformatf("MBIST reads 0x%0h before any request", captured));
     tap_mbist(1'b1, captured);
     read_status(status);
     if (!status[ST_BIST_BUSY]) fail($sformatf("STATUS 0x%08h after the TAP started BIST", status));
     tap_mbist(1'b0, captured);
-    if (!captured[2]) fail($sformatf("MBIST reads 0x%04h during BIST, BIST_BUSY is clear", captured));
+    if (!captured[2]) fail($sformatf("MBIST reads 0x%0h during BIST, BIST_BUSY is clear", captured));
     tap_wait_bist(1000.0);
     wait_idle(200.0);
     read_status(status);
@@ -1914,8 +1925,8 @@ module ezhou_hist_tb;
     rst_n = 1'b1;
     #(1000.0);
     tap_mbist(1'b0, captured);
-    if (captured !== 16'h0000)
-      fail($sformatf("MBIST reads 0x%04h after rst_n with the core clock stopped, expected 0", captured));
+    if (captured !== '0)
+      fail($sformatf("MBIST reads 0x%0h after rst_n with the core clock stopped, expected 0", captured));
     core_clock_stopped = 1'b0;
     check_no_bist("after rst_n with the core clock stopped");
     jtag_reset_in_traffic();
@@ -1932,7 +1943,7 @@ module ezhou_hist_tb;
       fail($sformatf("STATUS 0x%08h after a BIST request from the TAP while RUN is set", status));
     tap_mbist(1'b0, captured);
     if (captured[0] != captured[1] || captured[2])
-      fail($sformatf("MBIST reads 0x%04h after a refused request, expected it acknowledged", captured));
+      fail($sformatf("MBIST reads 0x%0h after a refused request, expected it acknowledged", captured));
     spi_write(REG_STATUS, 32'h0000_0100);
     wait_sender_empty(100.0);
     send_enable = 1'b0;
@@ -1960,7 +1971,7 @@ module ezhou_hist_tb;
 
   task automatic check_no_bist(input string what);
     logic [31:0] status;
-    logic [15:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     wait_idle(200.0);
     repeat (3) begin
       read_status(status);
@@ -1968,7 +1979,8 @@ module ezhou_hist_tb;
         fail($sformatf("%s: STATUS 0x%08h, BIST runs", what, status));
     end
     tap_mbist(1'b0, captured);
-    if (captured[3:0] != 4'b0000) fail($sformatf("%s: MBIST reads 0x%04h, expected no request and no result", what, captured));
+    if (captured[4:0] != 5'b00000 || captured[MBIST_BITS-1:8] != '0)
+      fail($sformatf("%s: MBIST reads 0x%0h, expected no request and no result", what, captured));
     note($sformatf("%s: no BIST", what));
   endtask
 
