@@ -1085,8 +1085,11 @@ function.
 In test mode every reset synchronizer is bypassed, so ``rst_n`` drives the
 resets directly, and the readout port registers are clocked by ``clk`` through
 a test clock mux instead of the divided clock. Shift runs at 25 MHz on ``clk``
-and ``ev_clk``, with ``tck`` at 10 MHz. ``test_mode`` must be static, and 0 in
-functional use and during BIST.
+and ``ev_clk``, with ``tck`` at 10 MHz. Drive ``scan_in[0]`` and sample
+``scan_out[0]`` against the rising edge of ``jtag_tck``, and the other chains'
+ports against ``clk`` and ``ev_clk``. A scan input may change from 2 ns to
+16 ns after its edge, and a scan output is valid 16 ns before the next one.
+``test_mode`` must be static, and 0 in functional use and during BIST.
 
 Chain b runs from ``scan_in[b]`` to ``scan_out[b]`` and shifts on one clock.
 Its first flop takes ``scan_in[b]``, and its last flop drives
