@@ -116,17 +116,12 @@ from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "SPI is oversampled on clk: each pin has its own two-flop synchronizer and edges are detected after it"
 
 # Board reset
+# The shift constraints hold rst_n high, so it crosses nothing in that mode.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously and released through a two-flop synchronizer in each of clk, ev_clk, ro_div_clk and tck"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses every reset synchronizer, so the tester drives the reset pins directly and holds the reset inactive while it shifts"
 
 # JTAG reset
 [[crossing]]
