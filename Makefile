@@ -21,9 +21,9 @@ FLOW_SETUP := flow/common.tcl $(BLOCK_DIR)/setup.tcl
 # The floorplan reads the synthesized netlist unless another is named
 SYNTH_NEEDED := $(if $(filter $(BUILD_DIR)/1_synth.v,$(NETLIST)),synth)
 
-.PHONY: all synth floorplan pdn place cts route finish flow-ci ci \
+.PHONY: all synth floorplan pdn place cts route route-eco finish flow-ci ci \
         check-floorplan check-floorplan-selftest check-finish check-finish-selftest \
-        own-checks picture model bench signoff early clean
+        own-checks picture picture-final model bench signoff early clean
 
 all: finish
 
@@ -69,10 +69,16 @@ route: cts
 	  flow/route.tcl flow/spares.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
 	  $(OPENROAD) flow/route.tcl
 
+# Diodes beside the gates that still break the antenna rules, and their nets routed again
+route-eco: route
+	@$(STAMP) 6_2_antenna_eco $(BUILD_DIR)/6_2_antenna_eco.odb -- \
+	  flow/antenna_eco.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_route.odb -- \
+	  $(OPENROAD) flow/antenna_eco.tcl
+
 # Fill cells, seal ring, GDS and metal fill
-finish: route
+finish: route-eco
 	@$(STAMP) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
-	  flow/finish.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_route.odb -- \
+	  flow/finish.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_2_antenna_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Finished design against the utilization, spare cell and decap targets
@@ -128,6 +134,11 @@ picture: place
 	$(OPENROAD) scripts/write_def.tcl
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture.py \
 	  -rd def=$(BUILD_DIR)/4_place.def -rd image=runs/placed.png
+
+# Layout picture of the finished design
+picture-final: finish
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture.py \
+	  -rd def=$(BUILD_DIR)/6_final.def -rd image=runs/final.png -rd width=1400
 
 model:
 	model/run_model.sh

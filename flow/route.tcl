@@ -34,16 +34,30 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set start [clock seconds]
+utl::teeStringBegin
 global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
+set global_log [utl::teeStringEnd]
 puts "route: global route in [expr {[clock seconds] - $start}] s"
+
+# Stop on overflow
+# Detailed routing takes hours here and never clears an overflowed global route.
+set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $global_log] end]
+if {$overflow eq ""} {
+  utl::error FLW 51 "no overflow total in the global route's report"
+}
+if {$overflow > 0} {
+  utl::error FLW 52 "global route overflows by $overflow"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair antennas on the global routes
+# Diodes alone are used, since the detailed routes need not follow a jumper of the global ones.
 # The repair places its diodes legally and updates the global routes itself.
+set antenna_cell sg13g2_antennanp
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas $antenna_cell -diode_only -iterations 5 -ratio_margin 30
 check_placement -verbose
 puts "route: antenna repair in [expr {[clock seconds] - $start}] s"
 
@@ -51,72 +65,82 @@ puts "route: antenna repair in [expr {[clock seconds] - $start}] s"
 # Gaps of four sites or more take as much decap as fits, 7 sites for the larger cell and 4 for
 # the smaller one. The few sites left over take plain fill cells at the finishing stage. Decap is
 # placed ahead of detailed routing, so that the router keeps its wires clear of the cells' Metal1.
-set decap_large [[ord::get_db] findMaster sg13g2_decap_8]
-set decap_small [[ord::get_db] findMaster sg13g2_decap_4]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set large_sites [expr {[$decap_large getWidth] / $site_width}]
-set small_sites [expr {[$decap_small getWidth] / $site_width}]
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+proc place_decap {} {
+  set block [ord::get_db_block]
+  set decap_large [[ord::get_db] findMaster sg13g2_decap_8]
+  set decap_small [[ord::get_db] findMaster sg13g2_decap_4]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set large_sites [expr {[$decap_large getWidth] / $site_width}]
+  set small_sites [expr {[$decap_small getWidth] / $site_width}]
+
+  # Collect the taken spans of each row, blockages included
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
   }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+        dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  # Walk each row's gaps on the site grid
+  set decap_count 0
+  set decap_sites 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
-      dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
+    set y [$row_box yMin]
+    set spans {}
+    if {[dict exists $occupied $y]} {
+      set spans [lsort -integer -index 0 [dict get $occupied $y]]
     }
-  }
-}
-set decap_count 0
-set decap_sites 0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  set y [$row_box yMin]
-  set spans {}
-  if {[dict exists $occupied $y]} {
-    set spans [lsort -integer -index 0 [dict get $occupied $y]]
-  }
-  lappend spans [list [$row_box xMax] [$row_box xMax]]
-  set x [$row_box xMin]
-  foreach span $spans {
-    lassign $span start end
-    if {$end <= [$row_box xMin] || $start > [$row_box xMax]} {
-      continue
-    }
-    set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site_width - 1) / $site_width * $site_width}]
-    set sites [expr {($start - $x) / $site_width}]
-    if {$sites >= $small_sites} {
-      set best_large 0
-      set best_small 0
-      for {set small 0} {$small < $large_sites && $small * $small_sites <= $sites} {incr small} {
-        set large [expr {($sites - $small * $small_sites) / $large_sites}]
-        if {$large * $large_sites + $small * $small_sites > $best_large * $large_sites + $best_small * $small_sites} {
-          set best_large $large
-          set best_small $small
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    set x [$row_box xMin]
+    foreach span $spans {
+      lassign $span start end
+      if {$end <= [$row_box xMin] || $start > [$row_box xMax]} {
+        continue
+      }
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site_width - 1) / $site_width * $site_width}]
+      set sites [expr {($start - $x) / $site_width}]
+      if {$sites >= $small_sites} {
+
+        # Choose the mix of the two cells that covers the most sites
+        set best_large 0
+        set best_small 0
+        for {set small 0} {$small < $large_sites && $small * $small_sites <= $sites} {incr small} {
+          set large [expr {($sites - $small * $small_sites) / $large_sites}]
+          if {$large * $large_sites + $small * $small_sites > $best_large * $large_sites + $best_small * $small_sites} {
+            set best_large $large
+            set best_small $small
+          }
+        }
+        foreach master [concat [lrepeat $best_large $decap_large] [lrepeat $best_small $decap_small]] {
+          set decap [odb::dbInst_create $block $master "DECAP_$decap_count"]
+          $decap setOrient [$row getOrient]
+          $decap setLocation $x $y
+          $decap setPlacementStatus PLACED
+          set x [expr {$x + [$master getWidth]}]
+          incr decap_sites [expr {[$master getWidth] / $site_width}]
+          incr decap_count
         }
       }
-      set cells [concat [lrepeat $best_large $decap_large] [lrepeat $best_small $decap_small]]
-      foreach master $cells {
-        set decap [odb::dbInst_create $block $master "DECAP_$decap_count"]
-        $decap setOrient [$row getOrient]
-        $decap setLocation $x $y
-        $decap setPlacementStatus PLACED
-        set x [expr {$x + [$master getWidth]}]
-        incr decap_sites [expr {[$master getWidth] / $site_width}]
-        incr decap_count
-      }
+      set x [expr {max($x, $end)}]
     }
-    set x [expr {max($x, $end)}]
   }
+  puts "route: $decap_count decap cells over $decap_sites sites"
+  check_placement -verbose
+  global_connect
 }
-puts "route: $decap_count decap cells over $decap_sites sites"
-check_placement -verbose
-global_connect
+place_decap
+save_stage 6_1_global_route
 
 # Detailed route
 set start [clock seconds]
@@ -126,11 +150,55 @@ detailed_route \
   -verbose 1
 puts "route: detailed route in [expr {[clock seconds] - $start}] s"
 
-# Check antennas on the routed wires
-check_antennas -report_file $report_dir/6_antennas.rpt
+# Repair the antennas left on the routed wires
+# The diodes need free sites beside their gates, so the decap is taken out for the repair and
+# put back ahead of the next detailed route. The router then starts again from the guides, which
+# takes as long as the first detailed route, so one round is run at most.
+set round 0
+while {[set antenna_nets [check_antennas]] > 0 && $round < 1} {
+  incr round
+  puts "route: $antenna_nets nets break the antenna rules after detailed route, repair round $round"
+  set start [clock seconds]
+  remove_fillers
+  repair_antennas $antenna_cell -diode_only -iterations 1 -ratio_margin 30
+  check_placement -verbose
+  place_decap
+  detailed_route \
+    -output_drc $report_dir/6_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  puts "route: antenna repair round $round in [expr {[clock seconds] - $start}] s"
+}
 
-# Report
+# Summarize the routing
+# Each marker in the router's report starts with its violation type.
+set stream [open $report_dir/6_route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+set antenna_nets [check_antennas -report_file $report_dir/6_antennas.rpt]
+utl::teeStringBegin
 report_wire_length -detailed_route -summary
+set wire_log [utl::teeStringEnd]
+set wire_length 0.0
+foreach {match layer length} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)um} $wire_log] {
+  set wire_length [expr {$wire_length + $length}]
+}
+set antenna_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    incr antenna_diodes
+  }
+}
+set summary [open $report_dir/6_route_summary.rpt w]
+puts $summary "global route overflow       $overflow"
+puts $summary "router violations           $drc_count"
+puts $summary "antenna violations (nets)   $antenna_nets"
+puts $summary "antenna diodes              $antenna_diodes"
+puts $summary [format "signal wire length          %.0f um" $wire_length]
+puts $summary $wire_log
+close $summary
+
+# Report timing on the global routes
 estimate_parasitics -global_routing
 set timing_report $report_dir/6_route_timing.rpt
 report_worst_slack -max -digits 3 > $timing_report

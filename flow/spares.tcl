@@ -10,10 +10,7 @@ set spare_mix {
 }
 set spare_share 0.02
 set spare_reach 300.0
-
-# Plan the clusters closer than the reach
-# The margin covers the spread of a cluster's cells around its centre after legalization.
-set spare_plan_reach [expr {$spare_reach - 35.0}]
+set cluster_size_max 11
 
 # Count the logic instances
 set logic_count 0
@@ -82,37 +79,52 @@ proc nearest_row_point {lines x y} {
   return $best
 }
 
-# Lay a triangular lattice over the core
-# Its spacing of the reach times sqrt(3) leaves no core point beyond the reach. Lattice points
-# over a macro move to the nearest row point, and points with no row within reach are dropped.
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set lattice_x [expr {$spare_plan_reach * sqrt(3.0)}]
-set lattice_y [expr {1.5 * $spare_plan_reach}]
-set centres {}
-set lattice_row 0
-for {set y [expr {$core_y0 + $spare_plan_reach / 2}]} {$y < $core_y1 + $lattice_y / 2} {set y [expr {$y + $lattice_y}]} {
-  set shift [expr {($lattice_row % 2) * $lattice_x / 2}]
-  for {set x [expr {$core_x0 + $shift}]} {$x < $core_x1 + $lattice_x / 2} {set x [expr {$x + $lattice_x}]} {
-    set point [nearest_row_point $row_lines [expr {min($x, $core_x1)}] [expr {min($y, $core_y1)}]]
-    if {[lindex $point 2] <= $spare_plan_reach} {
-      lappend centres [lrange $point 0 1]
+# Plan cluster centres for a reach
+# A triangular lattice with a spacing of the reach times sqrt(3) leaves no core point beyond the
+# reach. Lattice points over a macro move to the nearest row point, points with no row within
+# reach are dropped, and a cluster is added at each row point that is still out of reach.
+proc plan_clusters {lines core reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 [expr {[$core xMin] / double($dbu)}]
+  set y0 [expr {[$core yMin] / double($dbu)}]
+  set x1 [expr {[$core xMax] / double($dbu)}]
+  set y1 [expr {[$core yMax] / double($dbu)}]
+  set step_x [expr {$reach * sqrt(3.0)}]
+  set step_y [expr {1.5 * $reach}]
+  set centres {}
+  set lattice_row 0
+  for {set y [expr {$y0 + $reach / 2}]} {$y < $y1 + $step_y / 2} {set y [expr {$y + $step_y}]} {
+    set shift [expr {($lattice_row % 2) * $step_x / 2}]
+    for {set x [expr {$x0 + $shift}]} {$x < $x1 + $step_x / 2} {set x [expr {$x + $step_x}]} {
+      set point [nearest_row_point $lines [expr {min($x, $x1)}] [expr {min($y, $y1)}]]
+      if {[lindex $point 2] <= $reach} {
+        lappend centres [lrange $point 0 1]
+      }
     }
+    incr lattice_row
   }
-  incr lattice_row
+  while {[set gap [first_uncovered $lines $centres $reach]] ne {}} {
+    lappend centres $gap
+  }
+  return $centres
 }
-set lattice_count [llength $centres]
 
-# Add a cluster at each row point that is still out of reach
-while {[set gap [first_uncovered $row_lines $centres $spare_plan_reach]] ne {}} {
-  lappend centres $gap
+# Plan the clusters
+# The plan starts 35 um inside the reach, which covers the spread of a cluster's cells after
+# legalization, and closes in until the clusters hold about ten cells each.
+set core [$block getCoreArea]
+set plan_reach [expr {$spare_reach - 35.0}]
+while 1 {
+  set centres [plan_clusters $row_lines $core $plan_reach]
+  set cluster_count [llength $centres]
+  set cluster_size [expr {max(6, round(double($spare_target) / $cluster_count))}]
+  if {$cluster_size <= $cluster_size_max || $plan_reach < 100.0} {
+    break
+  }
+  set plan_reach [expr {$plan_reach - 10.0}]
 }
-set cluster_count [llength $centres]
-set cluster_size [expr {max(6, round(double($spare_target) / $cluster_count))}]
-puts "spares: $cluster_count clusters ($lattice_count on the lattice) of $cluster_size cells"
+puts [format "spares: %d clusters of %d cells, planned within %.0f um of every row point" \
+  $cluster_count $cluster_size $plan_reach]
 
 # Lock the placed cells
 # Only the spare cells then move in legalization.
@@ -134,7 +146,7 @@ set spare_count 0
 set cluster 0
 foreach centre $centres {
   lassign $centre cx cy
-  set row_index [expr {min(int(($cy - $core_y0) * $dbu / $row_height), $row_count - 1)}]
+  set row_index [expr {min(int(($cy * $dbu - [$core yMin]) / $row_height), $row_count - 1)}]
   set row_y [expr {[$core yMin] + $row_index * $row_height}]
   set x [expr {round($cx * $dbu)}]
   set inputs {}

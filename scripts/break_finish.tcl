@@ -50,11 +50,15 @@ foreach inst [dict get $members $chosen] {
       lappend nets $net
     }
   }
+}
+foreach net $nets {
+  $net setDoNotTouch 0
+}
+foreach inst [dict get $members $chosen] {
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
 foreach net $nets {
-  $net setDoNotTouch 0
   odb::dbNet_destroy $net
 }
 puts [format "break_finish: removed cluster %s at (%.0f, %.0f) um, %.0f um from its nearest neighbour" \

@@ -121,9 +121,12 @@ dict for {cluster insts} $clusters {
   }
 }
 set sizes [lmap {cluster insts} $clusters {llength $insts}]
+if {[llength $sizes] == 0} {
+  set sizes 0
+}
 result [expr {[dict size $clusters] > 0 && [llength $incomplete] == 0}] spare_mix \
   [format "%d clusters of %d to %d cells%s" [dict size $clusters] \
-    [tcl::mathfunc::min {*}[concat $sizes 0]] [tcl::mathfunc::max {*}[concat $sizes 0]] \
+    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
     [expr {[llength $incomplete] ? ", [join [lrange $incomplete 0 4] {, }]" : ""}]]
 
 # Spare inputs tied, every other cell kept from repair but the flip-flops

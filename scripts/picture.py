@@ -27,6 +27,9 @@ styles = {
     "PAD": (0x606060, 0xd0d0d0),
     "SRAM": (0x806020, 0xe8cc90),
     "CELL": (0x3050a0, 0x90a8e0),
+    "Metal2": (0x70a0d0, 0x70a0d0),
+    "Metal3": (0x60b070, 0x60b070),
+    "Metal4": (0xb070c0, 0xb070c0),
     "Metal5": (0xc08000, 0xc08000),
     "TopMetal1": (0xd04040, 0xd04040),
     "TopMetal2": (0x40a040, 0x40a040),
@@ -60,6 +63,10 @@ with open(def_file) as stream:
             break
         elif in_components and words[0] == "-" and "(" in words:
             master = words[2]
+
+            # Leave out decap and fill, which would cover every row
+            if master.startswith(("sg13g2_decap", "sg13g2_fill")):
+                continue
             at = words.index("(")
             x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
             orient = words[at + 4]
