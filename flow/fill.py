@@ -17,21 +17,28 @@ def to_dbu(value):
     return int(round(value / dbu))
 
 
-# Fill patterns by layer, in um, after the kit's own fill macros
-# Each layer takes large squares first and small ones in what is left, on one grid for the
-# whole die so that neighbouring tiles keep their spacing. The spacing to drawn shapes is a
-# little over the rules (0.42 um for metal, 3 um for the top metals).
+# Fill patterns by layer, in um
+# Each layer takes its large shapes first, then bars along its routing direction and small
+# squares in what the routes leave. Each pass shifts its pattern until nothing more fits, so fill
+# reaches between the routes. The large squares keep the kit's own spacing except on Metal2,
+# which needs denser fill because it gets none over the macros. The spacing to drawn shapes is
+# a little over the rules (0.42 um for metal, 3 um for the top metals), and fill keeps at least
+# 0.6 um from other fill (0.42 um in the rules).
 FILL_DATATYPE = 22
+HORIZONTAL_BAR = (4.0, 1.0)
+RAIL_BAR = (4.0, 2.0)
+VERTICAL_BAR = (1.0, 4.0)
+SMALL = (1.0, 1.0)
 PATTERNS = [
-    # name, layer, large box, small box, fill spacing, spacing to drawn shapes, outlines kept clear
-    ("Activ", 1, (3.4, 3.4), None, 1.6, 1.2, "cells"),
-    ("Metal1", 8, (3.5, 3.5), (1.0, 1.0), 1.5, 0.45, "cells"),
-    ("Metal2", 10, (3.5, 3.5), (1.0, 1.0), 1.5, 0.45, "macros"),
-    ("Metal3", 30, (4.0, 4.0), (1.0, 1.0), 2.0, 0.45, "macros"),
-    ("Metal4", 50, (4.0, 4.0), (1.0, 1.0), 2.0, 0.45, "macros"),
-    ("Metal5", 67, (4.0, 4.0), (1.0, 1.0), 2.0, 0.45, "pads"),
-    ("TopMetal1", 126, (5.0, 10.0), None, 3.05, 3.05, "pads"),
-    ("TopMetal2", 134, (5.0, 10.0), None, 3.05, 3.05, "pads"),
+    # name, layer, shapes with their spacing, spacing to drawn shapes, outlines kept clear
+    ("Activ", 1, [((3.4, 3.4), 1.6)], 1.2, "cells"),
+    ("Metal1", 8, [((3.5, 3.5), 1.5), (RAIL_BAR, 0.6), (HORIZONTAL_BAR, 0.6), (SMALL, 0.6)], 0.45, "logic"),
+    ("Metal2", 10, [((3.5, 3.5), 0.8), (VERTICAL_BAR, 0.6), (SMALL, 0.6)], 0.45, "macros"),
+    ("Metal3", 30, [((4.0, 4.0), 2.0), (HORIZONTAL_BAR, 0.6), (SMALL, 0.6)], 0.45, "macros"),
+    ("Metal4", 50, [((4.0, 4.0), 2.0), (VERTICAL_BAR, 0.6), (SMALL, 0.6)], 0.45, "macros"),
+    ("Metal5", 67, [((4.0, 4.0), 2.0), (HORIZONTAL_BAR, 0.6), (SMALL, 0.6)], 0.45, "pads"),
+    ("TopMetal1", 126, [((5.0, 10.0), 3.05)], 3.05, "pads"),
+    ("TopMetal2", 134, [((5.0, 10.0), 3.05)], 3.05, "pads"),
 ]
 
 # Shapes that every fill keeps clear of
@@ -50,53 +57,56 @@ print(f"fill: filling inside the seal ring, {inside.bbox().width() * dbu:.0f} x 
 
 
 # Sort a cell's instances into the outline classes
-# Active fill and Metal1 fill stay off every cell, whose Metal1 leaves no room for fill anyway.
+# The router's vias are cells too, and take no class.
+# Active fill stays off every cell, and Metal1 fill off every cell but the filler cells, which
+# hold only their rails on Metal1 and leave a 2.4 um band between them. Filler cells cover most
+# of the core between the logic, which alone leaves Metal1 under its density limits.
 # Metal2 to Metal4 fill stays off the macros and pads, whose own metal is dense, and Metal5 and
 # the top metals only off the pads.
 def classes_of(cell):
     name = cell.name
+    if name.startswith("VIA"):
+        return ()
     if name.startswith("RM_IHPSG13"):
-        return ("cells", "macros")
-    if not name.startswith("sg13g2_") or name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
-        return ("cells", "macros", "pads")
-    return ("cells",)
+        return ("cells", "logic", "macros")
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        return ("cells", "logic", "macros", "pads")
+    if name.startswith("sg13g2_fill_"):
+        return ("cells",)
+    return ("cells", "logic")
 
 
 classes = {cell.cell_index(): classes_of(cell) for cell in layout.each_cell()}
 
 
-# Build a grid of boxes over one tile and a pitch beyond it
-# Tiles take it shifted by whole pitches, so that the grid is one for the whole die.
-def template(size, pitch_x, pitch_y, reach):
-    width, height = to_dbu(size[0]), to_dbu(size[1])
-    boxes = pya.Region()
-    for y in range(0, reach + pitch_y, pitch_y):
-        for x in range(0, reach + pitch_x, pitch_x):
-            boxes.insert(pya.Box(x, y, x + width, y + height))
-    return boxes
-
-
-def grid(boxes, tile, pitch_x, pitch_y):
-    return boxes.moved((tile.left // pitch_x) * pitch_x, (tile.bottom // pitch_y) * pitch_y)
-
-
-# Prepare each layer's sources and grids
+# Prepare each layer's sources and fill cells
+# The fill cells are placed in a small layout of their own, which is much faster than placing
+# them beside the design's hierarchy.
 step = to_dbu(tile_size)
+grid = to_dbu(0.005)
+work = pya.Layout()
+work.dbu = dbu
+scratch = work.create_cell("FILL_SCRATCH")
 layers = []
-for name, layer, large, small, spacing, clearance, keep_clear in PATTERNS:
+for name, layer, passes, clearance, keep_clear in PATTERNS:
     sources = [layout.find_layer(layer, datatype) for datatype in (0, 2, FILL_DATATYPE, 23, 24)]
     sources += [layout.find_layer(*barrier) for barrier in BARRIERS]
-    large_pitch = (to_dbu(large[0] + spacing), to_dbu(large[1] + spacing))
-    small_pitch = to_dbu(small[0] + spacing) if small else 0
+    work_layer = work.layer(layer, FILL_DATATYPE)
+    shapes = []
+    for (width, height), spacing in passes:
+        cell = work.create_cell(f"FILL_{name}_{width}x{height}")
+        box = pya.Box(0, 0, to_dbu(width), to_dbu(height))
+        cell.shapes(work_layer).insert(box)
+        shapes.append((cell.cell_index(), box, to_dbu(spacing)))
     layers.append({
-        "name": name, "layer": layer, "clear": to_dbu(clearance), "spacing": to_dbu(spacing),
-        "keep_clear": keep_clear, "sources": [index for index in sources if index is not None],
-        "large_pitch": large_pitch, "large": template(large, *large_pitch, step),
-        "small_pitch": small_pitch, "small": template(small, small_pitch, small_pitch, step) if small else None,
+        "name": name, "layer": layer, "work_layer": work_layer, "clear": to_dbu(clearance), "keep_clear": keep_clear,
+        "sources": [index for index in sources if index is not None], "shapes": shapes,
+        "border": max(spacing for _, _, spacing in shapes) // 2 + 1,
         "fill": pya.Region(), "time": 0.0,
     })
 
 # Fill tile by tile
+# Fill stays half its spacing inside each tile, so that fill of neighbouring tiles keeps apart.
 die = design.bbox()
 margin = max(entry["clear"] for entry in layers)
 for y in range(die.bottom, die.top, step):
@@ -108,7 +118,7 @@ for y in range(die.bottom, die.top, step):
 
         # Collect the outlines of the instances near the tile
         window = tile.enlarged(margin, margin)
-        outlines = {"cells": pya.Region(), "macros": pya.Region(), "pads": pya.Region()}
+        outlines = {"cells": pya.Region(), "logic": pya.Region(), "macros": pya.Region(), "pads": pya.Region()}
         for instance in design.each_overlapping_inst(window):
             for kind in classes[instance.cell_index]:
                 outlines[kind].insert(instance.bbox())
@@ -120,23 +130,32 @@ for y in range(die.bottom, die.top, step):
             key = (entry["keep_clear"], clear)
             if key not in barred:
                 barred[key] = tile_area - outlines[entry["keep_clear"]].sized(clear)
-            area = barred[key]
+            area = barred[key] & pya.Region(tile.enlarged(-entry["border"], -entry["border"]))
             if area.is_empty():
                 continue
 
-            # Keep clear of the drawn shapes near the tile
-            search = tile.enlarged(clear, clear)
+            # Keep clear of the drawn shapes near the free area
+            # Only shapes that touch the area are read, which leaves out the inside of the macros.
+            search = area.sized(clear)
             blocked = pya.Region()
             for index in entry["sources"]:
-                blocked.insert(design.begin_shapes_rec_touching(index, search))
+                blocked.insert(pya.RecursiveShapeIterator(layout, design, index, search, False))
             free = area - blocked.sized(clear)
 
-            # Place the large squares, then the small ones between them
-            placed = grid(entry["large"], tile, *entry["large_pitch"]).inside(free)
-            if entry["small"] is not None:
-                rest = free - placed.sized(entry["spacing"])
-                placed += grid(entry["small"], tile, entry["small_pitch"], entry["small_pitch"]).inside(rest)
-            entry["fill"] += placed
+            # Place each shape in what the previous ones left
+            # The shifted patterns land on any database unit, so each shape is moved onto the
+            # 5 nm manufacturing grid. That takes at most 2 nm from the margins above the rules.
+            for cell_index, box, spacing in entry["shapes"]:
+                if free.is_empty():
+                    break
+                pitch = (box.width() + spacing, box.height() + spacing)
+                scratch.fill_region_multi(free, cell_index, box, pya.Vector(pitch[0], 0), pya.Vector(0, pitch[1]),
+                                          pya.Vector(spacing, spacing), None, pya.Box())
+                scratch.flatten(False)
+                placed = pya.Region(scratch.shapes(entry["work_layer"])).snapped(grid, grid)
+                scratch.clear()
+                entry["fill"] += placed
+                free -= placed.sized(spacing)
             entry["time"] += time.time() - layer_start
     print(f"fill: row of tiles at {y * dbu:.0f} um done after {time.time() - start:.0f} s", flush=True)
 
