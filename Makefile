@@ -54,7 +54,7 @@ place: pdn
 # A session with several corners mixes the divided clocks' latencies between them.
 cts: place
 	@$(STAMP) 5_cts $(BUILD_DIR)/5_cts.odb -- \
-	  flow/cts.tcl flow/cts_repair.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
+	  flow/cts.tcl flow/cts_repair.tcl flow/spares.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
 	  constraints/bist.sdc constraints/shift.sdc $(BUILD_DIR)/4_place.odb -- \
 	  $(SHELL) -c '$(OPENROAD) flow/cts.tcl \
 	    && CTS_CORNER=slow CTS_MODE=func CTS_FROM=5_1_cts_tree CTS_TO=5_2_cts_slow $(OPENROAD) flow/cts_repair.tcl \
@@ -63,10 +63,10 @@ cts: place
 	    && CTS_CORNER=slow CTS_MODE=shift CTS_FROM=5_4_cts_shift_fast CTS_TO=5_5_cts_shift_slow $(OPENROAD) flow/cts_repair.tcl \
 	    && CTS_CORNER=slow CTS_MODE=func CTS_FROM=5_5_cts_shift_slow CTS_TO=5_cts $(OPENROAD) flow/cts_repair.tcl'
 
-# Spare cells, global route, antennas, decap and detailed route
+# Global route and repair, antennas, decap and detailed route
 route: cts
 	@$(STAMP) 6_route $(BUILD_DIR)/6_route.odb -- \
-	  flow/route.tcl flow/spares.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
+	  flow/route.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
 	  $(OPENROAD) flow/route.tcl
 
 # Diodes beside the gates that still break the antenna rules, and their nets routed again

@@ -17,6 +17,10 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer \
   -clock $clock_min_layer-$clock_max_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Add the spare cell clusters
+# They go in ahead of the tree, so that the tree clocks the spare flip-flops.
+source flow/spares.tcl
+
 # Find the latest clock arrival at an instance pin, in ns
 proc arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
@@ -281,6 +285,13 @@ puts [format "cts: channel from %.1f to %.1f um, centre %.1f um" $channel_bottom
 set clock_pad [source_pad clk]
 set pad_output [$clock_pad findITerm p2c]
 set clock_root [$pad_output getNet]
+
+# Clock the spare flip-flops from the core clock
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match *dfrbpq* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] connect $clock_root
+  }
+}
 set trunk_x [lindex [location $pad_output] 0]
 set trunk_points [route_points [list $trunk_x $channel_top] [list $trunk_x $channel_centre] $repeater_step]
 set trunk_loads {}

@@ -26,9 +26,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
-# Add the spare cell clusters
-source flow/spares.tcl
-
 # Global route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -51,6 +48,28 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Repair slew and capacitance on the global routes
+# Routed nets run longer than placement's estimate, most of all from the banks to the readout
+# buffers. The margins cover the difference to extracted parasitics. The nets behind the case
+# analysis are repaired with it lifted, as at placement.
+set start [clock seconds]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+foreach {object value} $case_analysis_lifted {
+  unset_case_analysis $object
+}
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+foreach {object value} $case_analysis_lifted {
+  set_case_analysis $value $object
+}
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "route: repair on the global routes in [expr {[clock seconds] - $start}] s"
 
 # Repair antennas on the global routes
 # Diodes alone are used, since the detailed routes need not follow a jumper of the global ones.

@@ -69,9 +69,10 @@ set branch_buffer sg13g2_buf_8
 
 # Repair after the tree
 # Setup is repaired at the slow corner in func, and hold in func and shift at the slow and the
-# fast corner.
+# fast corner. Routing took up to 0.17 ns of hold slack on the first routed database, so hold
+# keeps a margin of 0.2 ns.
 set setup_margin 0.1
-set hold_margin 0.1
+set hold_margin 0.2
 
 # Case analysis that repair lifts
 # The func and bist constraints differ only in the MBIST-active register's value, so repair

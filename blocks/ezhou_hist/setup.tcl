@@ -60,6 +60,12 @@ set track_pitch_y 0.42
 # Global-route capacity reduction per layer
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Slew and capacitance margins for the repair on the global routes, in percent
+# On the first routed database, sign-off's extraction read slews up to 25% over the limit on nets
+# that passed the repair at placement.
+set route_slew_margin 20
+set route_cap_margin 20
+
 # Cells the tools must not pick
 # The pads would otherwise serve as buffers, and the clock gates are placed by the RTL only.
 set dont_use_cells {
