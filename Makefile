@@ -6,6 +6,7 @@ BLOCK_DIR ?= blocks/$(DESIGN)
 NETLIST   ?= $(BUILD_DIR)/1_synth.v
 THREADS   ?= 4
 SIGNOFF   := signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
 
 export DESIGN BUILD_DIR BLOCK_DIR NETLIST THREADS
 export TMPDIR := /tmp
@@ -156,8 +157,9 @@ own-checks: finish check-finish check-finish-selftest
 	scripts/power_compare.sh --selftest
 
 # Every check, then the project's own ones
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff: finish
-	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 clean:
