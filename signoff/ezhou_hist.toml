@@ -3,6 +3,9 @@
 include = "signoff/ezhou_hist.limits.toml"
 design = "design.json"
 
+# The die is 16 mm2, and its decks and extraction run for about an hour
+patience = 3
+
 [files]
 synth = "build/ezhou_hist/1_synth.v"
 odb = "build/ezhou_hist/6_final.odb"
@@ -33,6 +36,13 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# Layout decks
+# The kit's extra rules are left out, as sign-off does at a release for designs of over 10,000
+# cells. On this die two of their six parts ran for over 85 minutes each, single-threaded, while
+# every main deck ended within an hour; they are run on the same GDS in a run of their own.
+[decks]
+extra_rules = false
 
 # Design rules
 [timing]
