@@ -63,3 +63,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - -
      - -
      - Routing trials
+   * - nb10_signoff pass 1
+     - e3dcaff
+     - filled GDS, sign-off stopped before the decks
+     - +0.457 (extracted)
+     - 0
+     - -0.047 (shift, slow)
+     - 0
+     - 0 (router)
+     - 652,257 (finished)
+     - 53.1%
+     - nb10_signoff: ten banks to GDS and the full sign-off run

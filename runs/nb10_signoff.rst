@@ -1,0 +1,79 @@
+nb10_signoff: ten banks to GDS and the full sign-off run
+=======================================================
+
+RTL freeze commit 16a3820 (the MBIST register change of review finding R19),
+ten banks, through every flow stage to a filled GDS with its seal ring, then
+``make signoff``. Two passes were run. The first showed what the flow left
+open; the second carries its fixes.
+
+Pass 1 (commit e3dcaff)
+-----------------------
+
+Synthesis to the clock tree took 16 minutes at 8 threads. After the tree,
+func setup at the slow corner was +0.129 ns and hold at the fast corner
++0.100 ns. Shift setup, with chain 0's ports now timed against ``tck``, was
++2.252 ns.
+
+Global routing had no overflow (3.43 m). Detailed routing at 11 threads
+converged in 34 minutes with no violation::
+
+  [INFO DRT-0199]   Number of violations = 9326.     (iteration 0)
+  [INFO DRT-0199]   Number of violations = 996.
+  [INFO DRT-0199]   Number of violations = 0.
+  route: detailed route in 2043 s
+
+The routed check found 31 nets over the antenna rules. One round of diode
+repair and detailed routing (27 minutes) left 5, and the antenna ECO stage,
+which puts a diode in place of the nearest decap cell beside each gate, left
+2. Filling the die took 2 minutes.
+
+The sign-off run was stopped by the kernel's out-of-memory killer after 28
+minutes, while the decks, static IR and the routing trace were running. Its
+own process had reached 13 GB beside a dry-run DRC and the next flow run. The
+checks that had ended gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage, sdc, exceptions
+     - Passed
+   * - equiv, crossings, gatesim, placement, corners, clocks, grid, macros, power
+     - Passed on the design. Each failed only on its stale row in
+       ``signoff/pending``, which sign-off asks to remove.
+   * - structure, constrained
+     - 118 spare flip-flops had no clock. The spares were added after the
+       tree, and their clock pins were left open.
+   * - electrical
+     - 144 pins over the 2.507 ns slew limit at the slow corner (worst 3.126
+       ns) and 56 over 300 fF (worst 468 fF), on the nets from bank 4's
+       read capture registers to the readout buffers. Repair ran only at
+       placement, and the routed nets were longer.
+   * - slack
+     - Setup passed in every mode and corner. Hold missed on 3 endpoints:
+       ``ev_data[11]`` to a scan input in shift at the slow corner (-0.047
+       ns) and ``ro_valid`` against ``ro_clk`` in func and bist at the fast
+       corner (-0.013 ns). The repair after the tree had kept 0.1 ns of
+       margin.
+   * - antenna
+     - 2 nets over the ratio of 200 on Metal2 (302.8 and 355.6).
+   * - parasitics
+     - One net of 15 antenna diodes had partial parasitics.
+   * - routing, ir, drc, lvs, rtl, mutants and the rest
+     - Not reached.
+
+Fixes for pass 2
+----------------
+
+- The spare clusters are placed at the start of the clock tree stage, and
+  their flip-flops hang on the core clock, so the tree clocks them.
+- The routing stage repairs slew and capacitance on the global routes with
+  20% margins, with the case analysis lifted for a second repair as at
+  placement, and routes the moved cells again incrementally. On pass 2 this
+  added 141 buffers and resized 11 cells.
+- Hold repair after the tree keeps 0.2 ns of margin. On pass 2 hold after the
+  tree was +0.195 ns at the fast corner in func and +0.192 ns in shift.
+- The antenna ECO runs up to three rounds and prefers a decap cell in the
+  gate's own row.

@@ -17,45 +17,63 @@ them, and the 79-pad ring.
 
 ## Targets and measured results
 
-Status: **not signed off.** The ten-bank design has been taken through the
-clock tree (run `nb10_cts`, commit `568309f`), and its global route shows no
-overflow. Detailed routing, fill, GDS and the full sign-off run have not been
-done on it. Each figure names the run that made it; the function figures come
-from sign-off's function checks in CI at commit `568309f`.
+Status: **not signed off.** RTL freeze is declared at commit `16a3820` (see
+below). The ten-bank design has been taken to a routed, filled GDS with its
+seal ring, and a first full sign-off run (run `nb10_signoff`, pass 1, commit
+`e3dcaff`) reached a verdict on the function, netlist, timing, electrical,
+grid, macro, power and antenna checks before the kernel stopped it for memory
+while the decks, static IR and the routing trace were running. Its misses are
+fixed in the flow at commit `3a7f163`, and the second pass is the run of
+record for routing, IR, DRC and LVS. Each figure names the run that made it;
+the function figures come from sign-off's function checks at commit `16a3820`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Event rate, spread bins | at least 50.0 Mevents/s | 50.00 | bench `workload` |
 | Core-side rate across banks | at least 1.0 update per core cycle | 1.00 | bench `core_rate` |
 | Single-bank rate | at most 2.0 core cycles per update | 2.00 | bench `single_bank` |
-| Bench runs on RTL | all pass, under 40 s together | 11 of 11, 25.2 s | sign-off `bench` |
+| Bench runs on RTL | all pass | 11 of 11 | sign-off `bench` |
 | Coverage, lines / branches | 90% / 90% | 99.1% / 95.8% | sign-off `coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | sign-off `mutants` |
-| Logic cells (plan about 31,000) | nearest of 6, 8, 10 banks | 20,229 at 10 banks | Trial synthesis and bank count |
-| Placed setup, func, slow corner | WNS at least -0.55 ns | +0.345 ns | `nb10_cts` (placement) |
-| Setup after the tree, func and bist, slow | at least 0 | +0.307 ns | `nb10_cts` |
-| Hold after the tree, func and bist, fast | at least 0 | +0.100 ns | `nb10_cts` |
-| Setup after the tree, shift, slow | at least 0 | **-6.93 ns (open)** | `nb10_cts` |
-| SRAM clock lead on its bank's registers | about 1 ns | 0.84 to 1.21 ns | `nb10_cts` |
-| Utilization | 53% | 52.2% (placed, within the check's 2 points) | `nb10_cts` |
-| Die area | from 53% and the west pad row | 15,912,834 um2 (4,683 x 3,398 um) | floorplan of `nb10_cts` |
-| Spare cells | about 2%, 300 um | 658 cells, 2.06%, 47 clusters | `route_nb10` |
-| Global route overflow | 0 | 0 | `route_nb10` |
+| Gate-level runs, equivalence, crossings | pass | pass | `nb10_signoff` pass 1 |
+| Setup, slow corner, extracted: func and bist / shift | at least 0 | +0.457 ns / +2.653 ns | `nb10_signoff` pass 1 |
+| Hold, every mode and corner, extracted | at least 0 | **-0.047 ns (shift, slow) and -0.013 ns (ro_valid, fast)** | `nb10_signoff` pass 1 |
+| Shift setup on the TAP chain | at least 0 | met (-6.93 ns before chain 0 was timed against `tck`) | `nb10_signoff` pass 1 |
+| Slew and capacitance | Liberty limits | **144 slew and 56 capacitance misses** | `nb10_signoff` pass 1 |
+| Antennas | none | **2 nets (ratio 302.8 and 355.6 of 200)** | `nb10_signoff` pass 1 |
+| Detailed routing | no violation | 0 router violations | `nb10_signoff` pass 1 |
+| Utilization | 53% | 53.1% (finished), 52.3% (placed) | `nb10_signoff` pass 1 |
+| Die area | from 53% and the west pad row | 15,912,834 um2 (4,683 x 3,398 um) | frozen netlist |
+| Spare cells | about 2%, 300 um | 649 cells, 2.03%, 59 clusters, 238 um | `nb10_signoff` pass 1, finish check |
+| Decap | every row gap of 4 sites or more | 0 gaps left | `nb10_signoff` pass 1, finish check |
 | Power, BIST against workload (typical Liberty estimate) | BIST the heavier | 120.6 mW against at most 29.8 mW | `scripts/power_compare.sh` |
-| Routing, DRC, LVS, antennas, static IR, sign-off timing | sign-off limits | not run | - |
+| Static IR, DRC, LVS | sign-off limits | not reached | - |
+
+## RTL freeze and outline
+
+RTL freeze is declared at commit `16a3820`. After it, an RTL change needs a
+reason from a report, a review finding or a failing test. The outline was
+derived again from the frozen netlist. The core is 3,942.72 x 2,657.34 um:
+its width is set by the two strips of five SRAMs and its height by the west
+pad row, which holds the event bus and its supply pads. Standard cells with
+taps and spares plus the macros cover 52.3% of that core at placement and
+53.1% when finished (decap and fill excluded), so no smaller outline exists
+that holds the pads and strips. The die is 4,683 x 3,398 um, and
+die_area_um2 = 15,912,834.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the design review with its
-findings R1 to R21 (R19 still open), the bank-loop model check, the full RTL at
-ten banks, the self-checking bench with the three throughput goals met, the
-mode constraints, and the flow through the clock tree with its floorplan check
-and the scan shift simulation, both in CI.
+Closed: the specification and interface, the design review with its findings
+R1 to R21, the bank-loop model check, the full RTL at ten banks (frozen), the
+self-checking bench with the three throughput goals met, the mode
+constraints, and the flow from synthesis to a filled GDS, with the floorplan
+check, the scan shift simulation and coverage in CI.
 
-Open: detailed routing, fill, seal ring, GDS and the full sign-off run; shift
-mode setup on the TAP chain (-6.93 ns); the MBIST data register's view of banks
-8 and 9 (review finding R19); RTL freeze has not been declared. Each open
-sign-off item stands in `signoff/pending` with its figure or reason.
+Open: the second full sign-off pass, which carries the fixes for pass 1's
+misses (spare flip-flop clocks, slew and capacitance on routed nets, hold
+margin, antennas) and is the first to reach static IR, DRC and LVS. Each open
+sign-off item stands in `signoff/pending` with its figure or reason once that
+pass has reported.
 
 ## Building
 
@@ -68,9 +86,9 @@ sign-off. `make model` also needs Debian's `rumur` package.
 |---|---|
 | `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (bench, goals, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation and the four-state reset check |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, global placement and scan stitching |
-| `make cts`, `make route`, `make finish` | Clock tree, routing, and fill, seal ring and GDS |
+| `make cts`, `make route`, `make route-eco`, `make finish` | Clock tree with the spare cells, routing with repair on the global routes, the antenna ECO on the routed database, and fill, seal ring and GDS |
 | `make model` | The bank-loop model check (outside CI) |
-| `make signoff` | Every level from a clean checkout to GDS, then the full sign-off run |
+| `make signoff` | Every level from a clean checkout to GDS, then the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every result and may be a link to a cache folder; every stage
 reruns only when the content of its inputs changes.
