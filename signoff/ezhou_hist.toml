@@ -39,8 +39,8 @@ sdc = ["constraints/bist.sdc"]
 
 # Layout decks
 # The kit's extra rules are left out, as sign-off does at a release for designs of over 10,000
-# cells. On this die two of their six parts ran for over 85 minutes each, single-threaded, while
-# every main deck ended within an hour; they are run on the same GDS in a run of their own.
+# cells. On a placed trial GDS of this die two of their six parts ran for over two and a half
+# hours each, single-threaded, while every main deck ended within an hour.
 [decks]
 extra_rules = false
 
