@@ -77,3 +77,29 @@ Fixes for pass 2
   tree was +0.195 ns at the fast corner in func and +0.192 ns in shift.
 - The antenna ECO runs up to three rounds and prefers a decap cell in the
   gate's own row.
+
+Pass 2 (commit fd0240d)
+-----------------------
+
+The spare clusters came to 590 cells in 59 clusters, 1.98% of the logic
+instances, and the tree clocked their flip-flops. After the tree, func setup
+at the slow corner was +0.258 ns, hold +0.195 ns at the fast corner in func
+and +0.192 ns in shift. The hold margin of 0.2 ns cost 4,045 hold buffers
+against 717 in pass 1, 3,272 of them in the shift session at the fast corner,
+where every scan hop between neighbouring flops took one.
+
+Global routing had no overflow. The repair on the global routes found 142
+slew and 15 capacitance violations and added 141 buffers. Detailed routing
+converged in 32 minutes with no violation, and its antenna round took the
+antenna nets from 24 to 4. The antenna ECO needed two rounds (49 minutes of
+routing): a diode beside the gate protected it only where the router joined
+the diode below the layer over the rule, and one gate took a second diode.
+No antenna violation and no router violation were left::
+
+  antenna violations before (nets)   4
+  repair rounds                      2
+  diodes added                       10
+  router violations after            0
+  antenna violations after (nets)    0
+
+Signal wire came to 2.85 m (Metal2 23%, Metal3 36%, Metal4 12%, Metal5 27%).

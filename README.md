@@ -9,23 +9,24 @@ cleared and sent out on a 16-bit valid/ready port on the east edge with a
 forwarded 45 MHz clock. Configuration is over SPI, memory test through MBIST
 and a JTAG TAP. The die is one flat level, `ezhou_hist`, in a 79-pad ring.
 
-![Placed layout](runs/placed.png)
-
-The picture is the placed ten-bank design of run `nb10_cts`: two strips of five
-SRAMs against the north and south core edges, the logic in the channel between
-them, and the 79-pad ring.
-
 ## Targets and measured results
 
 Status: **not signed off.** RTL freeze is declared at commit `16a3820` (see
 below). The ten-bank design has been taken to a routed, filled GDS with its
-seal ring, and a first full sign-off run (run `nb10_signoff`, pass 1, commit
-`e3dcaff`) reached a verdict on the function, netlist, timing, electrical,
-grid, macro, power and antenna checks before the kernel stopped it for memory
-while the decks, static IR and the routing trace were running. Its misses are
-fixed in the flow at commit `3a7f163`, and the second pass is the run of
-record for routing, IR, DRC and LVS. Each figure names the run that made it;
-the function figures come from sign-off's function checks at commit `16a3820`.
+seal ring, and `make signoff` has run on it twice (run `nb10_signoff`). Pass
+1 (commit `e3dcaff`) was stopped by the kernel for memory before the decks.
+Pass 2 (commit `fd0240d`, with pass 1's fixes) is the run of record; the
+figures below are its own unless a row names another run. Each miss stands in
+`signoff/pending` with its figure and cause. The function figures come from
+sign-off's function checks at commit `16a3820`, and pass 2's bench and
+coverage agree.
+
+![Finished layout](runs/final.png)
+
+The picture is pass 2's finished layout: two strips of five SRAMs under their
+Metal5 straps, the logic gathered at the SRAM pin edges and around the
+addresser in the channel, the clock trunk and spare clusters spread over the
+rows, and the 79-pad ring. Decap and fill are left out of the picture.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,20 +35,21 @@ the function figures come from sign-off's function checks at commit `16a3820`.
 | Single-bank rate | at most 2.0 core cycles per update | 2.00 | bench `single_bank` |
 | Bench runs on RTL | all pass | 11 of 11 | sign-off `bench` |
 | Coverage, lines / branches | 90% / 90% | 99.1% / 95.8% | sign-off `coverage` |
-| Mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | sign-off `mutants` |
-| Gate-level runs, equivalence, crossings | pass | pass | `nb10_signoff` pass 1 |
-| Setup, slow corner, extracted: func and bist / shift | at least 0 | +0.457 ns / +2.653 ns | `nb10_signoff` pass 1 |
-| Hold, every mode and corner, extracted | at least 0 | **-0.047 ns (shift, slow) and -0.013 ns (ro_valid, fast)** | `nb10_signoff` pass 1 |
-| Shift setup on the TAP chain | at least 0 | met (-6.93 ns before chain 0 was timed against `tck`) | `nb10_signoff` pass 1 |
-| Slew and capacitance | Liberty limits | **144 slew and 56 capacitance misses** | `nb10_signoff` pass 1 |
-| Antennas | none | **2 nets (ratio 302.8 and 355.6 of 200)** | `nb10_signoff` pass 1 |
-| Detailed routing | no violation | 0 router violations | `nb10_signoff` pass 1 |
-| Utilization | 53% | 53.1% (finished), 52.3% (placed) | `nb10_signoff` pass 1 |
+| Mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | sign-off `mutants` at `16a3820` |
+| Equivalence, structure, crossings, corners, parasitics | pass | pass | `nb10_signoff` pass 2 |
+| Constraints (sdc, constrained, exceptions), clocks | pass | pass | `nb10_signoff` pass 2 |
+| Setup, slow corner, extracted: func and bist / shift | at least 0 | **-0.036 ns** (1 endpoint) / +2.580 ns | `nb10_signoff` pass 2 |
+| Hold, extracted, worst of every mode and corner | at least 0 | **-0.056 ns** (shift, slow, 1 endpoint); **-0.008 ns** (`ro_valid` output, fast) | `nb10_signoff` pass 2 |
+| Slew and capacitance | Liberty limits | **95 slew and 59 capacitance misses** (worst 3.173 ns, 464 fF) | `nb10_signoff` pass 2 |
+| Antennas | none | 0 | `nb10_signoff` pass 2 |
+| Detailed routing | no violation | 0 router violations; **61 port pins on TopMetal2 counted above Metal5** | `nb10_signoff` pass 2 |
+| Power grid, macros, placement | pass | pass | `nb10_signoff` pass 2 |
+| Utilization | 53% | 52.3% placed (frozen netlist) | `nb10_signoff` pass 2 |
 | Die area | from 53% and the west pad row | 15,912,834 um2 (4,683 x 3,398 um) | frozen netlist |
-| Spare cells | about 2%, 300 um | 649 cells, 2.03%, 59 clusters, 238 um | `nb10_signoff` pass 1, finish check |
-| Decap | every row gap of 4 sites or more | 0 gaps left | `nb10_signoff` pass 1, finish check |
+| Spare cells | about 2%, 300 um | 590 cells, 1.98%, 59 clusters | `nb10_signoff` pass 2 |
 | Power, BIST against workload (typical Liberty estimate) | BIST the heavier | 120.6 mW against at most 29.8 mW | `scripts/power_compare.sh` |
-| Static IR, DRC, LVS | sign-off limits | not reached | - |
+| Static IR, DRC (main rules), LVS, gate-level runs | sign-off limits | running at this commit | `nb10_signoff` pass 2 |
+| DRC, the kit's extra rules | no marker | not run (see below) | - |
 
 ## RTL freeze and outline
 
@@ -66,14 +68,30 @@ die_area_um2 = 15,912,834.
 Closed: the specification and interface, the design review with its findings
 R1 to R21, the bank-loop model check, the full RTL at ten banks (frozen), the
 self-checking bench with the three throughput goals met, the mode
-constraints, and the flow from synthesis to a filled GDS, with the floorplan
-check, the scan shift simulation and coverage in CI.
+constraints, the flow from synthesis to a filled GDS with a seal ring, and
+coverage, the floorplan check and the scan shift simulation in CI.
 
-Open: the second full sign-off pass, which carries the fixes for pass 1's
-misses (spare flip-flop clocks, slew and capacitance on routed nets, hold
-margin, antennas) and is the first to reach static IR, DRC and LVS. Each open
-sign-off item stands in `signoff/pending` with its figure or reason once that
-pass has reported.
+Open, each in `signoff/pending`:
+
+- Slew and capacitance on the nets from the banks to the readout buffers.
+  The flow's wire estimate reads low against sign-off's extraction (0.29 pF
+  against 0.46 pF on the worst net), so neither repair saw them. The next
+  pass calibrates the flow's wire capacitance to the extraction or repairs
+  from sign-off's parasitics on the routed database.
+- Three timing endpoints: one readout setup path (-0.036 ns), one scan input
+  whose pad net the hold repair left unbuffered (-0.056 ns in shift at the
+  slow corner), and the `ro_valid` output hold (-0.008 ns).
+- The routing check's top-layer item counts the 61 signal ports, whose pins
+  are the bond pads on TopMetal2 as a pad-ring die needs. Every routed signal
+  wire lies on Metal2 to Metal5 (the routing stage's wire report). The locked
+  top layer states the requirement's routing layers, which do not cover the
+  pads, so the item stays listed.
+- The kit's extra DRC rules are left out of the sign-off configuration, as a
+  release leaves them out at this size. On a placed trial GDS of this die two
+  of their six parts ran for over two and a half hours each, so they have not
+  been run on the final GDS.
+- The shift-mode hold margin of 0.2 ns cost 3,272 hold buffers on the scan
+  hops at the fast corner. A margin per mode would save most of them.
 
 ## Building
 
