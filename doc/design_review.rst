@@ -46,7 +46,8 @@ that the covering run needs a database that does not exist yet.
        on a request toggle that changes after its own reset, acknowledged
        back to the TAP.
      - ``jtag``, gate-level runs from all ones
-     - Bench, every landing. Gate-level planned, full sign-off run.
+     - Bench, every landing. Gate-level runs on the final netlist passed in
+       run nb10_signoff pass 2.
    * - R3
      - One ``CTRL`` write ends the frame and requests a readout. An event
        accepted just before, or one from the sender's tail, reaches its bank
@@ -99,8 +100,8 @@ that the covering run needs a database that does not exist yet.
        keep a halo to the rows.
      - Macro-spacing item of the floorplan check in CI, DRC and LVS of the
        first full GDS
-     - Spacing checked in CI, every landing. DRC and LVS planned, first full
-       GDS.
+     - Spacing checked in CI, every landing. DRC of the main rules and LVS
+       passed in run nb10_signoff pass 2.
    * - R8
      - With the SRAM clock balanced to the bank registers, every ``A_ADDR``,
        ``A_DIN`` and ``A_BM`` input misses hold by 0.9 to 1.06 ns at the slow
@@ -109,7 +110,7 @@ that the covering run needs a database that does not exist yet.
      - The SRAM clock pins are clocked about 1 ns ahead of the bank
        registers.
      - Sign-off timing, slow and fast corners
-     - Planned, first routed database
+     - Every SRAM input met hold at every corner in run nb10_signoff pass 2
    * - R9
      - If ``spi_miso`` changes on the falling ``spi_sclk`` edge, it reaches the
        pin 41 ns later against a 50 ns half period, and one more register
@@ -128,15 +129,15 @@ that the covering run needs a database that does not exist yet.
        ``bist`` case analysis sits on the MBIST-active register, and both
        ports idle around the switch.
      - ``bist`` on RTL and final netlist, sign-off timing in ``bist`` mode
-     - Bench, every landing. Netlist run and timing planned, first routed
-       database.
+     - Bench, every landing. The ``bist`` run on the final netlist and the
+       BIST read paths in ``bist`` mode passed in run nb10_signoff pass 2.
    * - R11
      - A ``sg13g2_buf_8`` driving 5 pF into an input gives a 4.1 ns edge at
        the slow corner, over the input pad's 3.5 ns slew limit.
      - low
      - The 5 pF load applies to outputs only.
      - Sign-off electrical checks
-     - Planned, first routed database
+     - No input pad pin over its slew limit in run nb10_signoff pass 2
    * - R12
      - A BIST request during a readout starts the March run in mid-sweep and
        destroys the unread part of the frame.
@@ -153,7 +154,8 @@ that the covering run needs a database that does not exist yet.
      - The arbiter clears every bank after core reset and after BIST, with the
        port closed and ``STATUS.CLEAR_BUSY`` set meanwhile.
      - ``reset_rst_n``, ``bist``, gate-level runs from random memory contents
-     - Bench, every landing. Gate-level planned, full sign-off run.
+     - Bench, every landing. Gate-level runs on the final netlist passed in
+       run nb10_signoff pass 2.
    * - R14
      - The throughput runs could count dropped events as updates and report a
        rate that the banks did not reach.
@@ -201,7 +203,9 @@ that the covering run needs a database that does not exist yet.
        timing report, including the placed -0.022 ns on this path, already
        holds them.
      - Sign-off timing
-     - Planned
+     - Open. In run nb10_signoff pass 2 this path,
+       ``send_bank[0]`` to ``slot_data[0]``, missed setup by 0.036 ns at the
+       slow corner, the only setup miss (see the pending list).
    * - R19
      - The MBIST data register shows per-bank results for banks 0 to 7 only.
        A fault in bank 8 or 9 shows over JTAG only as the any-bank fail bit.
@@ -227,7 +231,7 @@ that the covering run needs a database that does not exist yet.
      - The rule is held on every point of the rows, and the deviation is
        stated in the specification, section Floorplan.
      - The finish check
-     - Planned
+     - Every row point within 238 um of a spare in run nb10_signoff pass 2
 
 Two points were noted without a change. The locked ceiling of 62,000 cells is
 twice the planned size, so the size check alone would admit far more. It only

@@ -103,3 +103,75 @@ No antenna violation and no router violation were left::
   antenna violations after (nets)    0
 
 Signal wire came to 2.85 m (Metal2 23%, Metal3 36%, Metal4 12%, Metal5 27%).
+
+Sign-off took 95 minutes at 6 jobs, most of it in the density deck and the
+main rules. The verdict was ``SIGNOFF FAIL ezhou_hist (not signed off): 26
+passed; failed: routing, slack, electrical``; the pending list was empty at
+this commit, and the three misses now stand there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, equiv, rtl, bench, coverage, mutants,
+       goals, gatesim (22 runs on the final netlist), crossings
+     - Passed
+   * - sdc, constrained, exceptions, clocks, corners, parasitics
+     - Passed
+   * - placement, macros, grid, antenna, power, ir, drc, lvs
+     - Passed. Static IR drop 1.06% (12.7 mV) at the BIST workload's 131.0 mW,
+       against 1.6%. DRC of the main rules and density found no counted
+       marker; the bond pads' Pad.fR markers against their I/O cells are
+       noted by sign-off. LVS passed 25 of 25 items.
+   * - slack
+     - Setup -0.036 ns in func and bist at the slow corner on one endpoint,
+       ``u_core.u_readout.send_bank[0]_reg`` to ``slot_data[0]_reg``, the
+       readout select path of review finding R18; setup in shift +2.580 ns.
+       Hold -0.056 ns in shift at the slow corner, where the ``ev_data[11]``
+       pad drives a chain head directly and the hold repair left its net
+       unbuffered, and -0.008 ns on the ``ro_valid`` output at the fast
+       corner.
+   * - electrical
+     - 95 pins over the slew limit (worst 3.173 ns against 2.507) and 59 over
+       300 fF (worst 464 fF) at the slow corner, on bank 4's read capture
+       registers into the readout buffers. On the worst net the flow
+       estimates 0.29 pF of wire at placement, and sign-off's extraction
+       gives 0.46 pF. The repair on the global routes, with its 20% margin,
+       left them.
+   * - routing
+     - No router violation, and no signal wire above Metal5
+       (``wire_length_TopMetal1_um`` and ``wire_length_TopMetal2_um`` are 0).
+       The top-layer item counts the 61 signal ports, whose pins are the bond
+       pads on TopMetal2.
+   * - frozen, rebuilt, levels, faults, record
+     - Not applicable. The run wrote ``runs/signoff.csv`` with ``--record``.
+
+The project's own checks ran after it in the same ``make signoff``:
+
+- Finish check: utilization 53.7%, 590 spare cells in 59 clusters of 10
+  (1.66% of the 35,481 logic instances after the tree's hold buffers), every
+  row point within 238 um of a spare, no row gap of four sites or more without
+  decap. Its self-test failed on a database with one cluster removed (416 um),
+  as it must.
+- Scan shift simulation on the final database: all 16 chains shift their
+  pattern with the expected lengths; the self-test fails on two cut chains.
+- Four-state check on the RTL: no control output unknown after reset; the
+  self-test catches both planted faults.
+- Power comparison: the bench did not build. Verilator 5.046 read a comment
+  in the power harness that begins with the word "verilator" as a pragma. The
+  comment was reworded after the run, and the comparison was run again on
+  its own (see below).
+
+Still open after pass 2
+-----------------------
+
+- The electrical misses need the flow's wire estimate brought up to the
+  extraction, or a repair round on the routed database from sign-off's
+  parasitics.
+- The shift hold miss needs a delay cell on each scan input pad net that
+  feeds a chain head, since the hold repair did not buffer that net.
+- The hold margin of 0.2 ns should apply to func alone; in shift it cost
+  3,272 buffers.
+- The kit's extra DRC rules have not run on the final GDS.

@@ -74,3 +74,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 652,257 (finished)
      - 53.1%
      - nb10_signoff: ten banks to GDS and the full sign-off run
+   * - nb10_signoff pass 2
+     - fd0240d
+     - filled GDS, full sign-off run
+     - -0.036 (extracted)
+     - -0.036
+     - -0.056 (shift, slow)
+     - 0
+     - 0 (router), 0 (decks)
+     - 709,269 (finished)
+     - 53.7%
+     - nb10_signoff: ten banks to GDS and the full sign-off run

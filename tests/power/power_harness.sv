@@ -37,7 +37,7 @@ module power_harness;
   end
 
   // Dump the design's activity over one window, then stop.
-  // Verilator dumps the whole model whatever the scope, and read_vcd -scope picks the design from it.
+  // The simulator dumps the whole model whatever the scope, and read_vcd -scope picks the design from it.
   initial begin
     if ($value$plusargs("dump_file=%s", dump_file)) begin
       if (!$value$plusargs("dump_from_ns=%f", dump_from_ns)) dump_from_ns = 0.0;

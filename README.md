@@ -16,7 +16,8 @@ below). The ten-bank design has been taken to a routed, filled GDS with its
 seal ring, and `make signoff` has run on it twice (run `nb10_signoff`). Pass
 1 (commit `e3dcaff`) was stopped by the kernel for memory before the decks.
 Pass 2 (commit `fd0240d`, with pass 1's fixes) is the run of record; the
-figures below are its own unless a row names another run. Each miss stands in
+figures below are its own unless a row names another run; the project's own
+checks ran after it in the same `make signoff`. Each miss stands in
 `signoff/pending` with its figure and cause. The function figures come from
 sign-off's function checks at commit `16a3820`, and pass 2's bench and
 coverage agree.
@@ -38,18 +39,30 @@ rows, and the 79-pad ring. Decap and fill are left out of the picture.
 | Mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | sign-off `mutants` at `16a3820` |
 | Equivalence, structure, crossings, corners, parasitics | pass | pass | `nb10_signoff` pass 2 |
 | Constraints (sdc, constrained, exceptions), clocks | pass | pass | `nb10_signoff` pass 2 |
+| Gate-level runs, RTL comparison, mutants on the final netlist | pass | pass (22 of 22 runs) | `nb10_signoff` pass 2 |
 | Setup, slow corner, extracted: func and bist / shift | at least 0 | **-0.036 ns** (1 endpoint) / +2.580 ns | `nb10_signoff` pass 2 |
 | Hold, extracted, worst of every mode and corner | at least 0 | **-0.056 ns** (shift, slow, 1 endpoint); **-0.008 ns** (`ro_valid` output, fast) | `nb10_signoff` pass 2 |
 | Slew and capacitance | Liberty limits | **95 slew and 59 capacitance misses** (worst 3.173 ns, 464 fF) | `nb10_signoff` pass 2 |
 | Antennas | none | 0 | `nb10_signoff` pass 2 |
-| Detailed routing | no violation | 0 router violations; **61 port pins on TopMetal2 counted above Metal5** | `nb10_signoff` pass 2 |
+| Detailed routing | no violation, Metal2 to Metal5 | 0 router violations, 2.85 m of signal wire, none above Metal5; **61 port pins on the bond pads' TopMetal2 counted above Metal5** | `nb10_signoff` pass 2 |
+| DRC, the kit's main rules and density | no marker | 0 (the bond pads' Pad.fR markers against their I/O cells are noted by sign-off, not counted) | `nb10_signoff` pass 2 |
+| LVS | pass | pass (25 of 25) | `nb10_signoff` pass 2 |
+| Static IR drop at the BIST workload | at most 1.6% (2% at 1.25 times the heavier load) | 1.06% (12.7 mV) | `nb10_signoff` pass 2 |
+| Power, BIST workload, typical corner | BIST the heavier | 131.0 mW (macros 105.8 mW) | `nb10_signoff` pass 2 |
 | Power grid, macros, placement | pass | pass | `nb10_signoff` pass 2 |
-| Utilization | 53% | 52.3% placed (frozen netlist) | `nb10_signoff` pass 2 |
+| Utilization | 53% | 53.7% finished, 52.3% placed | `nb10_signoff` pass 2, finish check |
 | Die area | from 53% and the west pad row | 15,912,834 um2 (4,683 x 3,398 um) | frozen netlist |
-| Spare cells | about 2%, 300 um | 590 cells, 1.98%, 59 clusters | `nb10_signoff` pass 2 |
+| Logic cells | plan about 31,000, ceiling 62,000 | 20,386 | `nb10_signoff` pass 2 |
+| Spare cells | about 2%, 300 um | 590 cells in 59 clusters, every row point within 238 um; 1.98% of the logic when placed, 1.66% after the tree's hold buffers | `nb10_signoff` pass 2, finish check |
+| Decap | every row gap of 4 sites or more | 0 gaps left | `nb10_signoff` pass 2, finish check |
 | Power, BIST against workload (typical Liberty estimate) | BIST the heavier | 120.6 mW against at most 29.8 mW | `scripts/power_compare.sh` |
-| Static IR, DRC (main rules), LVS, gate-level runs | sign-off limits | running at this commit | `nb10_signoff` pass 2 |
 | DRC, the kit's extra rules | no marker | not run (see below) | - |
+
+Pass 2's verdict was `SIGNOFF FAIL ... 26 passed; failed: routing, slack,
+electrical`, because the pending list was empty at its commit; those three
+rows now stand in `signoff/pending`, so the same results read as open.
+`runs/signoff.csv` holds its main figures, written by
+`make signoff SIGNOFF_FLAGS=--record`.
 
 ## RTL freeze and outline
 
@@ -82,16 +95,24 @@ Open, each in `signoff/pending`:
   whose pad net the hold repair left unbuffered (-0.056 ns in shift at the
   slow corner), and the `ro_valid` output hold (-0.008 ns).
 - The routing check's top-layer item counts the 61 signal ports, whose pins
-  are the bond pads on TopMetal2 as a pad-ring die needs. Every routed signal
-  wire lies on Metal2 to Metal5 (the routing stage's wire report). The locked
-  top layer states the requirement's routing layers, which do not cover the
-  pads, so the item stays listed.
+  are the bond pads on TopMetal2 as a pad-ring die needs. Sign-off's own
+  figures put no signal wire above Metal5. The locked top layer states the
+  requirement's routing layers, which do not cover the pads, so the item
+  stays listed and the limit is raised as misstated.
 - The kit's extra DRC rules are left out of the sign-off configuration, as a
   release leaves them out at this size. On a placed trial GDS of this die two
   of their six parts ran for over two and a half hours each, so they have not
   been run on the final GDS.
 - The shift-mode hold margin of 0.2 ns cost 3,272 hold buffers on the scan
   hops at the fast corner. A margin per mode would save most of them.
+- The power comparison script did not build in pass 2's `make signoff`
+  (Verilator 5.046 took a comment for a pragma); the comment was reworded and
+  the script was run again on its own.
+
+The project's own checks in pass 2: the finish check (utilization, spare and
+decap coverage), the scan shift simulation through all 16 chains of the final
+database and the four-state reset check passed, and each self-test failed on
+its broken input as it must.
 
 ## Building
 
