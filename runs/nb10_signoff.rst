@@ -161,8 +161,9 @@ The project's own checks ran after it in the same ``make signoff``:
   self-test catches both planted faults.
 - Power comparison: the bench did not build. Verilator 5.046 read a comment
   in the power harness that begins with the word "verilator" as a pragma. The
-  comment was reworded after the run, and the comparison was run again on
-  its own (see below).
+  comment was reworded after the run (commit 6e51214), and the comparison,
+  run again on its own, passed: BIST 120.66 mW against a workload bound of
+  29.85 mW, and its self-test fails on swapped windows.
 
 Still open after pass 2
 -----------------------

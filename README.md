@@ -39,7 +39,7 @@ rows, and the 79-pad ring. Decap and fill are left out of the picture.
 | Mutants caught, all / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20) | sign-off `mutants` at `16a3820` |
 | Equivalence, structure, crossings, corners, parasitics | pass | pass | `nb10_signoff` pass 2 |
 | Constraints (sdc, constrained, exceptions), clocks | pass | pass | `nb10_signoff` pass 2 |
-| Gate-level runs, RTL comparison, mutants on the final netlist | pass | pass (22 of 22 runs) | `nb10_signoff` pass 2 |
+| Gate-level runs and RTL comparison on the final netlist | pass | pass (22 of 22 gate-level items) | `nb10_signoff` pass 2 |
 | Setup, slow corner, extracted: func and bist / shift | at least 0 | **-0.036 ns** (1 endpoint) / +2.580 ns | `nb10_signoff` pass 2 |
 | Hold, extracted, worst of every mode and corner | at least 0 | **-0.056 ns** (shift, slow, 1 endpoint); **-0.008 ns** (`ro_valid` output, fast) | `nb10_signoff` pass 2 |
 | Slew and capacitance | Liberty limits | **95 slew and 59 capacitance misses** (worst 3.173 ns, 464 fF) | `nb10_signoff` pass 2 |
@@ -55,7 +55,7 @@ rows, and the 79-pad ring. Decap and fill are left out of the picture.
 | Logic cells | plan about 31,000, ceiling 62,000 | 20,386 | `nb10_signoff` pass 2 |
 | Spare cells | about 2%, 300 um | 590 cells in 59 clusters, every row point within 238 um; 1.98% of the logic when placed, 1.66% after the tree's hold buffers | `nb10_signoff` pass 2, finish check |
 | Decap | every row gap of 4 sites or more | 0 gaps left | `nb10_signoff` pass 2, finish check |
-| Power, BIST against workload (typical Liberty estimate) | BIST the heavier | 120.6 mW against at most 29.8 mW | `scripts/power_compare.sh` |
+| Power, BIST against workload (typical Liberty estimate) | BIST the heavier | 120.7 mW against at most 29.9 mW | `scripts/power_compare.sh`, run again on its own at `6e51214` |
 | DRC, the kit's extra rules | no marker | not run (see below) | - |
 
 Pass 2's verdict was `SIGNOFF FAIL ... 26 passed; failed: routing, slack,
@@ -106,8 +106,8 @@ Open, each in `signoff/pending`:
 - The shift-mode hold margin of 0.2 ns cost 3,272 hold buffers on the scan
   hops at the fast corner. A margin per mode would save most of them.
 - The power comparison script did not build in pass 2's `make signoff`
-  (Verilator 5.046 took a comment for a pragma); the comment was reworded and
-  the script was run again on its own.
+  (Verilator 5.046 took a comment for a pragma). The comment was reworded,
+  and the script, run again on its own, passed with its self-test.
 
 The project's own checks in pass 2: the finish check (utilization, spare and
 decap coverage), the scan shift simulation through all 16 chains of the final
