@@ -102,7 +102,11 @@ Open, each in `signoff/pending`:
 - The kit's extra DRC rules are left out of the sign-off configuration, as a
   release leaves them out at this size. On a placed trial GDS of this die two
   of their six parts ran for over two and a half hours each, so they have not
-  been run on the final GDS.
+  been run on the final GDS. The kit's full deck, run by hand on two clipped
+  windows of about 1 mm of that trial GDS, found recommended-rule markers
+  inside the platform's `bondpad_70x70` on every pad: Pad.kR (144, the
+  TopVia2 array under the opening) and Pad.d1R (about 3, the opening within
+  11.2 um of the I/O cell's active area). No flow change removes them.
 - The shift-mode hold margin of 0.2 ns cost 3,272 hold buffers on the scan
   hops at the fast corner. A margin per mode would save most of them.
 - The power comparison script did not build in pass 2's `make signoff`
