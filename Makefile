@@ -90,7 +90,7 @@ route-eco: timing-eco
 # Fill cells, seal ring, GDS and metal fill
 finish: route-eco
 	@$(STAMP) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
-	  flow/finish.tcl flow/decap.tcl flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
+	  flow/finish.tcl flow/decap.tcl flow/diodes.tcl flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Finished design against the utilization, spare cell and decap targets

@@ -5,29 +5,81 @@ set corners [list $setup_corner]
 load_stage $build_dir/6_3_antenna_eco.odb
 set block [ord::get_db_block]
 
-# Upsize the buffers that the extraction or the antenna check still shows over a limit
-# The routed repair buffered long nets whose new branches it could only time without wires, so
-# a few small buffers drive long routes, over the slew and capacitance limits at the slow corner.
-# And a diode protects its gate only where the router joins it below the layer over the rule,
-# which three rounds of the antenna stage did not reach on a few long nets into small buffers.
-# Each such buffer becomes a sg13g2_buf_8, with eight times the drive of sg13g2_buf_1 and four
-# times its input gate area. The cells are swapped in place, the decap is taken out while they
-# are legalized with every other cell held, and their nets are routed again.
+# Strengthen the drivers that the extraction still shows over a limit
+# The routed repair buffered long nets whose new branches it could only time without wires, and
+# its repair_design times its own estimate rather than the extraction, so a few weak drivers still
+# drive long routes over the slew and capacitance limits at the slow corner: small buffers, scan
+# flops into SRAM data inputs, and gates of one drive strength (a lane's sg13g2_a22oi_1 across
+# the channel, an address gate into an SRAM). Each driver is strengthened where it stands:
+# - a sg13g2_buf_1, _2 or _4 becomes a sg13g2_buf_8, with eight times the drive of sg13g2_buf_1
+#   and four times its input gate area;
+# - a cell with a stronger variant of the same function takes the next one (sg13g2_sdfrbpq_1 to
+#   sg13g2_sdfrbpq_2);
+# - any other cell gets a sg13g2_buf_8 beside it, which takes over all of its loads.
+# An SRAM input is judged against 97% of the tightest input limit of the SRAM's Liberty, since its
+# net is routed again and that limit is a quarter of the cells'. A diode protects its gate only
+# where the router joins it below the layer over the rule, which three rounds of the antenna stage
+# did not reach on a few long nets into small buffers: those buffers become sg13g2_buf_8 too.
+# The cells are changed in place, the decap is taken out while they are legalized with every other
+# cell held, and their nets are routed again.
 source flow/decap.tcl
+source flow/diodes.tcl
 set finish_dir $build_dir/finish
 file mkdir $finish_dir
 exec env ECO_EXTRACT=$build_dir/6_3_antenna_eco.odb ECO_SPEF=$finish_dir/routed \
   openroad -no_init -no_splash -exit flow/timing_eco.tcl >@ stdout 2>@ stderr
 read_spef $finish_dir/routed_$setup_corner.spef
+set macro_slew_share 0.97
+set strong_buffer sg13g2_buf_8
+
+# Find the next drive strength of a cell, or nothing
+proc stronger_master {master} {
+  global dont_use_cells
+  if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> base size]} {
+    return ""
+  }
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $size} {
+      continue
+    }
+    set stronger [[ord::get_db] findMaster ${base}_$candidate]
+    if {$stronger eq "NULL"} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern [$stronger getName]]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $stronger
+    }
+  }
+  return ""
+}
+
+# Note the output drivers of a net that a repair should strengthen
+set repairs [dict create]
+proc note_drivers {pin reason} {
+  global repairs block
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+      puts "finish: [get_full_name $pin] ($reason) has no driver that the finishing stage can change"
+      continue
+    }
+    if {![dict exists $repairs $inst]} {
+      dict set repairs $inst [list [get_full_name $driver] $reason]
+    }
+  }
+}
+
 foreach {object value} $case_analysis_lifted {
   unset_case_analysis $object
 }
 set violators_report $report_dir/6_final_drv_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators_report
-foreach {object value} $case_analysis_lifted {
-  set_case_analysis $value $object
-}
-set upsized {}
 set stream [open $violators_report]
 foreach line [split [read $stream] "\n"] {
   if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name] || [string match "u_pad_*" $pin_name]} {
@@ -37,14 +89,47 @@ foreach line [split [read $stream] "\n"] {
   if {$pin eq "NULL" || $pin eq ""} {
     continue
   }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst ne "NULL" && [regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && [lsearch -exact $upsized $inst] < 0} {
-      lappend upsized $inst
+  note_drivers $pin "over its limit"
+}
+close $stream
+
+# SRAM inputs near their limit
+set macro_limit ""
+foreach lib $corner_libs($setup_corner) {
+  if {[string first $sram_master [file tail $lib]] == 0} {
+    set stream [open $lib]
+    foreach value [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [read $stream]] {
+      if {[string is double -strict $value] && ($macro_limit eq "" || $value < $macro_limit)} {
+        set macro_limit $value
+      }
+    }
+    close $stream
+  }
+}
+if {$macro_limit eq ""} {
+  utl::error FLW 81 "finish: no max_transition in the $setup_corner Liberty of $sram_master"
+}
+set macro_bound [expr {$macro_slew_share * $macro_limit}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $macro_bound} {
+      note_drivers $pin [format "%.3f ns against %.3f" $slew $macro_bound]
     }
   }
 }
-close $stream
+foreach {object value} $case_analysis_lifted {
+  set_case_analysis $value $object
+}
+
+# Small buffers into gates over the antenna rules
 set antenna_report $report_dir/6_final_antennas_before.rpt
 if {[check_antennas -report_file $antenna_report] > 0} {
   set stream [open $antenna_report]
@@ -54,42 +139,20 @@ if {[check_antennas -report_file $antenna_report] > 0} {
       set pin_name $name
     } elseif {[string match "*VIOLATED*" $line]} {
       set inst [[$block findITerm $pin_name] getInst]
-      if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && [lsearch -exact $upsized $inst] < 0} {
-        lappend upsized $inst
+      if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && ![dict exists $repairs $inst]} {
+        dict set repairs $inst [list $pin_name "antenna"]
       }
     }
   }
   close $stream
 }
-if {[llength $upsized] > 0} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $upsized $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  global_route -start_incremental
-  set touched {}
-  foreach inst $upsized {
-    puts "finish: [$inst getName] from [[$inst getMaster] getName] to sg13g2_buf_8"
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
-        lappend touched $net
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  place_decap
-  foreach net $touched {
+
+# Route the given nets again
+# The touched nets' wires are destroyed inside an incremental global route, and the detailed
+# router then joins them again. Any router violation left stops the stage.
+proc route_again {nets label} {
+  global report_dir
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -97,19 +160,146 @@ if {[llength $upsized] > 0} {
   }
   global_route -end_incremental
   set start [clock seconds]
+  set drc_report $report_dir/6_final_route_drc_$label.rpt
   detailed_route \
-    -output_drc $report_dir/6_final_route_drc.rpt \
+    -output_drc $drc_report \
     -droute_end_iter 64 \
     -verbose 1
-  puts "finish: [llength $upsized] buffers upsized and [llength $touched] nets routed again in [expr {[clock seconds] - $start}] s"
-  set stream [open $report_dir/6_final_route_drc.rpt]
+  set stream [open $drc_report]
   set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
+  puts "finish: $label, [llength $nets] nets routed again in [expr {[clock seconds] - $start}] s"
   if {$drc_count > 0} {
-    utl::error FLW 80 "finish: $drc_count router violations after the upsizing"
+    utl::error FLW 80 "finish: $drc_count router violations after the $label"
   }
 }
+
+if {[dict size $repairs] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $repairs $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  set dbu [$block getDbUnitsPerMicron]
+  set repair_stream [open $report_dir/6_final_drivers.rpt w]
+  puts $repair_stream "Drivers strengthened by the finishing stage: instance, change, and the pin that called for it"
+  dict for {inst why} $repairs {
+    lassign $why pin_name reason
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_buf_[124]$} [$master getName]]} {
+      set stronger [[ord::get_db] findMaster $strong_buffer]
+    } else {
+      set stronger [stronger_master $master]
+    }
+    if {$stronger ne ""} {
+      set change "[$master getName] to [$stronger getName]"
+      $inst swapMaster $stronger
+    } else {
+      # Buffer every load of the driver's output net from beside the driver
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output $iterm
+        }
+      }
+      if {$output eq ""} {
+        utl::error FLW 82 "finish: [$inst getName] has no connected output"
+      }
+      set net [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      lassign [$output getAvgXY] found x y
+      insert_buffer -buffer_cell $strong_buffer -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name finish_drive_ -net_name finish_drive_net_
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst && [[[$iterm getInst] getMaster] getName] eq $strong_buffer
+            && [string match finish_drive_* [[$iterm getInst] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq ""} {
+        utl::error FLW 83 "finish: no buffer after [$inst getName]"
+      }
+      set change "[$master getName] kept, [$buffer getName] ($strong_buffer) after it for [llength $loads] loads"
+      $buffer setPlacementStatus PLACED
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [lsearch -exact $touched [$iterm getNet]] < 0} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+    puts "finish: [$inst getName] $change ($pin_name, $reason)"
+    puts $repair_stream "[$inst getName]  $change  ($pin_name, $reason)"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  close $repair_stream
+  global_connect
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  place_decap
+  route_again $touched "driver repair"
+}
+
+# Put diodes beside the gates still over the antenna rules
+# The nets routed again above can break the rules anew. Each round routes the diodes' nets again.
+set round 0
+while {[set antenna_nets [check_antennas -report_file $report_dir/6_final_antennas_round$round.rpt]] > 0
+       && $round < 2} {
+  incr round
+  puts "finish: antenna round $round, $antenna_nets nets over the rules"
+  set nets [add_diodes $report_dir/6_final_antennas_round[expr {$round - 1}].rpt FINISH_ANTENNA]
+  check_placement -verbose
+  global_route -start_incremental
+  route_again $nets "antenna round $round"
+}
 puts "finish: [check_antennas -report_file $report_dir/6_final_antennas.rpt] nets over the antenna rules"
+
+# Report the pins still over a limit on the final routes
+# Sign-off judges them; the report shows what the stage left, without the listed pad pins.
+if {[dict size $repairs] > 0 || $round > 0} {
+  write_db $finish_dir/repaired.odb
+  exec env ECO_EXTRACT=$finish_dir/repaired.odb ECO_SPEF=$finish_dir/repaired \
+    openroad -no_init -no_splash -exit flow/timing_eco.tcl >@ stdout 2>@ stderr
+  read_spef $finish_dir/repaired_$setup_corner.spef
+  file delete $finish_dir/repaired.odb
+}
+foreach {object value} $case_analysis_lifted {
+  unset_case_analysis $object
+}
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_final_drv.rpt
+foreach {object value} $case_analysis_lifted {
+  set_case_analysis $value $object
+}
+set stream [open $report_dir/6_final_drv.rpt]
+set left 0
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name] && ![string match "u_pad_*" $pin_name]} {
+    incr left
+  }
+}
+close $stream
+puts "finish: $left core pins over their slew or capacitance limit at the $setup_corner corner"
+
 
 # Rename the nets that share a cell's name
 # Verilog keeps nets and cells in one name space, so such a net breaks the netlist's readers.

@@ -80,6 +80,17 @@ name = ["ro_data", "ro_valid", "ro_clk", "ev_afull"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# Readout clock divider
+# The divider launches ro_div_clk and, through the ro_clk pad, the receiver's clock. It takes the
+# core clock ahead of the other registers by the divided clock's own insertion (clock-to-output,
+# buffer, test clock mux and divided tree), so that the readout port registers on ro_div_clk take
+# the core clock's edge at their clock's mean arrival and ro_clk leaves its pad with the data it
+# frames. In shift, where ro_clk is timed as data on clk, the divider is a port register about
+# 1.4 ns ahead of the mean.
+[[timing.offset]]
+name = ["u_clock_ctrl.divider_reg"]
+reason = "launches the divided readout clock and the ro_clk pad; clocked ahead of the core clock's mean by the divided clock's insertion, so that the readout port registers on ro_div_clk sit at their clock's mean arrival"
+
 # Output pads under the board's 5 pF
 [[timing.macro_pin]]
 name = ["u_pad_ev_afull/pad", "u_pad_ro_data_*/pad", "u_pad_ro_valid/pad", "u_pad_ro_clk/pad"]

@@ -1,0 +1,111 @@
+# Antenna diodes on a routed database
+
+# Put a diode beside each gate that an antenna report shows over the rules
+# A pin's entry ends in VIOLATED on the layer whose ratio is over the limit. The diode takes the
+# place of the nearest decap cell, in the gate's own row unless the rows next to it hold one 20 um
+# closer, and a smaller decap cell fills what the diode leaves where it fits. The diodes are named
+# PREFIX_N. Returns the nets that the diodes join, which must be routed again.
+proc add_diodes {antenna_report prefix} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set small_decap [[ord::get_db] findMaster sg13g2_decap_4]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Collect the decap cells by row
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      dict lappend decaps [[$inst getBBox] yMin] $inst
+    }
+  }
+
+  # List the gates that break the rules
+  set stream [open $antenna_report]
+  set gates {}
+  set net_name ""
+  set pin_name ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net_name $name
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin_name $name
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {[lsearch -exact $gates [list $net_name $pin_name]] < 0} {
+        lappend gates [list $net_name $pin_name]
+      }
+    }
+  }
+  close $stream
+  if {[llength $gates] == 0} {
+    utl::error FLW 90 "no violating gate found in $antenna_report"
+  }
+
+  set touched_nets {}
+  set name_index 0
+  foreach gate $gates {
+    lassign $gate net_name pin_name
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      utl::error FLW 91 "$net_name or $pin_name is not in the database"
+    }
+    set gate_box [[$iterm getInst] getBBox]
+    set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+    set gate_y [$gate_box yMin]
+
+    # Find the nearest decap cell
+    set best ""
+    set best_distance 0
+    foreach row_y [list $gate_y [expr {$gate_y - $row_height}] [expr {$gate_y + $row_height}]] {
+      if {![dict exists $decaps $row_y]} {
+        continue
+      }
+      set penalty [expr {$row_y == $gate_y ? 0 : 20000}]
+      foreach decap [dict get $decaps $row_y] {
+        set box [$decap getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + $penalty}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $decap
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 92 "no decap cell near $pin_name"
+    }
+
+    # Swap it for the diode and what decap still fits
+    set box [$best getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [$box getDX]
+    set orient [$best getOrient]
+    dict set decaps $y [lsearch -all -inline -not -exact [dict get $decaps $y] $best]
+    odb::dbInst_destroy $best
+    while {[$block findInst ${prefix}_$name_index] ne "NULL"
+           || [$block findInst DECAP_${prefix}_$name_index] ne "NULL"} {
+      incr name_index
+    }
+    set diode [odb::dbInst_create $block $diode_master ${prefix}_$name_index]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    if {$width - [$diode_master getWidth] >= [$small_decap getWidth]} {
+      set decap [odb::dbInst_create $block $small_decap DECAP_${prefix}_$name_index]
+      $decap setOrient $orient
+      $decap setLocation [expr {$x + [$diode_master getWidth]}] $y
+      $decap setPlacementStatus PLACED
+      dict lappend decaps $y $decap
+    }
+    puts [format "diodes: %s for %s at (%.2f, %.2f) um, %.1f um from the gate%s" \
+      [$diode getName] $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [expr {abs(($x + [$diode_master getWidth] / 2) - $gate_x) / 1000.0}] \
+      [expr {$y == $gate_y ? "" : ", one row off"}]]
+    if {[lsearch -exact $touched_nets $net] < 0} {
+      lappend touched_nets $net
+    }
+  }
+  global_connect
+  return $touched_nets
+}
