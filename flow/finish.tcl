@@ -64,8 +64,8 @@ set repairs [dict create]
 proc note_drivers {pin reason} {
   global repairs block
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
       puts "finish: [get_full_name $pin] ($reason) has no driver that the finishing stage can change"
       continue
     }
