@@ -660,6 +660,9 @@ independently of the RTL. It has eleven runs, under 40 s together.
        to check the edge at which the event domain leaves reset.
    * - ``reset_ev``
      - ``CTRL.EV_RESET`` in mid-traffic, the flush, the first event after.
+       Then ``EV_RESET`` and ``BIST`` in one write, with the core clock held
+       while 16 events fill the FIFO. BIST must not start before the flush
+       has emptied the FIFO, and no event may be counted.
    * - ``bist``
      - BIST on every macro, results, refusal during a readout, the automatic
        clear after it. Sign-off power workload.

@@ -632,6 +632,12 @@ module ezhou_hist_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(SPI_GAP_NS);
+
+    // Wait for the core to see spi_cs_n high when the board holds its clock
+    if (core_clock_stopped) begin
+      wait (!core_clock_stopped);
+      repeat (3) @(posedge clk);
+    end
     probe_miso_released("while spi_cs_n is high");
     spi_busy = 1'b0;
     spi_request_valid = 1'b0;
@@ -1726,6 +1732,81 @@ module ezhou_hist_tb;
       fail($sformatf("CNT_PORT_DROP moved from %0d to %0d, ignored events under EV_RESET are not counted",
                      port_drop_before, port_drop_after));
     check_status_clean("reset_ev");
+    flush_before_bist();
+  endtask
+
+  // Fill the FIFO while the core clock is held, so that the core sees 16 events and the end of the tail at once,
+  // under EV_RESET. A BIST request in the same write must wait until the flush has emptied the FIFO, and the flush
+  // pops at most one event a core cycle.
+  task automatic flush_before_bist();
+    localparam int FIFO_DEPTH = 16;
+    localparam int TAKE_CYCLES = 3;
+    localparam int APPLY_CYCLES = 2;
+    localparam int FLUSH_CYCLES = 12;
+    logic [MBIST_BITS-1:0] captured;
+    logic [31:0] status;
+    logic [31:0] counted;
+    start_frame();
+    sender_reset_log();
+
+    // Hold the core clock three cycles after the write's last rising edge, before the core applies the write, so
+    // that the port stays open
+    note("EV_RESET and BIST in one write, with the core clock held before the write is applied");
+    fork
+      spi_write(REG_CTRL, CTRL_EV_RESET | CTRL_BIST);
+    join_none
+    repeat (40) @(posedge spi_sclk);
+    repeat (TAKE_CYCLES) @(posedge clk);
+    core_clock_stopped = 1'b1;
+
+    // Fill the FIFO through the open port
+    for (int i = 0; i < FIFO_DEPTH; i++) send_queue.push_back(single_view_event(-1, 0, 60));
+    send_ignore_afull = 1'b1;
+    send_enable = 1'b1;
+    wait_sender_empty(10.0);
+    send_enable = 1'b0;
+    if (sent_log.size() != FIFO_DEPTH || ev_afull !== 1'b1)
+      fail($sformatf("%0d events sent with the core clock held, ev_afull %b", sent_log.size(), ev_afull));
+
+    // Let the core apply the write, then hold it again while the event domain closes the port
+    core_clock_stopped = 1'b0;
+    repeat (APPLY_CYCLES) @(posedge clk);
+    core_clock_stopped = 1'b1;
+    wait_ev_edges(16);
+    note($sformatf("FIFO filled with %0d events, port closed by EV_RESET", FIFO_DEPTH));
+
+    // Run the flush for fewer cycles than there are events, and read BIST_BUSY through the TAP
+    core_clock_stopped = 1'b0;
+    repeat (FLUSH_CYCLES) @(posedge clk);
+    core_clock_stopped = 1'b1;
+    tap_reset();
+    tap_instruction(IR_MBIST);
+    tap_mbist(1'b0, captured);
+    if (captured[2])
+      fail($sformatf("BIST started %0d core cycles into the flush of %0d events, MBIST reads 0x%0h",
+                     APPLY_CYCLES + FLUSH_CYCLES, FIFO_DEPTH, captured));
+    if (captured[0] != captured[1] || captured[3])
+      fail($sformatf("MBIST reads 0x%0h during the flush, expected no request and no result", captured));
+    note($sformatf("BIST still waits %0d core cycles into the flush", APPLY_CYCLES + FLUSH_CYCLES));
+    core_clock_stopped = 1'b0;
+
+    // Check that BIST starts once the flush is over, and that no event was counted
+    wait (!spi_request_valid);
+    wait_status(32'h0000_0490, 32'h0000_0090, 20.0, "waiting for BIST after the flush");
+    read_status(status);
+    if (status[ST_REFUSED] || status[ST_OVERFLOW])
+      fail($sformatf("STATUS 0x%08h after the flush, expected no refusal and no overflow", status));
+    spi_read(REG_CNT_EVENTS, counted);
+    if (counted != 0) fail($sformatf("CNT_EVENTS is %0d, the flush took fewer than %0d events", counted, FIFO_DEPTH));
+    note("BIST started after the flush, no event counted");
+    sender_reset_log();
+
+    // End BIST with rst_n
+    rst_n = 1'b0;
+    check_in_reset("mid-BIST after the flush");
+    repeat (6) @(posedge clk);
+    release_reset();
+    wait_idle(200.0);
   endtask
 
   // ---------------------------------------------------------------------
