@@ -54,10 +54,25 @@ proc add_diodes {antenna_report prefix} {
     set gate_y [$gate_box yMin]
 
     # Find the nearest decap cell
+    # An SRAM input stands outside the rows, so its diode takes the decap cell nearest to the pin.
     set best ""
     set best_distance 0
+    set in_rows [expr {![[[$iterm getInst] getMaster] isBlock]}]
+    if {!$in_rows} {
+      lassign [$iterm getAvgXY] found gate_x pin_y
+      dict for {row_y row_decaps} $decaps {
+        foreach decap $row_decaps {
+          set box [$decap getBBox]
+          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs($row_y - $pin_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $decap
+            set best_distance $distance
+          }
+        }
+      }
+    }
     foreach row_y [list $gate_y [expr {$gate_y - $row_height}] [expr {$gate_y + $row_height}]] {
-      if {![dict exists $decaps $row_y]} {
+      if {!$in_rows || ![dict exists $decaps $row_y]} {
         continue
       }
       set penalty [expr {$row_y == $gate_y ? 0 : 20000}]
