@@ -31,6 +31,7 @@ exec env ECO_EXTRACT=$build_dir/6_3_antenna_eco.odb ECO_SPEF=$finish_dir/routed 
 read_spef $finish_dir/routed_$setup_corner.spef
 set macro_slew_share 0.97
 set strong_buffer sg13g2_buf_8
+set repair_passes 3
 
 # Find the next drive strength of a cell, or nothing
 proc stronger_master {master} {
@@ -60,9 +61,8 @@ proc stronger_master {master} {
 }
 
 # Note the output drivers of a net that a repair should strengthen
-set repairs [dict create]
 proc note_drivers {pin reason} {
-  global repairs block
+  global repairs
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
@@ -75,25 +75,7 @@ proc note_drivers {pin reason} {
   }
 }
 
-foreach {object value} $case_analysis_lifted {
-  unset_case_analysis $object
-}
-set violators_report $report_dir/6_final_drv_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $violators_report
-set stream [open $violators_report]
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name] || [string match "u_pad_*" $pin_name]} {
-    continue
-  }
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    continue
-  }
-  note_drivers $pin "over its limit"
-}
-close $stream
-
-# SRAM inputs near their limit
+# Find the SRAM's tightest input slew limit
 set macro_limit ""
 foreach lib $corner_libs($setup_corner) {
   if {[string first $sram_master [file tail $lib]] == 0} {
@@ -110,41 +92,57 @@ if {$macro_limit eq ""} {
   utl::error FLW 81 "finish: no max_transition in the $setup_corner Liberty of $sram_master"
 }
 set macro_bound [expr {$macro_slew_share * $macro_limit}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
+
+# List the drivers over a limit on the parasitics read last
+proc find_repairs {report} {
+  global repairs block case_analysis_lifted sram_master macro_bound
+  set repairs [dict create]
+  foreach {object value} $case_analysis_lifted {
+    unset_case_analysis $object
   }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name] || [string match "u_pad_*" $pin_name]} {
       continue
     }
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $macro_bound} {
-      note_drivers $pin [format "%.3f ns against %.3f" $slew $macro_bound]
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
     }
+    note_drivers $pin "over its limit"
   }
-}
-foreach {object value} $case_analysis_lifted {
-  set_case_analysis $value $object
-}
+  close $stream
 
-# Small buffers into gates over the antenna rules
-set antenna_report $report_dir/6_final_antennas_before.rpt
-if {[check_antennas -report_file $antenna_report] > 0} {
-  set stream [open $antenna_report]
-  set pin_name ""
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-      set pin_name $name
-    } elseif {[string match "*VIOLATED*" $line]} {
-      set inst [[$block findITerm $pin_name] getInst]
-      if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && ![dict exists $repairs $inst]} {
-        dict set repairs $inst [list $pin_name "antenna"]
+  # SRAM inputs near their limit
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $macro_bound} {
+        note_drivers $pin [format "%.3f ns against %.3f" $slew $macro_bound]
       }
     }
   }
-  close $stream
+  foreach {object value} $case_analysis_lifted {
+    set_case_analysis $value $object
+  }
+}
+
+# Extract the routes of the current database
+proc extract_current {name} {
+  global finish_dir setup_corner
+  write_db $finish_dir/$name.odb
+  exec env ECO_EXTRACT=$finish_dir/$name.odb ECO_SPEF=$finish_dir/$name \
+    openroad -no_init -no_splash -exit flow/timing_eco.tcl >@ stdout 2>@ stderr
+  read_spef $finish_dir/${name}_$setup_corner.spef
+  file delete $finish_dir/$name.odb
 }
 
 # Route the given nets again
@@ -174,7 +172,10 @@ proc route_again {nets label} {
   }
 }
 
-if {[dict size $repairs] > 0} {
+# Strengthen the drivers and legalize them
+# Returns the nets to route again.
+proc apply_repairs {pass} {
+  global repairs block report_dir strong_buffer
   set held {}
   foreach inst [$block getInsts] {
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
@@ -184,11 +185,10 @@ if {[dict size $repairs] > 0} {
       lappend held $inst
     }
   }
-  global_route -start_incremental
   set touched {}
   set dbu [$block getDbUnitsPerMicron]
-  set repair_stream [open $report_dir/6_final_drivers.rpt w]
-  puts $repair_stream "Drivers strengthened by the finishing stage: instance, change, and the pin that called for it"
+  set repair_stream [open $report_dir/6_final_drivers_pass$pass.rpt w]
+  puts $repair_stream "Drivers strengthened in pass $pass of the finishing stage: instance, change, and the pin that called for it"
   dict for {inst why} $repairs {
     lassign $why pin_name reason
     set master [$inst getMaster]
@@ -257,49 +257,68 @@ if {[dict size $repairs] > 0} {
   }
   check_placement -verbose
   place_decap
-  route_again $touched "driver repair"
+  return $touched
 }
 
-# Put diodes beside the gates still over the antenna rules
-# The nets routed again above can break the rules anew. Each round routes the diodes' nets again.
-set round 0
-while {[set antenna_nets [check_antennas -report_file $report_dir/6_final_antennas_round$round.rpt]] > 0
-       && $round < 2} {
-  incr round
-  puts "finish: antenna round $round, $antenna_nets nets over the rules"
-  set nets [add_diodes $report_dir/6_final_antennas_round[expr {$round - 1}].rpt FINISH_ANTENNA]
-  check_placement -verbose
-  global_route -start_incremental
-  route_again $nets "antenna round $round"
-}
-puts "finish: [check_antennas -report_file $report_dir/6_final_antennas.rpt] nets over the antenna rules"
-
-# Report the pins still over a limit on the final routes
-# Sign-off judges them; the report shows what the stage left, without the listed pad pins.
-if {[dict size $repairs] > 0 || $round > 0} {
-  write_db $finish_dir/repaired.odb
-  exec env ECO_EXTRACT=$finish_dir/repaired.odb ECO_SPEF=$finish_dir/repaired \
-    openroad -no_init -no_splash -exit flow/timing_eco.tcl >@ stdout 2>@ stderr
-  read_spef $finish_dir/repaired_$setup_corner.spef
-  file delete $finish_dir/repaired.odb
-}
-foreach {object value} $case_analysis_lifted {
-  unset_case_analysis $object
-}
-report_check_types -max_slew -max_capacitance -violators > $report_dir/6_final_drv.rpt
-foreach {object value} $case_analysis_lifted {
-  set_case_analysis $value $object
-}
-set stream [open $report_dir/6_final_drv.rpt]
-set left 0
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name] && ![string match "u_pad_*" $pin_name]} {
-    incr left
+# Repair in passes
+# Pass 1 strengthens the drivers over a limit on the antenna stage's routes, and the small buffers
+# into gates over the antenna rules. Each later pass extracts the new routes, strengthens the
+# drivers that they put over a limit, and puts a diode beside each gate still over the antenna
+# rules, since routing nets again can break the rules anew. Every pass ends with one detailed
+# route of the nets it touched.
+set pass 0
+set antenna_nets 0
+while {$pass < $repair_passes} {
+  incr pass
+  if {$pass > 1} {
+    extract_current pass$pass
   }
+  find_repairs $report_dir/6_final_drv_pass$pass.rpt
+  set antenna_report $report_dir/6_final_antennas_pass$pass.rpt
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  if {$pass == 1 && $antenna_nets > 0} {
+    set stream [open $antenna_report]
+    set pin_name ""
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+        set pin_name $name
+      } elseif {[string match "*VIOLATED*" $line]} {
+        set inst [[$block findITerm $pin_name] getInst]
+        if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && ![dict exists $repairs $inst]} {
+          dict set repairs $inst [list $pin_name "antenna"]
+        }
+      }
+    }
+    close $stream
+    set antenna_nets 0
+  }
+  puts "finish: pass $pass, [dict size $repairs] drivers to strengthen, $antenna_nets nets over the antenna rules"
+  if {[dict size $repairs] == 0 && $antenna_nets == 0} {
+    break
+  }
+  global_route -start_incremental
+  set touched {}
+  if {[dict size $repairs] > 0} {
+    set touched [apply_repairs $pass]
+  }
+  if {$antenna_nets > 0} {
+    foreach net [add_diodes $antenna_report FINISH_ANTENNA] {
+      if {[lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+    check_placement -verbose
+  }
+  route_again $touched pass$pass
 }
-close $stream
-puts "finish: $left core pins over their slew or capacitance limit at the $setup_corner corner"
 
+# Report what the last pass left
+# Sign-off judges these pins; the report leaves out the listed pad pins.
+extract_current final
+find_repairs $report_dir/6_final_drv.rpt
+set left [dict size $repairs]
+puts "finish: $left drivers left over a limit, or into SRAM inputs near theirs, at the $setup_corner corner after $pass passes"
+puts "finish: [check_antennas -report_file $report_dir/6_final_antennas.rpt] nets over the antenna rules"
 
 # Rename the nets that share a cell's name
 # Verilog keeps nets and cells in one name space, so such a net breaks the netlist's readers.
