@@ -4,8 +4,9 @@ Closure of the sign-off misses
 
 Pass 2 of ``make signoff`` on the ten-bank design (commit ``fd0240d``, run
 ``nb10_signoff``) failed three checks: electrical, slack and routing. This
-record takes each class from that run to the run of record ``closure``, with
-sign-off's own lines, the cause, the fix and the figures before and after.
+record takes each class from that run through the closure passes to the
+release run, with sign-off's own lines, the cause, the fix and the figures
+before and after.
 
 Routing: the top layer
 ======================
@@ -155,8 +156,125 @@ The 590 spare gates and flip-flops stand in 59 clusters, 1.95% of the 30,214
 logic instances of the finished database (1.66% in pass 2, after its hold
 buffers), and every row point lies within 239 um of one (finish check).
 
-The run of record
-=================
+Pass 3: the last three misses
+=============================
+
+Closure pass 2 (commit ``aed980a``) left three checks open: 30 slew misses at
+the slow corner, 2 antenna nets and one port register's clock skew in shift.
+Pass 3 changes only the finishing stage, the sign-off configuration and the
+bench, so the stages up to the antenna stage kept pass 2's databases, whose
+content stamps equal their inputs at the new commit.
+
+The bench's ``reset_ev`` run also gained a scenario for the one control
+mutant that survived pass 2 (``fifo_empty`` stuck at 1 in the frame
+controller's drain condition). The FIFO's empty flag decides that condition
+only during an ``EV_RESET`` flush, so the run now writes ``EV_RESET`` and
+``BIST`` together while the core clock is held and 16 events fill the FIFO,
+and BIST must not start before the flush has emptied it. The bench then
+failed on a copy of the RTL with that mutation (``BENCH FAIL reset_ev: BIST
+started 14 core cycles into the flush of 16 events``) and passed on the RTL,
+and sign-off's mutants check caught 20 of 20 control mutants.
+
+Slew. The finishing stage's own extraction listed every one of the 30 pins
+before its repair, with sign-off's figures to 0.01 ns::
+
+  _20945_/A2                                            2.51    2.86   -0.35 (VIOLATED)
+  u_core.gen_bank[1].u_bank.u_memory.u_sram/A_DIN[54]    0.60    0.70   -0.10 (VIOLATED)
+  u_core.gen_bank[0].u_bank.u_memory.u_sram/A_ADDR[2]    0.60    0.62   -0.03 (VIOLATED)
+
+Their drivers are of three kinds, and the stage now strengthens each driver
+over a limit, whatever its cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Load
+     - Change
+   * - ``sg13g2_a22oi_1`` lane selection (6 nets)
+     - one gate across the channel
+     - ``sg13g2_buf_8`` beside the driver, taking its load
+   * - ``sg13g2_sdfrbpq_1`` write-data flip-flop (20)
+     - SRAM ``A_DIN``, limit 0.595 ns
+     - ``sg13g2_sdfrbpq_2`` in place
+   * - ``sg13g2_o21ai_1`` address gate (8)
+     - SRAM ``A_ADDR``
+     - ``sg13g2_buf_8`` beside the driver
+   * - ``sg13g2_buf_1`` fanout buffer (20)
+     - BIST slice and bank inputs (one of them for an antenna on its input)
+     - ``sg13g2_buf_8`` in place, as in pass 2
+
+The library has no stronger ``a22oi`` or ``o21ai``, so those drivers keep
+their cell and hand their load to a buffer. SRAM inputs are judged at 97% of
+the SRAM's 0.595 ns limit, since their nets are routed again, which added 6
+flip-flops and 4 address gates at 0.578 to 0.591 ns. Every changed cell is
+legalized with the rest held, and its nets (230) routed again in one detailed
+route.
+
+Antennas. Pass 2's two antenna nets were nets that the finishing stage had
+routed again after the antenna stage's last round. The finishing stage now
+repairs in passes. Each pass after the first extracts the routes that the
+previous one left, strengthens the drivers that they put over a limit, puts a
+diode beside each gate still over the antenna rules, and routes the touched
+nets once, for at most three passes. An SRAM input stands outside the rows, so
+its diode takes the decap cell nearest to the pin.
+
+A first run of the new stage, with one pass of drivers and one round of
+diodes after it (commit ``c5a8c4f``), showed why a single
+pass is not enough. Its routing of the 230 touched nets put 5 nets over the
+antenna rules, one of them into an SRAM ``A_DIN`` input, and after the diodes
+sign-off's electrical check (run on that build alone) found two pins that the
+routing had moved over a limit::
+
+  slew/func/slow_1p08V_125C         fail  1 pins over; worst
+        u_core.gen_bank[1].u_bank.u_memory.u_sram/A_DIN[13] 0.6263 ns (at most 0.5952)
+  capacitance/func/slow_1p08V_125C  fail  1 pins over; worst fanout13749/X 327.8 fF (at most 300)
+
+The same partial run passed slack in every mode and corner (setup +0.876 ns
+at the slow corner, hold +0.037 ns in shift at the fast corner), clocks and
+antennas.
+
+In the release build (commit ``1e321e1``) the stage ran three passes at 14
+threads, 5,059 s in all, and its own extraction then showed no driver over a
+limit and no antenna net::
+
+  finish: pass 1, 54 drivers to strengthen, 0 nets over the antenna rules
+  finish: pass1, 230 nets routed again in 2509 s
+  finish: pass 2, 1 drivers to strengthen, 5 nets over the antenna rules
+  finish: pass2, 11 nets routed again in 1076 s
+  finish: pass 3, 1 drivers to strengthen, 2 nets over the antenna rules
+  finish: pass3, 3 nets routed again in 1035 s
+  finish: 0 drivers left over a limit, or into SRAM inputs near theirs, at the slow corner after 3 passes
+  finish: 0 nets over the antenna rules
+
+Pass 2 strengthened the ``write_data[13]`` flip-flop of bank 1 and put 6
+diodes beside the 5 antenna nets, and pass 3 made ``fanout13749`` a
+``sg13g2_buf_8`` and put 3 diodes on two fanout nets of the BIST slice
+address (``net13742``, ``net13750``), whose long branches into several banks
+broke the rule again at other gates each time they were routed. Each pass
+needs one detailed route of the whole die, about 17 minutes however few nets
+change, so the limit of three passes is also a limit on the stage's time.
+Had a fourth pass been needed, the stage would have reported the pins left
+and sign-off would have failed on them.
+
+Port skew. The ``ro_clk`` divider register is clocked ahead of the core
+clock's other registers by design. The clock tree stage hangs it on an early
+tap so that its output, through the divided clock's buffer, test clock mux
+and tree, reaches the readout port registers on ``ro_div_clk`` at the core
+clock's mean arrival. In pass 2 those registers sat within 0.010 ns of that
+mean at the slow corner. The divider is a port register only in shift, where
+``ro_clk`` is timed as data on ``clk``, and there it stands 1.418 ns ahead of
+the mean, over the 1.2 ns bound. Bounding its lead would put the readout port
+registers about 0.22 ns after their core clock partners, which moves the
+readout port's timing and the crossing's hold, for a bound that the register
+misses only by its intended offset. The register is therefore listed as a
+register clocked apart for pin timing (``[[timing.offset]]``) with that
+reason, and sign-off then holds every other port register to the mean. On
+pass 2's own build the clocks check passed with the listing, the worst port
+register then ``u_jtag_tap.tdo_en_reg`` at 0.928 ns against 3 ns on ``tck``.
+
+Closure pass 2
+==============
 
 Closure pass 2, commit ``aed980a``, ``make signoff SIGNOFF_FLAGS=--record``
 from a clean checkout with ``build/`` a link to an empty cache folder, every
@@ -170,7 +288,7 @@ Sign-off's verdict::
   SIGNOFF FAIL ezhou_hist (not signed off): 26 passed; failed: antenna, clocks,
   electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-.. list-table:: Before and after, from sign-off's report
+.. list-table:: Pass 2 of ``nb10_signoff`` and closure pass 2, from sign-off's report
    :header-rows: 1
 
    * - Figure
@@ -216,36 +334,6 @@ Sign-off's verdict::
      - 1.06% (12.7 mV)
      - 1.06% (12.7 mV)
 
-What stays open
-===============
-
-Slew, 30 pins at the slow corner. Ten are on five of the new lane nets
-(``u_core.bank_data``), where a bank's ``sg13g2_a22oi_1`` lane selection
-drives the wire across the channel, and twenty are SRAM ``A_DIN`` and
-``A_ADDR`` inputs with their 0.595 ns limit. The routed repair's own
-extraction listed every one of them before repair::
-
-  _20945_/A2                                         2.86   -0.35
-  u_core.gen_bank[1].u_bank.u_memory.u_sram/A_DIN[54] 0.70  -0.10
-
-but ``repair_design`` decides from its own estimate of each net, not from
-the SPEF that the session read (EST-0027), and left them. The finishing
-stage's upsizing handles buffers only. The next attempt resizes each driver
-that the extraction shows over its limit, whatever its cell, or buffers at
-its load.
-
-Antennas, 2 nets. Both are outputs of fanout buffers that the finishing stage
-upsized after the antenna stage's last round, so their rerouted wires were
-never checked by a repair round. The next attempt runs the antenna repair
-after the upsizing.
-
-Port skew, shift at the slow corner. The ``ro_clk`` divider register is tapped
-early from the clock pad's repeater chain by the clock tree stage, ahead of
-the trunk. With the fitted wire parasitics the tree came out with
-that tap 1.418 ns ahead of the mean of the shift-mode port registers (1.160 ns
-in pass 2), over the 1.2 ns bound. The next attempt bounds that tap's lead at
-the clock tree stage.
-
 The project's own checks in the same ``make signoff``: the finish check
 (utilization 52.6%, 590 spares in 59 clusters, every row point within
 239 um, decap in every gap of 4 sites or more), the scan shift simulation
@@ -258,5 +346,63 @@ real-valued changes from its dumps (commit ``c2b94e0``), and run again on the
 same build it passed, with its self-test: BIST 120.60 mW against a workload
 upper bound of 29.77 mW.
 
-Not run in this record: the kit's extra DRC rules (left out of the sign-off
-configuration, as listed in the README), and sign-off with ``--release``.
+Release 1.0
+===========
+
+The release build (commit ``1e321e1``, released at ``e8f8584``) passed every
+check. The first release run failed only the record, since its setup slack of
++0.876 ns lay 0.342 ns above the +0.534 ns that closure pass 2 had recorded,
+beyond the record's tolerance of 2% of the period::
+
+  FAIL  record       19 of 20 items passed, 0 s
+        fail setup_slack_ns: 0.87586, recorded as 0.53425 (within 0.222)
+
+The record's slack and area figures were then written again from the same
+build (``signoff run --only slack,placement --record``), and the release run
+at ``e8f8584`` gave::
+
+  SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Closure pass 2 and release 1.0, from sign-off's report
+   :header-rows: 1
+
+   * - Figure
+     - Closure pass 2 (``aed980a``)
+     - Release 1.0 (``e8f8584``)
+   * - Setup slack, func and bist, slow
+     - +0.534 ns
+     - +0.876 ns (an output, ``ev_afull``); +1.167 ns inside the core
+   * - Hold slack, worst of every mode and corner
+     - +0.036 ns (shift, fast)
+     - +0.037 ns (shift, fast)
+   * - Slew and capacitance misses, slow
+     - 30 and 0
+     - 0 and 0
+   * - Antenna nets
+     - 2
+     - 0
+   * - Port skew, worst port register held to the mean
+     - 1.419 ns (shift, slow, the divider; limit 1.2)
+     - 0.928 ns (``tck``, limit 3), the divider listed
+   * - Signal wire, vias
+     - 2.40 m, 212,714
+     - 2.40 m, 212,827
+   * - Cell area, utilization
+     - 592,792 um2, 52.6%
+     - 593,225 um2, 52.6%
+   * - Power, BIST workload, typical
+     - 130.7 mW
+     - 130.7 mW
+   * - Static IR drop
+     - 1.06% (12.7 mV)
+     - 1.06% (12.7 mV)
+
+Inside the core the setup slack grew from +0.534 to +1.167 ns, because the
+buffers after the lanes' ``sg13g2_a22oi_1`` cells cut the slowest lane wires'
+delay. The worst setup is now the ``ev_afull`` output against its port budget.
+
+What stays open
+===============
+
+Nothing of sign-off. The kit's extra DRC rules are not run, as the README
+lists, and the readout review's open findings stand in the design review.

@@ -17,13 +17,15 @@ The figures below come from the frozen copy of the run at commit fd0240d,
 through ``scripts/gls/run.sh`` with ``GLS_DIR``, ``GLS_ODB`` and
 ``GLS_NETLIST`` pointing at it.
 
-On the run of record
---------------------
+On release 1.0
+--------------
 
-``make gls`` ran on closure pass 2 (commit ``aed980a``) at two processes in
-87 minutes, beside the sign-off run. Every run passed: the reference ended
-with ``BENCH PASS`` in Verilator, and every sample of the SDF-annotated replay
-in Icarus matched it.
+``make gls`` ran on the release build (commit ``1e321e1``) at three processes
+in 2,610 s (44 minutes), beside the sign-off run. Every run passed: the
+reference ended with ``BENCH PASS`` in Verilator, and every sample of the
+SDF-annotated replay in Icarus matched it::
+
+  gls: PASS, 6 timed runs match their references
 
 .. list-table::
    :header-rows: 1
@@ -35,25 +37,28 @@ in Icarus matched it.
    * - ``bist``
      - slow / fast
      - 88,545
-     - 1,560 / 1,398
+     - 1,171 / 1,055
    * - ``jtag``
      - slow / fast
      - 72,385
-     - 1,539 / 1,822
+     - 1,116 / 970
    * - ``jtag``, stuck cells in banks 0, 5, 8 and 9
      - slow / fast
      - 72,385
-     - 1,508 / 1,918
+     - 1,246 / 1,127
 
-The SDF of each corner held 80,478 unconditional IOPATH entries, 27,368
-under COND and about 54,000 INTERCONNECT entries over 0.5 ps (18,446 at the
-slow corner and 17,369 at the fast one were left out below it), with 84,944
-timing checks. Icarus honoured the unconditional IOPATH delays (all but 2,
+On closure pass 2 (commit ``aed980a``) the same six runs had passed with the
+same sample counts, in 87 minutes at two processes.
+
+On the release build the SDF of each corner held 80,492 unconditional
+IOPATH entries, 27,368 under COND and about 54,000 INTERCONNECT entries over
+0.5 ps (18,435 at the slow corner and 17,360 at the fast one were left out
+below it), with 84,944 timing checks. Icarus honoured the unconditional IOPATH delays (all but 2,
 the tri-state pads' enable paths) and the INTERCONNECT delays (all but the
 40 from an input port to its pad). It ignored every COND path (27,368) and
 every timing check (5,107 TIMINGCHECK blocks), so a setup or hold violation
 shows only where a flip-flop takes a wrong value. The rest of this record was
-made on the previous run's database.
+made on an earlier run's database.
 
 How a run works
 ---------------

@@ -129,3 +129,25 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 592,792 (finished)
      - 52.6%
      - Closure of the sign-off misses
+   * - closure pass 3a
+     - c5a8c4f
+     - filled GDS, partial sign-off (slack, clocks, electrical, antenna and the constraint checks)
+     - +0.876 (extracted)
+     - 0
+     - +0.037 (shift, fast)
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - Closure of the sign-off misses, section Pass 3
+   * - release 1.0
+     - 1e321e1 (built), e8f8584 (released)
+     - filled GDS, full sign-off run with ``--release``
+     - +0.876 (extracted)
+     - 0
+     - +0.037 (shift, fast)
+     - 0
+     - 0 (router), 0 (decks)
+     - 593,225 (finished)
+     - 52.6%
+     - Release 1.0

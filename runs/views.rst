@@ -12,13 +12,15 @@ without rebuilding the stages::
    make -o finish -o views check-views ...
    make -o finish -o views check-views-selftest ...
 
-On the run of record
---------------------
+On release 1.0
+--------------
 
-On closure pass 2 (commit ``aed980a``) ``make check-views`` printed 59 PASS
-lines and no FAIL, and ``make check-views-selftest`` failed on every damaged
-view as it must. The SDC and SPEF of each mode gave sign-off's own worst
-slacks to the picosecond:
+On the release build (commit ``1e321e1``, released at ``e8f8584``)
+``make check-views`` printed 59 PASS lines and no FAIL, and
+``make check-views-selftest`` failed on every damaged view as it must. The
+SDC and SPEF of each mode gave sign-off's own worst slacks to the
+picosecond (closure pass 2's figures, of the earlier build, were equal in the
+same way):
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +29,17 @@ slacks to the picosecond:
      - Setup (ns)
      - Hold (ns)
    * - func and bist, slow
-     - 0.534
+     - 0.876
      - 0.198
    * - func and bist, fast
      - 4.232
-     - 0.059
+     - 0.058
    * - shift, slow
      - 2.565
      - 0.070
    * - shift, fast
      - 3.120
-     - 0.036
+     - 0.037
 
 The check notes that the three timing models carry no arc for 19 signal ports
 (``ro_data``, ``ro_valid``, ``ro_ready`` and ``test_mode``), as below. The
