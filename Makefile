@@ -11,6 +11,13 @@ SIGNOFF_FLAGS ?=
 export DESIGN BUILD_DIR BLOCK_DIR NETLIST THREADS
 export TMPDIR := /tmp
 
+# Release 1.0 was built with every stage up to the antenna stage at 10 threads
+# and the finishing stage at 14. The detailed router's result depends on the
+# thread count, so these counts are pinned: THREADS= on the command line sets
+# the other steps' count and changes no base stage.
+override BASE_THREADS   := 10
+override FINISH_THREADS := 14
+
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -no_splash -exit
 KLAYOUT  := klayout
@@ -30,31 +37,31 @@ all: finish
 
 # Synthesis
 synth:
-	@$(STAMP) 1_synth $(BUILD_DIR)/1_synth.v -- flow/synth.tcl $(RTL) -- \
+	@$(STAMP) --threads $(BASE_THREADS) 1_synth $(BUILD_DIR)/1_synth.v -- flow/synth.tcl $(RTL) -- \
 	  yosys -c flow/synth.tcl
 
 # Floorplan, pads, macros and scan flops
 floorplan: $(SYNTH_NEEDED)
-	@$(STAMP) 2_floorplan $(BUILD_DIR)/2_floorplan.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 2_floorplan $(BUILD_DIR)/2_floorplan.odb -- \
 	  flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(FLOW_SETUP) $(SDC) $(NETLIST) -- \
 	  $(OPENROAD) flow/floorplan.tcl
 
 # Power grid
 pdn: floorplan
-	@$(STAMP) 3_pdn $(BUILD_DIR)/3_pdn.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 3_pdn $(BUILD_DIR)/3_pdn.odb -- \
 	  flow/pdn.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/2_floorplan.odb -- \
 	  $(OPENROAD) flow/pdn.tcl
 
 # Global placement, repair and legalization
 place: pdn
-	@$(STAMP) 4_place $(BUILD_DIR)/4_place.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 4_place $(BUILD_DIR)/4_place.odb -- \
 	  flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/3_pdn.odb -- \
 	  $(OPENROAD) flow/place.tcl
 
 # Clock tree, then timing repair at one corner and in one mode a session
 # A session with several corners mixes the divided clocks' latencies between them.
 cts: place
-	@$(STAMP) 5_cts $(BUILD_DIR)/5_cts.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 5_cts $(BUILD_DIR)/5_cts.odb -- \
 	  flow/cts.tcl flow/cts_repair.tcl flow/spares.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
 	  constraints/bist.sdc constraints/shift.sdc $(BUILD_DIR)/4_place.odb -- \
 	  $(SHELL) -c '$(OPENROAD) flow/cts.tcl \
@@ -66,14 +73,14 @@ cts: place
 
 # Global route and repair, antennas, decap and detailed route
 route: cts
-	@$(STAMP) 6_route $(BUILD_DIR)/6_route.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 6_route $(BUILD_DIR)/6_route.odb -- \
 	  flow/route.tcl flow/decap.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
 	  $(OPENROAD) flow/route.tcl
 
 # Timing repair on the extracted routes, at one corner and in one mode a session
 # The last session routes every net that the sessions changed.
 timing-eco: route
-	@$(STAMP) 6_2_timing_eco $(BUILD_DIR)/6_2_timing_eco.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 6_2_timing_eco $(BUILD_DIR)/6_2_timing_eco.odb -- \
 	  flow/timing_eco.tcl flow/decap.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
 	  constraints/bist.sdc constraints/shift.sdc $(BUILD_DIR)/6_route.odb -- \
 	  $(SHELL) -c 'ECO_CORNER=slow ECO_MODE=func ECO_FROM=6_route ECO_TO=6_2_1_slow_func $(OPENROAD) flow/timing_eco.tcl \
@@ -83,13 +90,13 @@ timing-eco: route
 
 # Diodes beside the gates that still break the antenna rules, and their nets routed again
 route-eco: timing-eco
-	@$(STAMP) 6_3_antenna_eco $(BUILD_DIR)/6_3_antenna_eco.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 6_3_antenna_eco $(BUILD_DIR)/6_3_antenna_eco.odb -- \
 	  flow/antenna_eco.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_2_timing_eco.odb -- \
 	  $(OPENROAD) flow/antenna_eco.tcl
 
 # Fill cells, seal ring, GDS and metal fill
 finish: route-eco
-	@$(STAMP) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
+	@$(STAMP) --threads $(FINISH_THREADS) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
 	  flow/finish.tcl flow/decap.tcl flow/diodes.tcl flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
