@@ -47,7 +47,7 @@ that the covering run needs a database that does not exist yet.
        back to the TAP.
      - ``jtag``, gate-level runs from all ones
      - Bench, every landing. Gate-level runs on the final netlist passed in
-       run nb10_signoff pass 2.
+       release 1.0.
    * - R3
      - One ``CTRL`` write ends the frame and requests a readout. An event
        accepted just before, or one from the sender's tail, reaches its bank
@@ -101,7 +101,7 @@ that the covering run needs a database that does not exist yet.
      - Macro-spacing item of the floorplan check in CI, DRC and LVS of the
        first full GDS
      - Spacing checked in CI, every landing. DRC of the main rules and LVS
-       passed in run nb10_signoff pass 2.
+       passed in release 1.0.
    * - R8
      - With the SRAM clock balanced to the bank registers, every ``A_ADDR``,
        ``A_DIN`` and ``A_BM`` input misses hold by 0.9 to 1.06 ns at the slow
@@ -110,7 +110,7 @@ that the covering run needs a database that does not exist yet.
      - The SRAM clock pins are clocked about 1 ns ahead of the bank
        registers.
      - Sign-off timing, slow and fast corners
-     - Every SRAM input met hold at every corner in run nb10_signoff pass 2
+     - Every SRAM input met hold at every corner in release 1.0
    * - R9
      - If ``spi_miso`` changes on the falling ``spi_sclk`` edge, it reaches the
        pin 41 ns later against a 50 ns half period, and one more register
@@ -130,14 +130,14 @@ that the covering run needs a database that does not exist yet.
        ports idle around the switch.
      - ``bist`` on RTL and final netlist, sign-off timing in ``bist`` mode
      - Bench, every landing. The ``bist`` run on the final netlist and the
-       BIST read paths in ``bist`` mode passed in run nb10_signoff pass 2.
+       BIST read paths in ``bist`` mode passed in release 1.0.
    * - R11
      - A ``sg13g2_buf_8`` driving 5 pF into an input gives a 4.1 ns edge at
        the slow corner, over the input pad's 3.5 ns slew limit.
      - low
      - The 5 pF load applies to outputs only.
      - Sign-off electrical checks
-     - No input pad pin over its slew limit in run nb10_signoff pass 2
+     - No input pad pin over its slew limit in release 1.0
    * - R12
      - A BIST request during a readout starts the March run in mid-sweep and
        destroys the unread part of the frame.
@@ -155,7 +155,7 @@ that the covering run needs a database that does not exist yet.
        port closed and ``STATUS.CLEAR_BUSY`` set meanwhile.
      - ``reset_rst_n``, ``bist``, gate-level runs from random memory contents
      - Bench, every landing. Gate-level runs on the final netlist passed in
-       run nb10_signoff pass 2.
+       release 1.0.
    * - R14
      - The throughput runs could count dropped events as updates and report a
        rate that the banks did not reach.
@@ -203,9 +203,11 @@ that the covering run needs a database that does not exist yet.
        timing report, including the placed -0.022 ns on this path, already
        holds them.
      - Sign-off timing
-     - Open. In run nb10_signoff pass 2 this path,
+     - Closed. In run nb10_signoff pass 2 this path,
        ``send_bank[0]`` to ``slot_data[0]``, missed setup by 0.036 ns at the
-       slow corner, the only setup miss (see the pending list).
+       slow corner. With the lane selected at each bank it met, and in
+       release 1.0 every setup endpoint met at the slow corner (worst
+       +1.167 ns inside the core, +0.876 ns at the ``ev_afull`` output).
    * - R19
      - The MBIST data register shows per-bank results for banks 0 to 7 only.
        A fault in bank 8 or 9 shows over JTAG only as the any-bank fail bit.
@@ -231,7 +233,7 @@ that the covering run needs a database that does not exist yet.
      - The rule is held on every point of the rows, and the deviation is
        stated in the specification, section Floorplan.
      - The finish check
-     - Every row point within 238 um of a spare in run nb10_signoff pass 2
+     - Every row point within 239 um of a spare in release 1.0
 
 Two points were noted without a change. The locked ceiling of 62,000 cells was
 twice the planned size of 31,000, so the size check alone would admit far

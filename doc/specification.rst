@@ -612,8 +612,10 @@ Static drop is linear in load, so at the BIST run's own power the limit is
 1.6% (19.2 mV), which is the sign-off limit. The die is one level, so this
 level takes the whole budget. The core straps are 2.2 um wide at a 75.6 um
 pitch. A resistor model of such a grid, fed only at the five VDD pads, dropped
-about 8.8 mV at the BIST load on the plan's first outline (estimate). Static IR
-has not been run on the ten-bank design.
+about 8.8 mV at the BIST load on the plan's first outline (estimate). On the
+finished layout of release 1.0, sign-off's static IR check read 1.06% (12.7 mV)
+at the BIST load, and the IR report, fed at the supply pads alone at 1.25 times
+that load, read 15.9 mV on VDD and 14.3 mV on VSS (runs/ir_report.rst).
 
 
 Verification and sign-off
@@ -758,7 +760,7 @@ self-test that breaks a copy of its input and must then fail.
      - One spare cluster is removed
 
 ``make ci`` is the continuous integration run on every landing. It runs
-``signoff run --only lock,design,bench,goals,coverage,mutants`` on the RTL,
+``signoff run --only lock,design,bench,coverage,mutants`` on the RTL,
 then the flow through global placement, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, with the floorplan check and its self-test. It then runs
@@ -767,6 +769,6 @@ that database and the four-state check.
 
 ``make signoff`` rebuilds everything from a clean checkout to GDS, runs the
 command, and then every script above with its self-test. The design is signed
-off when one such run gives SIGNOFF PASS and those scripts pass. Routing, fill,
-GDS, DRC, LVS, static IR and the full sign-off run have not yet been run on the
-ten-bank design.
+off when one such run gives SIGNOFF PASS and those scripts pass. Release 1.0
+was signed off so, with routing, fill, GDS, DRC, LVS, static IR and every
+script run on the finished ten-bank design (runs/release_1_0.rst).
