@@ -17,6 +17,10 @@ that depend on the parameter are given as formulas of it. The pin timing that
 the board must meet is in the Ezhou-HIST integration notes, section Board
 timing.
 
+This text describes release 1.1. Release 1.0 differs in two points only: its ID
+register and JTAG IDCODE read 0x1E201001, and its STATUS bit 11 reads 0 and
+ignores writes. Everything else holds for both releases.
+
 
 Top-level ports
 ===============
@@ -335,6 +339,28 @@ because the FIFO, addresser, dispatcher and bank queue all keep order. A bank
 takes one update every two ``clk`` cycles, and the banks together take one
 update per ``clk`` cycle.
 
+Saturation flag
+---------------
+
+An update clamps when it finds its counter at the limit that it moves
+towards: a prompt event at +32767 or a delayed event at -32768. A clamp sets
+the sticky bit ``STATUS.SATURATED``. Without it a frame could hide lost
+prompts, because a counter that clamps and then takes delayed events ends
+below the limit. Only updates set the bit. The zero writes of a readout or
+clear, and BIST, never set it.
+
+Each bank registers its clamp at the ``clk`` edge at which the update's result
+is loaded for writing, two edges after the update's read. The STATUS register
+takes the flags of all banks at the next edge, which is the flag's arrival.
+``SATURATED`` is set at the arrival and reads 1 in every SPI snapshot taken
+after it. A write of STATUS with bit 11 at 1 clears it, and so does a rise of
+``CTRL.RUN``, each at the edge at which the register file takes the write. The
+outcome when a clear and an arrival meet is given in `Requests that meet`_.
+
+``STATUS.DRAINED`` rises three edges after the arrival of the last update's
+flag at the earliest. So when a STATUS read after a frame shows ``DRAINED`` at
+1, it also shows every clamp of that frame in ``SATURATED``.
+
 
 Frames and bank operations
 ==========================
@@ -342,9 +368,9 @@ Frames and bank operations
 A frame starts when you set ``CTRL.RUN``. The port opens as soon as no bank
 operation is pending or running, and ``STATUS.PORT_OPEN`` follows the core's
 enable for the port. Setting ``RUN`` also clears ``CNT_EVENTS``,
-``CNT_DROPPED`` and ``CNT_UPDATES``. A frame ends when you clear ``RUN``. The
-port then runs its tail and closes, and the events still in the core drain
-into the banks. ``STATUS.DRAINED`` is 1 when the tail is over and the FIFO,
+``CNT_DROPPED``, ``CNT_UPDATES`` and ``STATUS.SATURATED``. A frame ends when
+you clear ``RUN``. The port then runs its tail and closes, and the events still
+in the core drain into the banks. ``STATUS.DRAINED`` is 1 when the tail is over and the FIFO,
 addresser, dispatcher, queues and bank pipelines are empty.
 
 One arbiter owns the banks and runs one of three operations at a time.
@@ -519,7 +545,7 @@ only, writes ignored), RW (read and write), WO (write only, reads 0) and W1C
      - Purpose
    * - 0x00
      - ID
-     - 0x1E201001
+     - 0x2E201001
      - Chip identification, also the JTAG IDCODE.
    * - 0x01
      - CTRL
@@ -594,8 +620,8 @@ ID (0x00)
    * - 31:0
      - ID
      - RO
-     - 0x1E201001
-     - Fixed identification.
+     - 0x2E201001
+     - Fixed identification. Bits 31:28 hold the version, 2 in release 1.1.
 
 CTRL (0x01)
 -----------
@@ -613,7 +639,8 @@ CTRL (0x01)
      - ``RUN``
      - RW
      - 0
-     - Histogramming enabled. A rise clears the three frame counters.
+     - Histogramming enabled. A rise clears the three frame counters and
+       ``STATUS.SATURATED``.
    * - 1
      - ``EV_RESET``
      - RW
@@ -702,6 +729,12 @@ STATUS (0x02)
      - RO
      - 0
      - A request waits for ``DRAINED``.
+   * - 11
+     - ``SATURATED``
+     - W1C
+     - 0
+     - An update clamped a counter. Sticky, and also cleared when ``RUN``
+       rises (see `Saturation flag`_).
 
 BIST_RESULT (0x03)
 ------------------
@@ -891,7 +924,7 @@ Data registers shift least significant bit first.
    * - IDCODE
      - ``0001``
      - 32
-     - Captures 0x1E201001.
+     - Captures 0x2E201001.
    * - MBIST
      - ``1000``
      - 18
@@ -989,6 +1022,14 @@ resource or one cycle.
      - Dropped, ``STATUS.OVERFLOW`` is set.
    * - A W1C write and a new setting of the same STATUS bit in one cycle
      - The bit stays set.
+   * - A clamp and a W1C write of ``SATURATED``
+     - Judged at the flag's arrival (see `Saturation flag`_). A write taken
+       at the arrival edge or before it leaves the bit set. A write taken one
+       edge or more after the arrival clears it.
+   * - A clamp and a rise of ``RUN``
+     - As for a W1C write. A rise at the arrival edge or before it leaves the
+       bit set, so the clamp is shown in the new frame. A rise after the
+       arrival clears it.
    * - An SPI read and traffic
      - The read returns the register as it was after the 8th rising edge. The
        order against updates is free.
@@ -1017,7 +1058,7 @@ is bypassed, see `Test mode`_.
      - ``ev_afull`` is 1 and ``ev_valid`` is ignored. SPI frames are ignored
        and ``spi_miso`` is released. ``ro_valid`` and ``ro_clk`` are 0. The
        MBIST request toggle cannot change.
-     - An SPI read returns reset values (ID 0x1E201001, STATUS 0x0000000A).
+     - An SPI read returns reset values (ID 0x2E201001, STATUS 0x0000000A).
        The event domain leaves reset at the second ``ev_clk`` edge after
        ``rst_n`` rises. The port is then CLOSED, so the event sampled at the
        third edge is the first that is ignored and counted in

@@ -241,6 +241,109 @@ buffer tree of ``send_lane`` (320 select pins), the repeated wires both ways,
 the lane and bank selections and the register's setup, and the routed timing
 of each sign-off run reports it.
 
+Saturation flag
+===============
+
+Release 1.1 adds the sticky bit ``STATUS.SATURATED`` (bit 11) and raises the
+version field of the ID register and the JTAG IDCODE from 1 to 2, so that both
+read 0x2E201001. Release 1.0 has no such bit and reads 0x1E201001. What
+software sees is specified in the Ezhou-HIST interface, section Saturation
+flag. Release 1.1 is a metal-only change of release 1.0's layout, made from
+its spare cells, so the flag's registers are fixed in the RTL patch first and
+the layout holds exactly those. Equivalence and the gate-level bench then see
+the same cycles in the RTL and in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 8 36
+
+   * - Register
+     - Place
+     - Set at
+     - Function
+   * - ``u_core.gen_bank[b].u_bank.saturate_flag``
+     - Beside bank b's add stage
+     - e2
+     - The update in the add stage clamps, and the operation is an update,
+       not a zero write of a sweep
+   * - ``u_regs.saturated_sticky``
+     - Register block
+     - e3
+     - ``STATUS.SATURATED``, set by the OR of the ten flags
+
+The edges are those of `Bank loop`_. A bank's flag register loads at e2 with
+the write stage, from the compare of the selected counter with +32767 or
+-32768 that the add stage already makes. The flag is qualified by the
+write-stage load (read slot and a valid operation) and by the sweep marker,
+since a sweep's zero write passes the add stage with a stale lane. The ten
+flags are merged without a register, and the STATUS register takes the merge
+at e3. That is one hop across the channel, registered at both ends like the
+dispatcher's hops.
+
+The hop's length was read from release 1.0's database after the clock tree
+stage (``5_cts.odb``), from the centre of each bank's write-stage registers to the centre of the STATUS
+register's sticky bits (about 1510, 1648 um), as the Manhattan distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20
+
+   * - Bank
+     - Add stage centre (um)
+     - Hop (mm)
+   * - 0
+     - 854, 2338
+     - 1.34
+   * - 1
+     - 1564, 2341
+     - 0.75
+   * - 2
+     - 2378, 2341
+     - 1.56
+   * - 3
+     - 3033, 2337
+     - 2.21
+   * - 4
+     - 3826, 2338
+     - 3.01
+   * - 5
+     - 848, 1062
+     - 1.25
+   * - 6
+     - 1607, 1056
+     - 0.69
+   * - 7
+     - 2365, 1057
+     - 1.45
+   * - 8
+     - 3131, 1057
+     - 2.21
+   * - 9
+     - 3842, 1060
+     - 2.92
+
+The longest hop, 3.01 mm from bank 4, is shorter than the readout's lane
+select, which crosses about 3.9 mm of the channel each way in one cycle (see
+`Readout path`_). Built from spare cells (a ``nor2_2`` and a ``nand2_2``
+merging the flags, two ``buf_4`` repeaters and the merge gates at the register
+block), it arrives about 3.5 ns after the clock at the slow corner with 5%
+derate, against 10.6 ns required. The flag therefore needs no register between the
+banks and STATUS, and none is added.
+
+``STATUS.DRAINED`` cannot rise before the last flag has arrived. The last
+update leaves its bank queue in the read slot that ends at e0, so its credit
+leaves the bank at e0, passes the dispatcher's credit register at e1 and
+completes the bank's credit count at e2. Only from then on is the event path
+empty, and ``frame_ctrl`` holds it empty for three more edges (e3 to e5)
+before ``DRAINED`` rises at e6 at the earliest. The update's flag is set at e2
+and reaches STATUS at e3, three edges earlier.
+
+The ID value is a constant in both ``regs`` and ``jtag_tap``, and only its bit
+28 (now 0) and bit 29 (now 1) change. The spare cells that the patch takes,
+the base nets that it reuses and the mapping that the layout change follows
+are given in the run record Release 1.1 ECO.
+
+
 Clocks and modes
 ================
 
