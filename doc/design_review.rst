@@ -270,11 +270,14 @@ raised. Status names the run that settles each, or says that it is open.
      - The plan states that READOUT ends only after the port has taken the
        last counter of the last word. The RTL's sweep waits in its last state
        until the slot is free and ``ro_valid`` is low before it reports done.
-     - ``readout`` (``ro_ready`` stalls, ``RO_LAST``), ``bist`` (refusal
-       during a readout)
-     - Text fixed. The proposed case with BIST and a second readout
-       requested during a long stall on the last word is not in the bench
-       (open).
+     - ``readout`` (``ro_ready`` stalls, ``RO_LAST``, and a stall on the
+       first and then the last counter of the last word, during which a
+       second readout, a clear and BIST over SPI and BIST from the TAP are
+       requested), ``bist`` (refusal during a readout)
+     - Text fixed, bench passes. Every request during the stall is refused,
+       ``READOUT_BUSY`` stays 1 while the last counter is held, the last
+       word arrives intact and a readout requested right after the end is
+       taken.
    * - R-RO2
      - The capture register's load condition was not stated, so a write
        could appear to reload it during the send.
@@ -291,10 +294,11 @@ raised. Status names the run that settles each, or says that it is open.
      - The plan states the condition that the RTL already has: the addresser
        and dispatcher idle and every bank's credits returned, with the
        registered hops after it.
-     - ``frame_tail`` (an event to word 0 in the last tail cycle while a
-       readout is pending)
-     - Text fixed, bench passes. Extending the case to every lane of every
-       bank is open.
+     - ``frame_tail`` (40 frames, each ending with an event in the last
+       tail cycle while a readout is pending, to each lane of each bank of
+       word 0 in turn)
+     - Text fixed, bench passes. Every such update is in the counters that
+       the readout sends.
    * - R-RO4
      - The round trip of ``send_lane`` and the lane in one cycle had no
        budget breakdown, and the plan's 6.8 mm did not follow from the
@@ -345,9 +349,14 @@ raised. Status names the run that settles each, or says that it is open.
      - No bench case asserts ``rst_n`` or ``CTRL.EV_RESET`` during a send
        with ``ro_ready`` low.
      - minor
-     - No case was added.
-     - None
-     - Open
+     - Both cases were added, each with an access in the first cycle after
+       the reset ends.
+     - ``reset_rst_n`` (``rst_n`` while the port holds a counter),
+       ``reset_ev`` (``RUN`` and ``EV_RESET`` while the port holds a
+       counter)
+     - Bench passes. After ``rst_n``, ``ro_valid`` stays 0 and STATUS reads
+       its reset value. ``EV_RESET`` leaves the readout intact, and the port
+       opens only after the readout.
    * - R-RO11
      - Synthesis may merge the lane and bank selections, so the 160 crossing
        wires hold only if the lane selections stay beside the capture

@@ -754,20 +754,30 @@ independently of the RTL. It has eleven runs, under 40 s together.
        released while ``spi_cs_n`` is high.
    * - ``readout``
      - Sweep and clear, counter order, ``ro_ready`` stalls, ``RO_LAST``.
+       Then a long stall on the first and on the last counter of the last
+       word, during which a second readout, a clear and BIST over SPI and
+       BIST from the TAP must be refused. The last word must arrive intact,
+       and a readout requested right after the end must be taken.
    * - ``frame_tail``
      - Events up to the fall of ``RUN`` and through the sender's tail, every
-       frame's totals against the model, ``CNT_PORT_DROP``. Then 16 short
-       frames, each ending with one event to word 0 in the last tail cycle
-       while a readout is pending.
+       frame's totals against the model, ``CNT_PORT_DROP``. Then 40 short
+       frames, each ending with one event in the last tail cycle while a
+       readout is pending, to each lane of each bank of word 0 in turn.
    * - ``reset_rst_n``
      - ``rst_n`` in mid-traffic, an access in the first cycle after, the
-       automatic clear. A release of ``rst_n`` under an event at every edge,
-       to check the edge at which the event domain leaves reset.
+       automatic clear. ``rst_n`` while the readout port holds a counter
+       with ``ro_ready`` low, then ``ro_ready`` high and a STATUS read in the
+       first cycle after, with ``ro_valid`` low until a new readout. A
+       release of ``rst_n`` under an event at every edge, to check the edge
+       at which the event domain leaves reset.
    * - ``reset_ev``
      - ``CTRL.EV_RESET`` in mid-traffic, the flush, the first event after.
-       Then ``EV_RESET`` and ``BIST`` in one write, with the core clock held
-       while 16 events fill the FIFO. BIST must not start before the flush
-       has emptied the FIFO, and no event may be counted.
+       ``RUN`` and ``EV_RESET`` while the readout port holds a counter with
+       ``ro_ready`` low. The readout must arrive intact, events offered
+       meanwhile must not be counted, and the port must open only after the
+       readout. Then ``EV_RESET`` and ``BIST`` in one write, with the core
+       clock held while 16 events fill the FIFO. BIST must not start before
+       the flush has emptied the FIFO, and no event may be counted.
    * - ``bist``
      - BIST on every macro, results, refusal during a readout, the automatic
        clear after it. Sign-off power workload.

@@ -545,6 +545,8 @@ module ezhou_hist_tb;
   logic        ro_ready_before;
   bit          ro_hold;
   logic [15:0] ro_hold_data;
+  int          ro_stall_at;
+  bit          ro_idle_expected;
 
   // Let ro_valid and ro_data change only while ro_clk is high, that is after its rising edge
   task automatic watch_readout_port();
@@ -559,7 +561,9 @@ module ezhou_hist_tb;
   always @(negedge ro_clk) begin
     if (ro_check_enable && rst_n === 1'b1 && ro_hold && (ro_valid !== 1'b1 || ro_data !== ro_hold_data))
       fail("ro_valid fell or ro_data changed while ro_ready stalled the transfer");
+    if (ro_idle_expected && ro_valid !== 1'b0) fail("ro_valid is high before any readout has started");
     ro_ready = $urandom_range(99) >= ro_stall_percent;
+    if (ro_stall_at >= 0 && ro_received.size() >= ro_stall_at) ro_ready = 1'b0;
     ro_valid_before = ro_valid;
     ro_data_before = ro_data;
     ro_ready_before = ro_ready;
@@ -575,6 +579,13 @@ module ezhou_hist_tb;
       ro_hold = 1'b0;
       ro_valid_before = 1'b0;
     end
+  end
+
+  // Forget the sampled values when rst_n falls, because ro_clk may stop low without a last falling edge
+  always @(negedge rst_n) begin
+    ro_hold = 1'b0;
+    ro_valid_before = 1'b0;
+    ro_ready_before = 1'b0;
   end
 
   // ---------------------------------------------------------------------
@@ -1424,7 +1435,119 @@ module ezhou_hist_tb;
     model_clear();
     note("CTRL.CLEAR done");
     readout("sweep after CTRL.CLEAR, all zero", 10, 0);
+    last_word_stall();
     check_status_clean("readout");
+  endtask
+
+  // Check that a request made while the port holds the last word is refused and leaves the readout running
+  task automatic expect_refused(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (!status[ST_REFUSED] || !status[ST_READOUT_BUSY] || status[ST_PENDING] || status[ST_CLEAR_BUSY] ||
+        status[ST_BIST_BUSY] || status[ST_BIST_DONE])
+      fail($sformatf("STATUS 0x%08h after %s, expected REFUSED with the readout still running", status, what));
+    spi_write(REG_STATUS, 32'h0000_0100);
+  endtask
+
+  // Request every operation over SPI, and BIST over JTAG when jtag is set, while ro_ready holds the port
+  task automatic request_during_stall(input string where, input bit jtag);
+    logic [31:0] status;
+    logic [MBIST_BITS-1:0] captured;
+    repeat (4) @(posedge ro_clk);
+    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail($sformatf("the port does not hold the %s", where));
+    read_status(status);
+    if (!status[ST_READOUT_BUSY] || status[ST_PENDING] || status[ST_REFUSED] || status[ST_PORT_OPEN])
+      fail($sformatf("STATUS 0x%08h while the port holds the %s", status, where));
+    spi_write(REG_CTRL, CTRL_READOUT);
+    expect_refused($sformatf("a second readout request at the %s", where));
+    spi_write(REG_CTRL, CTRL_BIST);
+    expect_refused($sformatf("a BIST request at the %s", where));
+    spi_write(REG_CTRL, CTRL_CLEAR);
+    expect_refused($sformatf("a clear request at the %s", where));
+
+    // Flip the TAP's request toggle, then check that the core acknowledged and refused it
+    if (jtag) begin
+      tap_reset();
+      tap_instruction(IR_MBIST);
+      tap_mbist(1'b0, captured);
+      if (captured[0] != captured[1]) fail($sformatf("MBIST reads 0x%0h before the TAP request", captured));
+      tap_mbist(1'b1, captured);
+      expect_refused($sformatf("a BIST start from the TAP at the %s", where));
+      tap_mbist(1'b0, captured);
+      if (captured[0] != captured[1] || captured[2] || captured[3])
+        fail($sformatf("MBIST reads 0x%0h after a TAP request at the %s, expected it acknowledged", captured,
+                       where));
+    end
+    if (ev_afull !== 1'b1) fail($sformatf("ev_afull is low while the port holds the %s", where));
+    note($sformatf("every request refused while the port holds the %s", where));
+  endtask
+
+  // Hold the port on the first and then the last counter of the last word, long enough to request every other
+  // operation. The readout must refuse them all and end only after the last counter has been taken, so that
+  // nothing can reload the capture registers while the last word is still being sent.
+  task automatic last_word_stall();
+    localparam int LAST = 7;
+    logic [31:0] status;
+    logic [26:0] word[WORD_BINS];
+    shortint expected[$];
+    realtime limit;
+    int length;
+    length = readout_length(LAST);
+
+    // Give each counter of the last word its own value, of either sign
+    start_frame();
+    sender_reset_log();
+    for (int i = 0; i < 300; i++) send_queue.push_back(draw_event(0, LAST * WORD_BINS, -1, 0, 2, 75));
+    for (int n = 0; n < WORD_BINS; n++) word[n] = event_for_bin(LAST * WORD_BINS + n, (n + n / NUM_BANKS) % 2, 0);
+    for (int round = 0; round < WORD_BINS; round++)
+      for (int n = round; n < WORD_BINS; n++) send_queue.push_back(word[n]);
+    send_enable = 1'b1;
+    wait_sender_empty(200.0);
+    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+    send_enable = 1'b0;
+    spi_write(REG_CTRL, 32'h0);
+    wait_idle(50.0);
+    set_ro_last(LAST);
+
+    // Stall at the first counter of the last word, then at its last counter
+    ro_received.delete();
+    ro_stall_percent = 20;
+    ro_stall_at = LAST * WORD_BINS;
+    spi_write(REG_CTRL, CTRL_READOUT);
+    wait (ro_received.size() == ro_stall_at);
+    request_during_stall("first counter of the last word", 1'b1);
+    if (ro_received.size() != ro_stall_at) fail("the port took a counter while ro_ready was low");
+    ro_stall_at = length - 1;
+    wait (ro_received.size() == ro_stall_at);
+    request_during_stall("last counter of the last word", 1'b0);
+
+    // Release the port and find the end of the readout
+    ro_stall_at = -1;
+    ro_stall_percent = 0;
+    limit = $realtime + 100000.0;
+    forever begin
+      read_status(status);
+      if (!status[ST_READOUT_BUSY]) break;
+      if ($realtime > limit) fail($sformatf("READOUT_BUSY stays set, STATUS 0x%08h", status));
+    end
+    if (ro_received.size() != length)
+      fail($sformatf("READOUT_BUSY fell with %0d of %0d counters taken", ro_received.size(), length));
+    model_readout(LAST, 1'b1, expected);
+    foreach (expected[n]) begin
+      if (ro_received[n] !== expected[n])
+        fail($sformatf("stalled readout: counter %0d (word %0d, lane %0d, bank %0d) is %0d, expected %0d", n,
+                       n / WORD_BINS, (n / NUM_BANKS) % 4, n % NUM_BANKS, $signed(ro_received[n]), expected[n]));
+    end
+    note($sformatf("%0d counters match, the last word's %0d values arrived intact", length, WORD_BINS));
+
+    // Request the next readout as soon as the first has ended
+    ro_received.delete();
+    spi_write(REG_CTRL, CTRL_READOUT);
+    read_status(status);
+    if (status[ST_REFUSED] || !(status[ST_PENDING] || status[ST_READOUT_BUSY]))
+      fail($sformatf("STATUS 0x%08h after a readout request right after the end of the last", status));
+    collect_readout("readout requested right after the stalled one, all zero", 200.0);
+    set_ro_last(ro_last_for(SPREAD_BINS));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1498,7 +1621,9 @@ module ezhou_hist_tb;
 
   // Run short frames that end with one event in the last tail cycle, mapped to word 0, with the readout pending.
   // The sweep reads word 0 first, so a readout that starts before that event has reached its bank misses it.
+  // Frame f sends that event to bin f of word 0, so that the frames reach every lane of every bank in turn.
   task automatic last_tail_event_frames(input int frames);
+    logic [26:0] last_event;
     set_ro_last(0);
     for (int f = 0; f < frames; f++) begin
       start_frame();
@@ -1508,7 +1633,8 @@ module ezhou_hist_tb;
       wait_sender_empty(20.0);
 
       // Hold the last event for edge k+4 and end the frame with the readout request
-      send_queue.push_back(draw_event(0, WORD_BINS, -1, 0, 2, 100));
+      last_event = event_for_bin(f % WORD_BINS, (f + f / NUM_BANKS) % 2, 0);
+      send_queue.push_back(last_event);
       tail_armed = 1'b1;
       tail_start_offset = 4;
       tail_stop_offset = 4;
@@ -1521,7 +1647,8 @@ module ezhou_hist_tb;
       if (send_queue.size() != 0 || sent_log[sent_log.size() - 1].edge_index != tail_edge + 4)
         fail("the sender missed the last tail cycle");
       void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
-      collect_readout($sformatf("frame %0d with its last event at edge k+4", f), 100.0);
+      collect_readout($sformatf("frame %0d with its last event at edge k+4 to bank %0d lane %0d", f, f % NUM_BANKS,
+                                (f / NUM_BANKS) % 4), 100.0);
     end
     sender_reset_log();
     set_ro_last(ro_last_for(SPREAD_BINS));
@@ -1531,7 +1658,7 @@ module ezhou_hist_tb;
     configure_spread();
     tail_frame("frame with the tail", -1);
     tail_frame("frame with the event clock stopped in the tail", 2);
-    last_tail_event_frames(16);
+    last_tail_event_frames(WORD_BINS);
     readout("sweep after the tail frames, all zero", 0, 0);
     check_status_clean("frame_tail");
   endtask
@@ -1543,6 +1670,7 @@ module ezhou_hist_tb;
     #(1.0);
     if (ev_afull !== 1'b1) fail($sformatf("%s: ev_afull is not high in reset", what));
     if (ro_valid !== 1'b0) fail($sformatf("%s: ro_valid is not low in reset", what));
+    if (ro_clk !== 1'b0) fail($sformatf("%s: ro_clk is not low in reset", what));
     probe_miso_released($sformatf("during rst_n (%s)", what));
   endtask
 
@@ -1633,8 +1761,73 @@ module ezhou_hist_tb;
     configure_spread();
     readout("readout after rst_n in mid-readout, all zero", 0, 0);
     ro_stall_percent = 0;
+    reset_in_stalled_send();
     release_under_events();
     check_status_clean("reset_rst_n");
+  endtask
+
+  // Assert rst_n while the port holds a counter with ro_ready low. In the first cycle after the release the
+  // receiver raises ro_ready and the master reads STATUS, and ro_valid must stay low until a new readout runs.
+  task automatic reset_in_stalled_send();
+    logic [31:0] status;
+    longint release_cycle;
+    int held;
+    configure_spread();
+    start_frame();
+    sender_reset_log();
+    for (int i = 0; i < 400; i++) send_queue.push_back(spread_event());
+    send_enable = 1'b1;
+    wait_sender_empty(100.0);
+    send_enable = 1'b0;
+
+    // Hold the port in the middle of the third word
+    ro_received.delete();
+    held = 2 * WORD_BINS + 13;
+    ro_stall_at = held;
+    spi_write(REG_CTRL, CTRL_READOUT);
+    wait (ro_received.size() == held);
+    repeat (6) @(posedge ro_clk);
+    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail("the port does not hold a counter with ro_ready low");
+    note($sformatf("rst_n while the port holds counter %0d with ro_ready low", held));
+    rst_n = 1'b0;
+    check_in_reset("stalled send");
+    repeat (6) @(posedge clk);
+    check_in_reset("stalled send");
+    model_clear();
+    model_start_frame();
+    use_reset_configuration();
+
+    // Release, and access both ports in the first cycle after
+    ro_received.delete();
+    ro_stall_at = -1;
+    ro_idle_expected = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    ro_ready = 1'b1;
+    release_cycle = core_cycle;
+    fork
+      // Allow for the synchronizers and the divider, since the interface gives no start latency
+      begin
+        @(posedge ro_clk);
+        if (core_cycle - release_cycle > 16) fail("ro_clk does not start within 16 core cycles of the release");
+      end
+    join_none
+    spi_expect(REG_STATUS, 32'h0000_000A, "first access after rst_n in a stalled send");
+    spi_expect(REG_ID, ID_VALUE, "after rst_n in a stalled send");
+
+    // Refuse a readout during the automatic clear, and keep the port idle
+    spi_write(REG_CTRL, CTRL_READOUT);
+    read_status(status);
+    if (!status[ST_REFUSED] || !status[ST_CLEAR_BUSY] || status[ST_READOUT_BUSY] || status[ST_PENDING])
+      fail($sformatf("STATUS 0x%08h after a readout request during the automatic clear", status));
+    spi_write(REG_STATUS, 32'h0000_0100);
+    wait_idle(200.0);
+    #(2000.0);
+    if (ro_received.size() != 0) fail($sformatf("%0d counters arrived after rst_n", ro_received.size()));
+    ro_idle_expected = 1'b0;
+    note("ro_valid stayed low from the release to the end of the automatic clear");
+    configure_spread();
+    readout("readout after rst_n in a stalled send, all zero", 0, 0);
   endtask
 
   // Release rst_n while the sender offers an event at every edge. The event domain leaves reset through its
@@ -1732,7 +1925,99 @@ module ezhou_hist_tb;
       fail($sformatf("CNT_PORT_DROP moved from %0d to %0d, ignored events under EV_RESET are not counted",
                      port_drop_before, port_drop_after));
     check_status_clean("reset_ev");
+    ev_reset_in_stalled_send();
     flush_before_bist();
+  endtask
+
+  // Set RUN and EV_RESET while the port holds a counter with ro_ready low. EV_RESET resets the event domain
+  // alone, so the readout must go on intact. In the first cycle after EV_RESET is cleared the receiver raises
+  // ro_ready and the sender waits to send, and the port must stay closed until the readout has ended.
+  task automatic ev_reset_in_stalled_send();
+    logic [31:0] status;
+    logic [31:0] port_drop_before;
+    logic [31:0] port_drop_after;
+    int held;
+    int length;
+    int first_edge;
+    length = readout_length(cfg_ro_last);
+
+    // Leave counts in every word of the sweep
+    start_frame();
+    sender_reset_log();
+    for (int i = 0; i < 300; i++) send_queue.push_back(single_view_event(-1, 0, 60));
+    send_enable = 1'b1;
+    wait_sender_empty(100.0);
+    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+    send_enable = 1'b0;
+    spi_read(REG_CNT_PORT_DROP, port_drop_before);
+
+    // End the frame with the readout request and hold the port in the second word
+    ro_received.delete();
+    held = WORD_BINS + 7;
+    ro_stall_at = held;
+    spi_write(REG_CTRL, CTRL_READOUT);
+    wait (ro_received.size() == held);
+    repeat (6) @(posedge ro_clk);
+    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail("the port does not hold a counter with ro_ready low");
+    note($sformatf("RUN and EV_RESET while the port holds counter %0d with ro_ready low", held));
+    spi_write(REG_CTRL, CTRL_RUN | CTRL_EV_RESET);
+    wait_status(32'h0000_0080, 32'h0000_0080, 50.0, "waiting for FLUSH_DONE during the readout");
+    read_status(status);
+    if (!status[ST_READOUT_BUSY] || status[ST_PORT_OPEN] || status[ST_REFUSED] || ev_afull !== 1'b1)
+      fail($sformatf("STATUS 0x%08h with EV_RESET during the readout, ev_afull %b", status, ev_afull));
+    if (ro_received.size() != held || ro_valid !== 1'b1) fail("the held counter left the port during EV_RESET");
+
+    // Offer events while EV_RESET holds the event domain, which must neither take nor count them
+    sender_reset_log();
+    for (int i = 0; i < 20; i++) send_queue.push_back(single_view_event(-1, 0, 60));
+    send_ignore_afull = 1'b1;
+    send_enable = 1'b1;
+    wait_sender_empty(10.0);
+    send_enable = 1'b0;
+    spi_read(REG_CNT_PORT_DROP, port_drop_after);
+    if (port_drop_after != port_drop_before)
+      fail($sformatf("CNT_PORT_DROP moved from %0d to %0d with events offered during EV_RESET", port_drop_before,
+                     port_drop_after));
+
+    // Clear EV_RESET, and raise ro_ready after the write's last rising edge
+    model_start_frame();
+    sender_reset_log();
+    for (int i = 0; i < 200; i++) send_queue.push_back(single_view_event(-1, 0, 60));
+    send_enable = 1'b1;
+    fork
+      spi_write(REG_CTRL, CTRL_RUN);
+    join_none
+    repeat (40) @(posedge spi_sclk);
+    ro_stall_at = -1;
+
+    // Check that the event port stays closed until the readout has sent its last counter
+    fork
+      begin
+        wait (ro_received.size() == length || ev_afull === 1'b0);
+        if (ro_received.size() != length)
+          fail($sformatf("the event port opened with %0d of %0d counters sent", ro_received.size(), length));
+      end
+      begin
+        wait (!spi_request_valid);
+        read_status(status);
+        if (status[ST_FLUSH_DONE] || status[ST_REFUSED])
+          fail($sformatf("STATUS 0x%08h after EV_RESET was cleared", status));
+      end
+    join
+    collect_readout("readout across EV_RESET with ro_ready low", 100.0);
+    wait_sender_empty(100.0);
+    first_edge = int'(sent_log[0].edge_index - afull_fall_edge);
+    note($sformatf("first event after the readout offered %0d edge after the port opened", first_edge));
+    if (first_edge != 1) fail("the sender missed the first cycle after the readout");
+    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+    send_enable = 1'b0;
+    readout("frame after EV_RESET in a stalled send", 0, 0);
+    check_counters("frame after EV_RESET in a stalled send");
+    spi_read(REG_CNT_PORT_DROP, port_drop_after);
+    if (port_drop_after != port_drop_before)
+      fail($sformatf("CNT_PORT_DROP moved from %0d to %0d with no event offered at the closed port",
+                     port_drop_before, port_drop_after));
+    check_status_clean("EV_RESET in a stalled send");
   endtask
 
   // Fill the FIFO while the core clock is held, so that the core sees 16 events and the end of the tail at once,
@@ -2257,6 +2542,8 @@ module ezhou_hist_tb;
     send_queue.delete();
     sender_reset_log();
     ro_stall_percent = 0;
+    ro_stall_at = -1;
+    ro_idle_expected = 1'b0;
     ro_check_enable = 1'b0;
     ro_hold = 1'b0;
     ro_received.delete();
