@@ -1,0 +1,425 @@
+Release 1.1 ECO
+===============
+
+Spare-cell count
+----------------
+
+Release 1.1 adds ``STATUS.SATURATED`` and raises the ID and IDCODE to
+0x2E201001 with the RTL patch ``eco/rtl.patch``. Before any layout work, the
+patch's new logic was mapped onto the nine spare cell types, the nets that the
+base netlist already computes were found, and the cells needed were counted
+against the free spare cells within reach. The base was release 1.0 rebuilt in
+``build/ezhou_hist``: its synthesized netlist ``1_synth.v`` for the nets and its
+clock-tree database ``5_cts.odb`` for placement, net names after repair and the
+spare clusters. The routed and final databases did not exist yet.
+
+``5_cts.odb`` holds 59 clusters of ten spare cells, each with one
+``sg13g2_nand2_2``, ``nand2_1``, ``nor2_2``, ``nor2_1``, ``inv_2``,
+``inv_1``, ``buf_4`` and ``mux2_1`` and two ``dfrbpq_1``. All 590 are free
+(every input on a spare tie net, every output open), every spare flop is a sink
+of a ``clk`` leaf, and a cluster's cells lie within 43 um of its centre. Reach
+is the specification's 300 um from a cluster's centre to the point where its
+cells connect. The register block also takes cluster 23 at 349 um, which lies
+84 um from the TAP register that it serves too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 35 30
+
+   * - Location
+     - Cells needed
+     - Base nets reused
+     - Clusters within reach (distance), free cells
+   * - Bank 0
+     - ``mux2_1``, ``nand2_1``, ``nor2_1``, ``dfrbpq_1``
+     - the add stage's two limit compares (inverted), ``op_data[0]``
+       (prompt), the write gate's enable, ``op_zero`` inverted, a reset
+       branch, a ``clk`` leaf
+     - 41 (154 um), 40 (271), 51 (292), ten each
+   * - Bank 1
+     - as bank 0
+     - as bank 0
+     - 42 (134), 52 (285), 43 (293), ten each
+   * - Bank 2
+     - as bank 0
+     - as bank 0
+     - 44 (97), 54 (271), ten each
+   * - Bank 3
+     - as bank 0
+     - as bank 0
+     - 46 (92), 56 (265), ten each
+   * - Bank 4
+     - as bank 0
+     - as bank 0
+     - 48 (153), 47 (272), 58 (291), ten each
+   * - Bank 5
+     - as bank 0
+     - as bank 0
+     - 1 (162), 11 (177), 0 (269), ten each
+   * - Bank 6
+     - as bank 0
+     - as bank 0
+     - 2 (177), 13 (179), 3 (252), ten each
+   * - Bank 7
+     - as bank 0
+     - as bank 0
+     - 4 (94), 15 (216), ten each
+   * - Bank 8
+     - as bank 0
+     - as bank 0
+     - 6 (35), 17 (273), 16 (276), ten each
+   * - Bank 9
+     - as bank 0
+     - as bank 0
+     - 8 (141), 18 (187), 7 (289), ten each
+   * - Flag merge, along the channel
+     - 5 ``nor2_2``, 1 ``nand2_2``, 2 ``buf_4``
+     - none, the ten flags only
+     - 42, 2, 24, 47, 7, 27, 26, one cell of each
+   * - Register block
+     - 4 ``nand2``, 3 ``nor2``, 2 ``inv``, 1 ``mux2_1``, 1 ``dfrbpq_1``
+     - RUN's rise, the STATUS write strobe (inverted), ``write_data[11]``,
+       the STATUS read select, the read data's bit 11, a reset branch, a
+       ``clk`` leaf
+     - 22 (90), ten; 23 (349), ten
+   * - ID register
+     - 1 ``nor2_2``, 1 ``inv_1`` (bit 29), no cell for bit 28
+     - the ID read select, the read data's bit 29, a tie-low net
+     - 22 (90), 23 (228 from the bit's logic)
+   * - JTAG IDCODE
+     - 1 ``mux2_1`` (bit 29), no cell for bit 28
+     - the TAP's capture of IDCODE, ``dr_shift[29]``'s next state, a
+       tie-low net
+     - 23 (117), ten
+   * - Total
+     - 62: 12 ``mux2_1``, 15 ``nand2``, 19 ``nor2``, 3 ``inv``, 2 ``buf_4``,
+       11 ``dfrbpq_1``
+     - no new compare, decode or strobe
+     - 19 of the 59 clusters
+
+The change fits a metal-only ECO. It takes 62 of the 590 free spare cells, and
+each location's cells come from clusters within reach that hold them free. No
+decap, fill or other base cell moves. The two bit-28 changes are rewires of one
+input pin each to a tie-low net.
+
+Yosys maps the same new logic, written against the reused nets as inputs, onto
+a Liberty cut down to the nine spare types: 4 cells a bank (``mux2_1``,
+``nand2_1``, ``nor2_1``, ``dfrbpq_1``), 18 for the merge and the register
+block (9 ``nor2_1``, 4 ``nand2_1``, 3 ``inv_1``, 1 ``mux2_1``, 1
+``dfrbpq_1``) and 4 for the two bit-29 ORs. The hand mapping below takes one
+cell fewer in each (17, plus two repeaters that yosys does not place, and 3).
+It feeds RUN's rise uninverted into the clear, and it builds one OR from a
+mux2 whose select is also one of its data inputs.
+
+Mapping
+-------
+
+The layout ECO follows this plan. Net names are those of ``1_synth.v``, which
+``5_cts.odb`` keeps on the driver side. Repair has put fanout buffers behind
+some of them, so each new pin connects to the named net at its driver. The
+reset branches are repair nets of ``5_cts.odb`` with at most 6 loads, and
+must be found again in the final database.
+
+Each bank b takes four cells of its own cluster:
+
+* ``mux2_1``: A0 = limit compare at -32768 (inverted), A1 = limit compare at
+  +32767 (inverted), S = ``op_data[0]``. The output is the inverted clamp.
+* ``nand2_1``: A = ``u_write_gate.enable``, B = ``op_zero`` inverted.
+* ``nor2_1``: A = the mux's output, B = the nand's output, Y to the flop's D.
+* ``dfrbpq_1``, renamed ``u_core.gen_bank[b].u_bank.saturate_flag_reg``:
+  RESET_B from the reset branch, CLK already on its leaf. Q is the bank's
+  flag, ``f0`` to ``f9`` below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Cluster
+     - Compare +32767, inverted (driver)
+     - Compare -32768, inverted (driver)
+     - ``op_zero`` inverted (driver)
+     - Reset branch
+   * - 0
+     - 41
+     - ``_10746_`` (``_30516_``)
+     - ``_10725_`` (``_30494_``)
+     - ``_10742_`` (``_30511_``)
+     - ``net10809``
+   * - 1
+     - 42
+     - ``_11608_`` (``_31434_``)
+     - ``_11587_`` (``_31412_``)
+     - ``_11604_`` (``_31429_``)
+     - ``net10888``
+   * - 2
+     - 44
+     - ``_12470_`` (``_31972_``)
+     - ``_12449_`` (``_31950_``)
+     - ``_12466_`` (``_31967_``)
+     - ``net10894``
+   * - 3
+     - 46
+     - ``_13332_`` (``_33270_``)
+     - ``_13311_`` (``_33248_``)
+     - ``_13328_`` (``_33265_``)
+     - ``net10915``
+   * - 4
+     - 48
+     - ``_14194_`` (``_34188_``)
+     - ``_14173_`` (``_34166_``)
+     - ``_14190_`` (``_34183_``)
+     - ``net10942``
+   * - 5
+     - 1
+     - ``_15056_`` (``_35106_``)
+     - ``_15035_`` (``_35084_``)
+     - ``_15052_`` (``_35101_``)
+     - ``net10765``
+   * - 6
+     - 2
+     - ``_15918_`` (``_36024_``)
+     - ``_15897_`` (``_36002_``)
+     - ``_15914_`` (``_36019_``)
+     - ``net10770``
+   * - 7
+     - 4
+     - ``_16780_`` (``_36942_``)
+     - ``_16759_`` (``_36920_``)
+     - ``_16776_`` (``_36937_``)
+     - ``net10898``
+   * - 8
+     - 6
+     - ``_17642_`` (``_37860_``)
+     - ``_17621_`` (``_37838_``)
+     - ``_17638_`` (``_37855_``)
+     - ``net10922``
+   * - 9
+     - 8
+     - ``_18504_`` (``_38778_``)
+     - ``_18483_`` (``_38756_``)
+     - ``_18500_`` (``_38773_``)
+     - ``net10926``
+
+``op_data[0]`` and ``u_write_gate.enable`` keep their RTL names under
+``u_core.gen_bank[b].u_bank.``. The write gate's enable is the clock gate's
+GATE net, read slot and valid operation, so the flag needs no decode of its
+own.
+
+The flags merge along the channel towards the register block. Each gate's
+cluster and the wire to its load are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Cluster
+     - Function
+     - Wire to its load
+   * - ``nor2_2``
+     - 42
+     - ``n01 = !(f0 | f1)``
+     - 741 um to 22
+   * - ``nor2_2``
+     - 2
+     - ``n56 = !(f5 | f6)``
+     - 575 um to 22
+   * - ``nor2_2``
+     - 24
+     - ``n27 = !(f2 | f7)``
+     - 424 um to 23
+   * - ``nor2_2``
+     - 47
+     - ``n34 = !(f3 | f4)``
+     - 738 um to 27
+   * - ``nor2_2``
+     - 7
+     - ``n89 = !(f8 | f9)``
+     - 579 um to 27
+   * - ``nand2_2``
+     - 27
+     - ``pe = !(n34 & n89)``
+     - 425 um to 26
+   * - ``buf_4``
+     - 26, then 24
+     - repeats ``pe``
+     - 849 um to 24, then 424 um to 23
+
+The register block takes clusters 22 and 23, 423 um apart, so ``pw``,
+``hold_n`` and ``next`` each cross between them once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Cluster
+     - Pins
+   * - ``nand2_2``
+     - 22
+     - ``pw = !(n01 & n56)``
+   * - ``nor2_1``
+     - 23
+     - ``n3 = !(pw | pe)``
+   * - ``nand2_1``
+     - 23
+     - ``any = !(n3 & n27)``, the OR of the ten flags
+   * - ``inv_2``
+     - 23
+     - ``any_n = !any``
+   * - ``inv_1``
+     - 22
+     - ``wd11_n = !u_regs.write_data[11]``
+   * - ``nor2_1``
+     - 22
+     - ``w1c = !(_04800_ | wd11_n)``, with ``_04800_`` the inverted STATUS
+       write strobe
+   * - ``nor2_2``
+     - 22
+     - ``clear_n = !(_04803_ | w1c)``, with ``_04803_`` RUN's rise
+   * - ``nand2_1``
+     - 22
+     - ``hold_n = !(sticky & clear_n)``
+   * - ``nand2_2``
+     - 23
+     - ``next = !(hold_n & any_n)`` to the flop's D
+   * - ``dfrbpq_1``
+     - 22
+     - renamed ``u_regs.saturated_sticky_reg``, RESET_B from ``net10781``,
+       Q is ``sticky``
+   * - ``mux2_1``
+     - 22
+     - A0 = ``_05113_`` (read data bit 11), A1 = ``sticky``, S = ``_05116_``
+       (read address is STATUS), X to pin B2 of ``_24142_`` in place of
+       ``_05113_``
+
+The ID register and the IDCODE change at their bits 28 and 29:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Pins
+   * - ID bit 28 to 0
+     - none
+     - pin B1 of ``_24019_`` moves from ``_05007_`` (read address is ID) to a
+       tie-low net
+   * - ID bit 29 to 1
+     - ``nor2_2``, ``inv_1`` in 23
+     - ``!(_05001_ | _05007_)``, inverted, to pin B2 of ``_24012_`` in place of
+       ``_05001_`` (read data bit 29)
+   * - IDCODE bit 28 to 0
+     - none
+     - pin B1 of ``_23270_`` moves from ``_04416_`` (Capture-DR with IDCODE)
+       to a tie-low net
+   * - IDCODE bit 29 to 1
+     - ``mux2_1`` in 23
+     - A0 = ``_00983_``, A1 = S = ``_04416_``, X to D of
+       ``u_jtag_tap.dr_shift[29]_reg`` in place of ``_00983_``
+
+The mux with its select also on A1 gives ``_00983_ | _04416_``. After the
+change ``_04416_`` has 8 loads, the kit's fanout limit. Every other reused net
+gains one load and stays at or below 8.
+
+How the count was made
+----------------------
+
+The nets were found by simulating the combinational logic of ``1_synth.v``
+from the kit's Liberty functions, bit-parallel over 6,000 patterns of its
+register outputs, and comparing every net with the functions that the patch
+needs (a net or its inverse). The patterns draw each counter lane from
++32767, -32768, their neighbours one bit away and random values, and the SPI
+address registers mostly from the mapped addresses. Each net found was then
+looked up in ``5_cts.odb`` for its driver, loads and place. The same
+simulation then checked the plan: with the bit-28 pins moved to a tie-low net
+and the planned gates inserted, the next state of each bank's flag, of
+``transmit_shift[11]``, ``[28]`` and ``[29]`` and of ``dr_shift[28]`` and
+``[29]`` equals the patched RTL's function on every pattern::
+
+  plan_check: bank 9 saturate_flag D                       matches
+  plan_check: STATUS read, transmit_shift[11] D            matches
+  plan_check: ID bit 29, transmit_shift[29] D              matches
+  plan_check: IDCODE bit 29, dr_shift[29] D                matches
+  plan_check: base netlist differs from ID 0x2E201001 (expected DIFFERS) DIFFERS
+
+The last line is the control: the unchanged netlist must differ from the new
+ID, and does. These simulation and mapping scripts were scratch work outside
+the repository, and the cut-down Liberty was not kept, since it is a copy of
+kit data. This is no proof of equivalence. Sign-off's equivalence check of the
+ECO netlist against the resynthesized patch is still to come.
+
+Flag hop and DRAINED
+--------------------
+
+The hop lengths are in the specification, section Saturation flag. The
+longest path, from bank 4's flag through ``n34``, ``pe``, both repeaters and
+the register block's gates, was timed in OpenSTA at the slow corner (1.08 V,
+125 C) with 5% late derate and 0.3 ns uncertainty, with wires of about the
+planned lengths. Each wire was a lumped load at the project's fitted
+0.155 fF/um, and the wires' own delay, about 0.1 ns in all, was added by
+hand::
+
+  4.847   data arrival time   (nor2_1, nand2_1 on the long wires)
+  3.363   data arrival time   (nor2_2, nand2_2 on the long wires)
+  7.254   slack (MET)
+
+The ``_2`` drivers keep every slew under 0.8 ns against the kit's 2.5 ns, so
+the plan uses them on the long wires. About 3.5 ns of the 10.6 ns that the
+STATUS register allows leaves the hop one cycle without a register on the way,
+and the RTL has none.
+
+``DRAINED`` was watched in a simulation of the patched RTL with the bench
+(its expected ID changed as below), through a probe outside the repository that counts edges from an update in
+any bank's add stage (the cycle that loads the flag) to each rise of
+``DRAINED``. The fewest were 5 edges, in the ``frame_tail`` and ``reset_ev``
+runs, so the flag register is set 4 edges and ``SATURATED`` 3 edges before
+``DRAINED`` rises, as the pipeline depths give. In ``single_bank`` the probe
+also saw each of the 400 flag cycles followed by ``SATURATED`` at the next
+edge, and in no run did a flag come while ``DRAINED`` was 1. No bench run
+clamps in the last update of a frame, so the 5 edges were seen on updates that
+did not clamp.
+
+Bench on the patched RTL
+------------------------
+
+``make eco-src`` copied ``rtl/``, ``tb/`` and ``tests/cases`` into
+``build/eco/src`` and applied the patch, and ``make eco-lint`` read the copy
+as synthesis does::
+
+  eco-src: applying eco/rtl.patch
+  eco-lint: the patched RTL reads without errors
+
+``make eco-src`` fails when a patch has an offset, fuzz or a reject. Three
+damaged copies of the patch (a moved hunk, a changed context line and a
+misspelt port) were tried: the first two stopped ``eco-src`` and the third
+stopped ``eco-lint``.
+
+The base bench was run on the patched copy by sign-off, from a throwaway
+configuration outside the repository with the base configuration's structure,
+``eco/design.json`` as its design and the copy's SRAM model::
+
+  signoff run eco_rtl.toml --only lock,design,bench --out build/signoff/eco_rtl
+  FAIL  bench        12 of 16 items passed, 30 s
+
+The four runs that fail (``spi``, ``reset_rst_n``, ``bist`` and ``jtag``)
+each stop at their first ID or IDCODE check, which expects 0x1E201001 and reads
+0x2E201001. That is the intended change, and the bench patch must bring the
+bench's expected ID to 0x2E201001. The three throughput figures were 50, 1 and
+2, as in release 1.0. With only the bench's expected ID changed, in a second
+throwaway copy, every run passed::
+
+  PASS  bench        16 of 16 items passed, 29 s
+
+The base bench has no case of ``SATURATED`` itself: its ``single_bank`` run
+clamps counters at both limits but never reads the bit.
+
+Not checked
+-----------
+
+* The layout ECO is not done, so no timing, DRC, LVS or equivalence of the
+  changed layout exists. The delay above is an estimate without extraction.
+* The count was read from ``5_cts.odb``. The nets' names, the reset branches
+  and the spare cells' state must be read again from the final database before
+  the layout ECO runs, since routing and timing repair may add buffers.
+* The spare flops are not scan flops, so the eleven new registers stay off the
+  scan chains.
+* Coverage, mutants and gate-level runs were not run on the patched RTL.
