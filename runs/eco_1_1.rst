@@ -409,6 +409,9 @@ throwaway copy, every run passed::
 
   PASS  bench        16 of 16 items passed, 29 s
 
+Both runs were repeated after the bench gained the readout review's three
+cases, with the same results in 36 s and 35 s.
+
 The base bench has no case of ``SATURATED`` itself: its ``single_bank`` run
 clamps counters at both limits but never reads the bit.
 
