@@ -307,11 +307,43 @@ writes into ``build/ezhou_hist/views``:
 ``make check-views`` reads each view back and compares the timing of the SDC
 and SPEF with sign-off's figures. ``make pad-map`` writes the pad map
 (Ezhou-HIST pad map) from the same database, and ``make ir-report`` the IR
-report at 1.25 times the BIST load. The timing models carry no arcs for the
-readout port (``ro_data``, ``ro_valid``, ``ro_ready``), which is timed against
-the forwarded ``ro_clk``: the model writer relates arcs only to clocks that
-enter at an input port. Use the netlist with the SPEF and the SDC for the
-readout port's timing.
+report at 1.25 times the BIST load.
+
+The readout port runs on ``clk`` divided by two inside the die, so in the
+timing models its pins are related to ``clk``. Every arc counts from a rising
+edge of ``clk`` at its pin. ``ro_clk`` rises at every second rising edge of
+``clk`` and falls at the edges between, and ``ro_data`` and ``ro_valid``
+change only at the edges at which ``ro_clk`` rises. The delay and transition
+tables of the outputs run over the load, as those of the other outputs do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arc from ``clk``
+     - Meaning
+   * - ``ro_clk``
+     - ``rising_edge``
+     - Rise of ``ro_clk`` after the edge (``cell_rise``), and its fall
+       after the next edge (``cell_fall``)
+   * - ``ro_data``, ``ro_valid``
+     - ``rising_edge``
+     - Change after the edge at which ``ro_clk`` rises
+   * - ``ro_ready``
+     - ``setup_rising``, ``hold_rising``
+     - Required before and after the edge at which ``ro_clk`` rises
+
+To find the skew that the receiver sees, look up a data output's delay and
+the ``cell_rise`` of ``ro_clk`` at your loads and take their difference. Both
+count from the same edge of ``clk``, so the path to ``clk`` drops out, and
+the data changes by that skew after the rise of ``ro_clk`` that launched it.
+The receiver samples on the next rise, 22.222 ns later, so the data's setup
+there is 22.222 ns less the skew, and its hold is the skew itself. Take
+setup from the slow model and hold from the fast one. The arcs hold each
+pin's latest arrival at the model's corner without on-chip variation, as the
+model's other arcs do, and sign-off times the port with 5% OCV on top. Each
+model also carries two arcs of ``ro_clk`` related to itself, which the
+Liberty reader drops with a warning.
 
 
 Known limitations
@@ -338,8 +370,9 @@ drop. These limitations remain:
      - Recommended-rule markers inside the platform's bond pads were found
        on a trial GDS (Pad.kR and Pad.d1R).
    * - Timing models
-     - No arcs for ``ro_data``, ``ro_valid`` and ``ro_ready``
-     - Time the readout port from the netlist, SPEF and SDC.
+     - Readout arcs from ``clk`` without on-chip variation
+     - Keep a margin for OCV on the readout skew, or time the port from the
+       netlist, SPEF and SDC, as sign-off does.
 
 The IR drop at 1.25 times the BIST load, fed from the supply pads alone, is
 15.9 mV on VDD and 14.3 mV on VSS against 24 mV. The readout outputs keep at

@@ -40,7 +40,8 @@ check-views: views
 	  exit $${PIPESTATUS[0]}
 
 # The check must fail on damaged views: a pin, a model port, a net's parasitics and the shift
-# constraints removed, the typical model at the slow conditions and the core clock tightened
+# constraints removed, the typical model at the slow conditions, the core clock tightened and
+# the forwarded clock's arc from clk delayed
 check-views-selftest: views
 	scripts/views/break_views.sh $(VIEWS_DIR) $(VIEWS_WORK)/selftest/views
 	@report=$(VIEWS_WORK)/selftest/check_views.txt; \
@@ -51,6 +52,7 @@ check-views-selftest: views
 	    && grep -q '^FAIL annotation/func/slow_1p08V_125C' $$report \
 	    && grep -q '^FAIL liberty/typ_1p20V_25C' $$report \
 	    && grep -q '^FAIL setup/func/slow_1p08V_125C' $$report \
+	    && grep -q '^FAIL readout/fast_1p32V_m40C' $$report \
 	    && grep -q '^FAIL file/$(DESIGN)_shift.sdc' $$report; then \
 	  grep '^FAIL' $$report; \
 	  echo "check-views-selftest: passed, the check failed on every damaged view"; \

@@ -168,14 +168,84 @@ then exits with 14 FAIL lines, among them::
    FAIL setup/func/slow_1p08V_125C: worst -1.147 ns against sign-off's -0.036 ns (within 0.222 ns)
    check-views-selftest: passed, the check failed on every damaged view
 
+Readout arcs
+------------
+
+Release 1.0's models have no arcs for the readout port (see the first item
+below). ``scripts/views/liberty.tcl`` now adds them in each model's own
+session, after ``write_timing_model`` has written the file, and leaves the
+writer's arcs as they are. Each arc counts from the rising edge of ``clk`` at
+its pin, with the derates removed as the writer removes them:
+
+- ``ro_clk``, ``ro_valid`` and ``ro_data`` get a ``rising_edge`` arc from
+  ``clk``. Its tables are taken at the loads of the writer's own output
+  tables (1 to 15 pF), each the latest arrival of the port's rise or fall
+  less the time of the divided clock's edge that launched it, with a full
+  timing update at each load, since OpenSTA keeps a divided clock's source
+  latency from the last full update.
+- ``ro_ready`` gets ``setup_rising`` and ``hold_rising`` at ``clk``. A virtual
+  clock at the divided period launches it with no latency, and each margin is
+  the data delay less the capture clock's latency plus the flop's setup, or
+  the reverse plus its hold, the largest over the port flops. That is the
+  writer's own reading of an input's margins: the same reading of
+  ``ev_valid`` against ``ev_clk`` gave the writer's four values to the
+  picosecond.
+
+``check_views.sh`` has a session for each corner (``readout/<corner>``). It
+reads the model with OpenSTA and fails when the reader keeps no
+clock-to-output arc from ``clk`` on any of the 18 outputs, or no setup or
+hold at ``clk`` on ``ro_ready``. It then times the view netlist with the
+corner's SPEF and the func SDC without the board's driver and the derates,
+and compares every arc at the SDC's 5 pF load with the full design: each
+output's arrival from its own setup path against ``ro_clk``, the rise of
+``ro_clk`` from the capture side of those paths, its fall from the port's
+arrival and the margins of ``ro_ready`` as above. The tolerance is the other
+checks' 2% of the core period. ``make check-views`` therefore prints 68
+result lines in place of 59.
+
+The final database of the build of commit ``bc3479f`` did not exist yet, so
+``make views`` has not run with these arcs. The view scripts were run by hand
+on that build's clock tree database (``5_cts.odb``), with ``BUILD_DIR``
+pointing at a folder in which ``6_final.odb`` links to it. ``extract.tcl``
+has nothing to extract before routing, so the three SPEF files came from
+``estimate_parasitics -placement`` with the block's layer RC, one estimate for
+all corners. The readout items passed at every corner::
+
+  PASS readout/slow_1p08V_125C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.003 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 1.393 to 2.802 ns
+  PASS readout/typ_1p20V_25C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.002 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 0.694 to 1.833 ns
+  PASS readout/fast_1p32V_m40C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.002 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 0.364 to 1.203 ns
+
+The items that compare with sign-off's report failed there, since that
+database has no sign-off run. The slow model written with the arcs was
+compared group by group with one written by the previous script in the same
+session setup: all 95 timing groups of the writer were there unchanged and 20
+groups were added, all from ``clk`` on readout pins. The writer's two arcs of
+``ro_clk`` against itself came out in either order in different sessions. The
+rise of ``ro_clk`` at 1 pF from ``clk``, 4.757 ns, equals that of the writer's
+own ``ro_clk`` arc.
+
+The check fails on a model without the arcs (the previous script's slow
+model)::
+
+  FAIL readout/slow_1p08V_125C: 20 readout arcs missing, first: ro_clk from clk
+
+``break_views.sh`` now also delays the rise of ``ro_clk`` from ``clk`` by
+0.5 ns in the fast model, and ``make check-views-selftest`` requires the
+readout item of that corner to fail. On the views of ``5_cts.odb``::
+
+  FAIL readout/fast_1p32V_m40C: 1 readout arcs disagree, first: ro_clk cell_rise at 5.0000 pF: 2.907 ns in the model, 2.405 ns in the full design (within 0.222 ns)
+
 Limits and unchecked items
 --------------------------
 
-- The timing models have no arcs for ``ro_data``, ``ro_valid`` and ``ro_ready``. These ports
-  are timed against the forwarded clock ``ro_clk``, and ``write_timing_model`` only relates
-  arcs to clocks whose source is an input port. Its arcs on ``ro_clk`` relate the port to
-  itself, and the Liberty reader drops them (two STA-1212 warnings per model). The check
+- Release 1.0's timing models have no arcs for ``ro_data``, ``ro_valid`` and ``ro_ready``.
+  These ports are timed against the forwarded clock ``ro_clk``, and ``write_timing_model`` only
+  relates arcs to clocks whose source is an input port. Its arcs on ``ro_clk`` relate the port
+  to itself, and the Liberty reader drops them (two STA-1212 warnings per model). The check
   lists the ports without arcs as NOTE lines. ``test_mode`` has none because it is a constant.
+  The section Readout arcs adds arcs from ``clk``.
+- The readout arcs hold the latest arrival of each edge, as the writer's own arcs do, so a
+  model gives no earliest arrival for hold within its corner.
 - ``write_timing_model`` sets the OCV derates aside, so the models hold plain corner delays.
   The supply ports are ordinary input pins in the models.
 - The abstract blocks every occupied layer over the die, TopMetal2 included, so the blockage

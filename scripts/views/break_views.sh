@@ -27,6 +27,23 @@ awk '/pin\("spi_miso"\)/ {skip = 1; depth = 0}
      {print}' "$source_dir/$lib" > "$copy_dir/$lib"
 echo "break_views: $lib without pin spi_miso"
 
+# Delay the forwarded clock's rise from clk by 0.5 ns in the same model
+awk '/pin\(/ {pin = /pin\("ro_clk"\)/}
+     pin && /related_pin : "clk"/ {arc = 1}
+     arc && /cell_rise\(/ {table = 1}
+     table && /values\(/ {
+       match($0, /"[^"]*"/)
+       count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+       shifted = ""
+       for (i = 1; i <= count; i++) shifted = shifted (i > 1 ? "," : "") sprintf("%.5f", values[i] + 0.5)
+       $0 = substr($0, 1, RSTART) shifted substr($0, RSTART + RLENGTH - 1)
+       pin = 0; arc = 0; table = 0; done = 1
+     }
+     {print}
+     END {exit !done}' "$copy_dir/$lib" > "$copy_dir/$lib.new"
+mv "$copy_dir/$lib.new" "$copy_dir/$lib"
+echo "break_views: $lib with ro_clk rising 0.5 ns later after clk"
+
 # Remove the parasitics of the first net from the slow file
 spef=${design}_slow_1p08V_125C.spef
 rm "$copy_dir/$spef"

@@ -87,6 +87,11 @@ for mode in $modes; do
   done
 done
 
+# Compare the readout arcs of every timing model with the full design
+for corner in slow typ fast; do
+  session "readout_$corner" VIEWS_CHECK=readout VIEWS_CORNER=$corner
+done
+
 echo "check_views: $passed passed, $failed failed"
 if [ $failed -gt 0 ]; then
   exit 1

@@ -229,6 +229,210 @@ if {$check eq "static"} {
       [format "%.2f pF against sign-off's %.2f pF (within 1%%)" $total $reference]
   }
 
+} elseif {$check eq "readout"} {
+
+  # Link the netlist at one corner
+  set corner $::env(VIEWS_CORNER)
+  set name [dict get $corner_names $corner]
+  set tag readout/$name
+  read_kit_lefs
+  define_corners $corner
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+  read_verilog $views_dir/$design.v
+  if {[catch {link_design $design} message]} {
+    item $tag 0 "link_design: $message"
+    exit 1
+  }
+
+  # Read the func constraints without the board's driver and OCV
+  # The model is written with ideal input edges and without derates, so the full design is timed
+  # the same way here. The board's load stays on every output.
+  set stream [open $views_dir/${design}_func.sdc]
+  set constraints [read $stream]
+  close $stream
+  set copy [open $::env(VIEWS_WORK)/check/readout_$name.sdc w]
+  set loads {}
+  foreach line [split $constraints "\n"] {
+    if {[regexp {^set_(driving_cell|timing_derate)\s} $line]} {
+      continue
+    }
+    if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+      dict set loads $port $load
+    }
+    puts $copy $line
+  }
+  close $copy
+  quiet sdc/$tag {read_sdc $::env(VIEWS_WORK)/check/readout_$name.sdc}
+  quiet spef/$tag {read_spef $views_dir/${design}_$name.spef}
+  source scripts/views/readout_timing.tcl
+  set tolerance [expr {0.02 * [dict get [signoff_figures] period_ns]}]
+
+  # Read the model as the Liberty reader keeps it
+  # Every readout output needs a clock-to-output arc from clk, and ro_ready a setup and a hold.
+  set file $views_dir/${design}_$name.lib
+  if {[catch {read_liberty $file} message]} {
+    item $tag 0 "read_liberty: $message"
+    exit 1
+  }
+  set kept {}
+  foreach arc_set [[get_lib_cells ${design}_$name/$design] timing_arc_sets] {
+    set from [$arc_set from]
+    if {$from ne "NULL" && [get_name $from] eq "clk"} {
+      dict lappend kept [get_name [$arc_set to]] [$arc_set role]
+    }
+  }
+  set missing {}
+  foreach port $readout_outputs {
+    set port_name [get_full_name $port]
+    if {![dict exists $kept $port_name] || "Reg Clk to Q" ni [dict get $kept $port_name]} {
+      lappend missing "$port_name from clk"
+    }
+  }
+  foreach role {setup hold} {
+    if {![dict exists $kept ro_ready] || $role ni [dict get $kept ro_ready]} {
+      lappend missing "ro_ready $role at clk"
+    }
+  }
+  if {[llength $missing] > 0} {
+    item $tag 0 "[llength $missing] readout arcs missing, first: [lindex $missing 0]"
+    exit 1
+  }
+
+  # Find the group that follows a pattern in a text, up to its closing brace
+  proc group_after {text pattern} {
+    set start [string first $pattern $text]
+    if {$start < 0} {
+      return ""
+    }
+    set depth 0
+    for {set at [string first "\{" $text $start]} {$at < [string length $text]} {incr at} {
+      set char [string index $text $at]
+      if {$char eq "\{"} {
+        incr depth
+      } elseif {$char eq "\}" && [incr depth -1] == 0} {
+        break
+      }
+    }
+    return [string range $text $start $at]
+  }
+
+  # Look up one table of a pin's timing group from clk at a load
+  # The table is interpolated linearly between its loads and beyond its ends, as the reader does.
+  proc model_value {text port timing_type table load} {
+    set pin [group_after $text "pin(\"$port\") \{"]
+    set rest $pin
+    while {[set timing [group_after $rest "timing() \{"]] ne ""} {
+      set rest [string range $rest [expr {[string first $timing $rest] + [string length $timing]}] end]
+      if {![regexp {related_pin : "clk";} $timing] || ![regexp "timing_type : $timing_type;" $timing]} {
+        continue
+      }
+      set group [group_after $timing "$table\("]
+      if {![regexp {values\("([^"]+)"\)} $group -> values]} {
+        return ""
+      }
+      set values [split [string map {" " ""} $values] ,]
+      if {![regexp {index_1\("([^"]+)"\)} $group -> index]} {
+        return [lindex $values 0]
+      }
+      set index [split [string map {" " ""} $index] ,]
+      set last [expr {[llength $index] - 1}]
+      set i 0
+      while {$i < $last - 1 && $load > [lindex $index [expr {$i + 1}]]} {
+        incr i
+      }
+      set x0 [lindex $index $i]
+      set x1 [lindex $index [expr {$i + 1}]]
+      set y0 [lindex $values $i]
+      set y1 [lindex $values [expr {$i + 1}]]
+      return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+    }
+    return ""
+  }
+
+  # Time the full design's readout port
+  # Each output's arrival is read from its own setup path against ro_clk, which launches at a
+  # rising edge of clk, and the forwarded clock's rise from the capture side of the same paths.
+  # The fall of ro_clk is read from the port's own arrival.
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  sta::find_timing -full_update
+  set design_values {}
+  set clock_rises {}
+  foreach port $readout_outputs {
+    set port_name [get_full_name $port]
+    if {$port_name eq "ro_clk"} {
+      continue
+    }
+    foreach rf {rise fall} {
+      set end [find_timing_paths -${rf}_to $port -path_delay max]
+      if {$end eq ""} {
+        item $tag 0 "$port_name has no $rf path against ro_clk"
+        exit 1
+      }
+      dict set design_values $port_name/cell_$rf [sta::time_sta_ui [$end data_arrival_time]]
+      lappend clock_rises [sta::time_sta_ui [$end target_clk_delay]]
+    }
+  }
+  dict set design_values ro_clk/cell_rise [tcl::mathfunc::max {*}$clock_rises]
+  dict set design_values ro_clk/cell_fall [clock_to_output [get_ports ro_clk] fall]
+  foreach check {setup hold} {
+    foreach rf {rise fall} {
+      dict set design_values ro_ready/${check}_$rf [ready_margin $check $rf]
+    }
+  }
+
+  # Compare every arc with the full design at the board's load
+  set worst 0.0
+  set worst_arc ""
+  set faults {}
+  set model_values {}
+  dict for {key value} $design_values {
+    lassign [split $key /] port arc
+    if {$port eq "ro_ready"} {
+      lassign [split $arc _] check rf
+      set model [model_value $text $port ${check}_rising ${rf}_constraint 0.0]
+      set where "ro_ready $check $rf"
+    } else {
+      if {![dict exists $loads $port]} {
+        lappend faults "$port has no load in the func constraints"
+        continue
+      }
+      set model [model_value $text $port rising_edge $arc [dict get $loads $port]]
+      set where "$port $arc at [dict get $loads $port] pF"
+    }
+    if {$model eq ""} {
+      lappend faults "$where has no table in the model"
+      continue
+    }
+    set difference [expr {abs($model - $value)}]
+    if {$difference > $tolerance} {
+      lappend faults [format "%s: %.3f ns in the model, %.3f ns in the full design" $where $model $value]
+    }
+    if {$difference >= $worst} {
+      set worst $difference
+      set worst_arc $where
+    }
+    if {[string match ro_data* $port] || $port eq "ro_valid"} {
+      dict set model_values $port/$arc $model
+    }
+  }
+  set clock_edge [model_value $text ro_clk rising_edge cell_rise [dict get $loads ro_clk]]
+  set skews {}
+  dict for {key model} $model_values {
+    lappend skews [expr {$model - $clock_edge}]
+  }
+  set skews [lsort -real $skews]
+  if {[llength $faults] > 0} {
+    item $tag 0 "[llength $faults] readout arcs disagree, first: [lindex $faults 0] (within [format %.3f $tolerance] ns)"
+  } else {
+    item $tag 1 [format "%d arcs from clk to %d ports agree within %.3f ns, worst %.3f ns on %s;\
+      data after ro_clk by %.3f to %.3f ns" [dict size $design_values] [expr {[llength $readout_outputs] + 1}] \
+      $tolerance $worst $worst_arc [lindex $skews 0] [lindex $skews end]]
+  }
+
 } else {
 
   # Link the netlist at one corner
