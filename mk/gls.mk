@@ -5,7 +5,7 @@ GLS_ENV = GLS_DIR=$(GLS_DIR) GLS_ODB=$(BUILD_DIR)/6_final.odb GLS_NETLIST=$(BUIL
 
 .PHONY: gls gls-selftest
 
-# BIST and JTAG runs with SDF delays at the slow and fast corners, outside CI
+# BIST, JTAG and readout runs with SDF delays at the slow and fast corners, outside CI
 gls: finish
 	mkdir -p $(GLS_DIR)
 	$(GLS_ENV) scripts/gls/run.sh 2>&1 | tee $(GLS_DIR)/gls.log; exit $${PIPESTATUS[0]}

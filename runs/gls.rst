@@ -11,7 +11,8 @@ run repeats ``jtag`` with stuck cells in banks 0, 5, 8 and 9
 ``bist`` test expects a clean BIST and fails on any stuck cell, so the fault run
 uses the ``jtag`` test, as sign-off's gate-level check does. The target runs
 outside CI and took 52 minutes at three processes. ``make gls-selftest``
-shows that the comparison fails on a run that misses timing.
+shows that the comparison fails on a run that misses timing. A fourth run,
+``readout``, has since been added at both corners (section Readout run).
 
 The figures below come from the frozen copy of the run at commit fd0240d,
 through ``scripts/gls/run.sh`` with ``GLS_DIR``, ``GLS_ODB`` and
@@ -302,6 +303,68 @@ its result lines, from the frozen copy's ``gatesim/final`` logs:
      - the same three lines
      - 50.1, 46.4, 49.5
 
+Readout run
+-----------
+
+BIST does not reach the lane selection, so only a functional readout drives
+the lane round trip at speed: ``send_lane`` from the readout to each bank's
+lane selection beside its capture register, and the selected 16-bit lane back
+to the readout's bank selection and slot register in the same core cycle. The
+``readout`` run replays the testbench's ``readout`` test at both corners.
+
+The reference runs the whole test, and the replay stops at the testbench's
+line for the short sweep with 50% stalls. Up to there the test has filled the
+histogram with 1,500 events, read word 0 alone and then words 0 to 7 with
+``ro_ready`` stalls, so the compared samples hold 360 counters, all four lanes
+of every bank in eight words. ``GLS_READOUT_STOP`` names another line of the
+test if a longer run is wanted.
+
+A wrong lane changes a sample only where the two lanes hold different counts.
+Before the replays, ``scripts/gls/lanes.pl`` therefore checks that in the
+reference's samples every pair of lanes of every bank differs in at least one
+word, and the target fails otherwise. On the samples up to the sweep of word 0
+alone it fails, as it must::
+
+  lanes: bank 1: lanes 0/1 0/2 1/2 are equal in all 1 words
+  ...
+  lanes: 10 of 10 banks have lanes that the samples cannot tell apart
+
+The final netlist does not exist yet, so ``make gls`` has not run with the
+readout run. ``scripts/gls/run.sh`` was run with ``GLS_RUNS=readout`` and
+two processes on the netlist of the clock tree database of the build of
+commit ``bc3479f`` (``5_cts.odb``, written as the finishing stage writes
+``6_final.v``), with an SDF from estimated parasitics (``GLS_SPEF`` set to the
+SPEF of ``estimate_parasitics -placement`` with the block's layer RC). Both
+corners passed::
+
+  gls:   readout: [  187.744 us] readout: short sweep with 50% stalls: 320 counters read out and match
+  gls: [185 s] readout: replay up to 187.744 us, the end of 'short sweep with 50% stalls'
+  gls:   readout: lanes: 360 counters in 9 words, the four lanes of each of 10 banks differ in some word
+  gls: readout.slow: ro             360 samples in the reference,     360 in the replay, 0 differ
+  gls: readout.slow: all 13035 samples match
+  gls: readout.fast: all 13035 samples match
+  gls: PASS, 2 timed runs match their references
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Samples, all matching
+     - Annotation (s)
+     - Replay (s)
+   * - ``readout``, ``5_cts.odb``, estimated parasitics
+     - slow / fast
+     - 13,035
+     - 271 / 306
+     - 337 / 409
+
+The estimated SPEF has fewer INTERCONNECT entries over 0.5 ps than an
+extraction, so annotation was quicker than the 600 s of the release runs. On
+the final netlist each readout replay should take about 11 to 12 minutes,
+which would bring ``make gls`` from 44 to about 50 minutes at three processes.
+That figure is an estimate until the target runs.
+
 Self-test
 ---------
 
@@ -313,6 +376,15 @@ differ. It took 13 minutes::
   gls: selftest.slow: miso           480 samples in the reference,     480 in the replay, 3 differ
   gls: selftest.slow:   #196 at 21.138 us: expected 0, got 1
   gls: selftest.slow: FAIL
+  gls: selftest PASS, the slow corner fails at a 4.0 ns core clock
+
+With the readout run added, the self-test was run again on the same
+``5_cts.odb`` netlist and estimated SDF as the readout run above, and the
+slow replay differed as before, in 8 minutes at two processes::
+
+  gls: selftest.slow: miso           480 samples in the reference,     480 in the replay, 3 differ
+  gls: selftest.slow:   #196 at 21.138 us: expected 0, got 1
+  gls: selftest.slow: 2 of 6 channels differ
   gls: selftest PASS, the slow corner fails at a 4.0 ns core clock
 
 The check that every driver feeding a cell has parasitics was run once on a
@@ -333,4 +405,5 @@ Not checked
   nominal extraction and no derate.
 - Other seeds, initial states and fault masks. The references use seed 1 and
   Verilator's default initial values, and the fault run one mask.
-- Shift and the other testbench tests, which ``make gls`` does not run.
+- Shift and the other testbench tests, which ``make gls`` does not run, and
+  the ``readout`` test after its short sweeps.

@@ -16,8 +16,9 @@ odb=${GLS_ODB:-$build_dir/6_final.odb}
 netlist=${GLS_NETLIST:-$build_dir/6_final.v}
 spef=${GLS_SPEF:-$out/6_final.spef}
 corners=${GLS_CORNERS:-slow fast}
-runs=${GLS_RUNS:-bist jtag jtag_faults}
+runs=${GLS_RUNS:-bist jtag jtag_faults readout}
 fault_banks=${GLS_FAULT_BANKS:-321}
+readout_stop=${GLS_READOUT_STOP:-short sweep with 50% stalls}
 period_ns=${GLS_PERIOD_NS:-11.111}
 jobs=${GLS_JOBS:-${THREADS:-4}}
 timeout_min=${GLS_TIMEOUT_MIN:-90}
@@ -55,6 +56,7 @@ plusargs_of() {
     bist) echo "+test=bist" ;;
     jtag) echo "+test=jtag" ;;
     jtag_faults) echo "+test=jtag +sram_fault_banks=$fault_banks" ;;
+    readout) echo "+test=readout" ;;
     selftest) echo "+test=bist" ;;
     *) return 1 ;;
   esac
@@ -248,9 +250,24 @@ for run in $reference_runs; do
   [ "$run" = selftest ] && period=${GLS_SELFTEST_PERIOD_NS:-4.0}
   step "$run: reference at $period ns"
   run_reference "$run" "$period" || fail "$run: no reference"
-  grep -e '^SRAM model' -e 'BIST passed' -e 'reports failing banks' -e ' done$' -e '^BENCH' "$out/$run.reference.log" |
-    sed "s/^/gls:   $run: /"
+  grep -e '^SRAM model' -e 'BIST passed' -e 'reports failing banks' -e 'read out and match' -e ' done$' -e '^BENCH' \
+    "$out/$run.reference.log" | sed "s/^/gls:   $run: /"
 done
+
+# Cut the readout run after its short sweeps
+# The replay stops at the testbench's line for the named sweep. The sweeps before it read every
+# bank's four lanes, and the check below makes sure that their samples tell the lanes apart.
+if [ "$mode" = check ] && [[ " $runs " == *" readout "* ]]; then
+  stop_us=$(sed -n "s/^\[ *\([0-9.]*\) us\] readout: $readout_stop: .* read out and match$/\1/p" "$out/readout.reference.log")
+  [ -n "$stop_us" ] || fail "readout: no line for '$readout_stop' in $out/readout.reference.log"
+  perl -e 'printf "%d\n", $ARGV[0] * 1e6 + 0.5' "$stop_us" > "$out/readout.stop_ps"
+  banks=$(sed -n 's/.* core clock [0-9.]* ns, \([0-9]*\) banks, .*/\1/p' "$out/readout.reference.log")
+  [ -n "$banks" ] || fail "readout: no bank count in $out/readout.reference.log"
+  step "readout: replay up to $stop_us us, the end of '$readout_stop'"
+  scripts/gls/lanes.pl "$(sed -n 's/^GLS compare_from_ps //p' "$out/readout.reference.log")" \
+    "$(cat "$out/readout.stop_ps")" "$banks" "$out/readout.reference.smp" | sed 's/^/gls:   readout: /'
+  [ "${PIPESTATUS[0]}" -eq 0 ] || fail "readout: the reference's samples up to $stop_us us do not tell every lane apart"
+fi
 
 # Replay one run at one corner, then compare its samples with the reference's
 replay() {
@@ -316,13 +333,14 @@ else
     done
   done
 fi
-stop_ps=
-[ "$mode" = selftest ] && stop_ps=${GLS_SELFTEST_STOP_PS:-60000000}
 for pair in "${pairs[@]}"; do
   read -r run corner <<< "$pair"
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     sleep 10
   done
+  stop_ps=
+  [ "$run" = selftest ] && stop_ps=${GLS_SELFTEST_STOP_PS:-60000000}
+  [ "$run" = readout ] && stop_ps=$(cat "$out/readout.stop_ps")
   step "$run at $corner: replay started"
   replay "$run" "$corner" "$stop_ps" &
 done
