@@ -258,7 +258,7 @@ done
 # The replay stops at the testbench's line for the named sweep. The sweeps before it read every
 # bank's four lanes, and the check below makes sure that their samples tell the lanes apart.
 if [ "$mode" = check ] && [[ " $runs " == *" readout "* ]]; then
-  stop_us=$(sed -n "s/^\[ *\([0-9.]*\) us\] readout: $readout_stop: .* read out and match$/\1/p" "$out/readout.reference.log")
+  stop_us=$(sed -n "s/^\[ *\([0-9.]*\) us\] readout: $readout_stop: .* read out and match$/\1/p" "$out/readout.reference.log" | head -n 1)
   [ -n "$stop_us" ] || fail "readout: no line for '$readout_stop' in $out/readout.reference.log"
   perl -e 'printf "%d\n", $ARGV[0] * 1e6 + 0.5' "$stop_us" > "$out/readout.stop_ps"
   banks=$(sed -n 's/.* core clock [0-9.]* ns, \([0-9]*\) banks, .*/\1/p' "$out/readout.reference.log")
