@@ -336,14 +336,15 @@ tables of the outputs run over the load, as those of the other outputs do.
 To find the skew that the receiver sees, look up a data output's delay and
 the ``cell_rise`` of ``ro_clk`` at your loads and take their difference. Both
 count from the same edge of ``clk``, so the path to ``clk`` drops out, and
-the data changes by that skew after the rise of ``ro_clk`` that launched it.
+the data changes that long after the rise of ``ro_clk`` that launched it.
 The receiver samples on the next rise, 22.222 ns later, so the data's setup
 there is 22.222 ns less the skew, and its hold is the skew itself. Take
 setup from the slow model and hold from the fast one. The arcs hold each
 pin's latest arrival at the model's corner without on-chip variation, as the
 model's other arcs do, and sign-off times the port with 5% OCV on top. Each
 model also carries two arcs of ``ro_clk`` related to itself, which the
-Liberty reader drops with a warning.
+Liberty reader drops with a warning. The models delivered with release 1.0
+were written before these arcs were added and have none.
 
 
 Known limitations
