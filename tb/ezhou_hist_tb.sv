@@ -123,6 +123,7 @@ module ezhou_hist_tb;
   real    clk_period_ns;
   real    ev_period_ns;
   bit     ev_clock_stopped;
+  bit     ev_clock_locked;
   bit     core_clock_stopped;
   longint core_cycle;
   longint ev_edge;
@@ -164,8 +165,27 @@ module ezhou_hist_tb;
   task automatic run_event_clock();
     forever begin
       #(ev_period_ns / 2.0);
+      if (!ev_clock_locked && (ev_clk || !ev_clock_stopped)) ev_clk = ~ev_clk;
+    end
+  endtask
+
+  // Derive the event clock from the core clock while locked, at half its rate and 2 ns after its edges
+  // A stopped event clock then rises in the core cycle in which it is released, and repeated steps of a case see the
+  // same phase between the two clocks.
+  always @(posedge clk) begin
+    if (ev_clock_locked) begin
+      #(2.0);
       if (ev_clk || !ev_clock_stopped) ev_clk = ~ev_clk;
     end
+  end
+
+  // Switch the event clock between its own oscillator and the core clock, through a low phase of 30 ns
+  task automatic lock_event_clock(input bit locked);
+    wait (ev_clk === 1'b0);
+    ev_clock_stopped = 1'b1;
+    #(30.0);
+    ev_clock_locked = locked;
+    ev_clock_stopped = 1'b0;
   endtask
 
   task automatic run_jtag_clock();
@@ -1654,12 +1674,122 @@ module ezhou_hist_tb;
     set_ro_last(ro_last_for(SPREAD_BINS));
   endtask
 
+  // End the frame with one event in the last tail cycle and stop the event clock after it
+  // The event then waits in the pad capture register, and the edge that releases the clock writes it to the FIFO.
+  task automatic hold_in_tail(input logic [26:0] word);
+    sender_reset_log();
+    send_queue.delete();
+    send_queue.push_back(word);
+    tail_armed = 1'b1;
+    tail_start_offset = 4;
+    tail_stop_offset = 4;
+    tail_clock_stop_offset = 4;
+    send_start_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    send_ignore_afull = 1'b1;
+    send_enable = 1'b1;
+    spi_write(REG_CTRL, 32'h0);
+    wait (ev_clock_stopped);
+    send_enable = 1'b0;
+    if (sent_log.size() != 1 || sent_log[0].edge_index != tail_edge + 4)
+      fail("the sender missed the last tail cycle of the held event");
+  endtask
+
+  // Release a stopped event clock at a chosen core cycle, read at the falling edge where the count is stable
+  longint release_cycle_at;
+
+  always @(negedge clk) begin
+    if (release_cycle_at >= 0 && core_cycle == release_cycle_at) begin
+      ev_clock_stopped = 1'b0;
+      release_cycle_at = -1;
+    end
+  end
+
+  // Start an SPI frame and release the event clock, each a given number of core cycles after an even cycle
+  // Counting from an even cycle keeps the phase of the bank slots the same in every step of a sweep.
+  task automatic timed_access(input logic write, input logic [6:0] address, input logic [31:0] data,
+                              input int access_cycle, input int release_cycle, output logic [31:0] read_data);
+    @(negedge clk);
+    if (core_cycle[0]) @(negedge clk);
+    release_cycle_at = core_cycle + release_cycle;
+    repeat (access_cycle) @(negedge clk);
+    spi_frame({write, address, data}, 40, read_data);
+    wait (release_cycle_at < 0);
+  endtask
+
+  // Raise RUN with one CTRL write while an event held in the tail is released, and read the new frame's counters
+  // A few events before the held one leave counts in the old frame, which the rise must clear.
+  task automatic rise_step(input int write_cycle, input int release_cycle, output int events, output int updates);
+    logic [26:0] word;
+    logic [31:0] value;
+    sender_reset_log();
+    for (int i = 0; i < 3; i++) send_queue.push_back(spread_event());
+    send_enable = 1'b1;
+    wait_sender_empty(10.0);
+    send_enable = 1'b0;
+    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+    word = spread_event();
+    hold_in_tail(word);
+    timed_access(1'b1, REG_CTRL, CTRL_RUN, write_cycle, release_cycle, value);
+    model_add(word);
+    wait_port_open(20.0);
+    spi_read(REG_CNT_EVENTS, value);
+    events = int'(value);
+    spi_read(REG_CNT_UPDATES, value);
+    updates = int'(value);
+    spi_read(REG_CNT_DROPPED, value);
+    note($sformatf("RUN written at cycle %0d, event released at %0d: new frame counts %0d event, %0d update, %0d drop",
+                   write_cycle, release_cycle, events, updates, value));
+    if (events > 1 || updates > 1 || value != 0 || updates < events)
+      fail($sformatf("the new frame counts %0d events, %0d updates and %0d drops of one held event", events, updates,
+                     value));
+  endtask
+
+  // Find the write cycle at which the held event's count leaves the new frame
+  // Each step moves the RUN rise by one core cycle against a fixed count. Of the last step that counts the event in
+  // the new frame and the first that does not, one counts it in the cycle in which RUN rises.
+  task automatic rise_meets_count();
+    localparam int SEARCH_CYCLES = 80;
+    int release_cycle;
+    int early;
+    int late;
+    int middle;
+    int events;
+    int updates;
+    release_cycle = int'((SPI_LEAD_NS + 39.0 * (SPI_HIGH_NS + SPI_LOW_NS)) / clk_period_ns) + SEARCH_CYCLES / 2;
+    lock_event_clock(1'b1);
+    start_frame();
+
+    // Check both ends of the search
+    early = 0;
+    late = SEARCH_CYCLES;
+    rise_step(early, release_cycle, events, updates);
+    if (events != 1 || updates != 1) fail("an event released well after the RUN rise is not counted in the new frame");
+    rise_step(late, release_cycle, events, updates);
+    if (events != 0 || updates != 0) fail("an event released well before the RUN rise is counted in the new frame");
+
+    // Bisect down to adjacent write cycles
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      rise_step(middle, release_cycle, events, updates);
+      if (events == 1) early = middle;
+      else late = middle;
+    end
+    note($sformatf("the event is counted in the new frame with RUN written at cycle %0d and in the old one at %0d",
+                   early, late));
+    spi_write(REG_CTRL, 32'h0);
+    wait_idle(50.0);
+    lock_event_clock(1'b0);
+    sender_reset_log();
+    readout("sweep after the RUN rise steps", 0, 0);
+  endtask
+
   task automatic test_frame_tail();
     configure_spread();
     tail_frame("frame with the tail", -1);
     tail_frame("frame with the event clock stopped in the tail", 2);
     last_tail_event_frames(WORD_BINS);
     readout("sweep after the tail frames, all zero", 0, 0);
+    rise_meets_count();
     check_status_clean("frame_tail");
   endtask
 
@@ -2535,6 +2665,8 @@ module ezhou_hist_tb;
     core_cycle = 0;
     ev_edge = 0;
     ev_clock_stopped = 1'b0;
+    ev_clock_locked = 1'b0;
+    release_cycle_at = -1;
     core_clock_stopped = 1'b0;
     afull_history = 5'b11111;
     afull_fall_edge = -1;
