@@ -18,6 +18,9 @@ design["bench"]["files"] = [COPY + path for path in design["bench"]["files"]]
 design["bench"]["inc"] = [COPY + path for path in design["bench"]["inc"]]
 design["bench"]["data"] = [COPY + path for path in design["bench"]["data"]]
 
+# Add the patched bench's saturation run, the twelfth and last that sign-off allows
+design["bench"]["plusargs"].append("+test=saturation")
+
 # Write it with the layout of the source
 with open(TARGET, "w") as target_file:
     json.dump(design, target_file, indent=2)
