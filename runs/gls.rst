@@ -334,8 +334,10 @@ readout run. ``scripts/gls/run.sh`` was run with ``GLS_RUNS=readout`` and
 two processes on the netlist of the clock tree database of the build of
 commit ``bc3479f`` (``5_cts.odb``, written as the finishing stage writes
 ``6_final.v``), with an SDF from estimated parasitics (``GLS_SPEF`` set to the
-SPEF of ``estimate_parasitics -placement`` with the block's layer RC). Both
-corners passed::
+SPEF of ``estimate_parasitics -placement`` with the block's layer RC), and
+then on the netlist of the routed database (``6_route.odb``, before the
+routed timing repair) with the script's own extraction. Both corners passed
+on both, with the same lines on the routed netlist::
 
   gls:   readout: [  187.744 us] readout: short sweep with 50% stalls: 320 counters read out and match
   gls: [185 s] readout: replay up to 187.744 us, the end of 'short sweep with 50% stalls'
@@ -358,12 +360,16 @@ corners passed::
      - 13,035
      - 271 / 306
      - 337 / 409
+   * - ``readout``, ``6_route.odb``, extracted parasitics
+     - slow / fast
+     - 13,035
+     - 540 / 529
+     - 706 / 682
 
 The estimated SPEF has fewer INTERCONNECT entries over 0.5 ps than an
-extraction, so annotation was quicker than the 600 s of the release runs. On
-the final netlist each readout replay should take about 11 to 12 minutes,
-which would bring ``make gls`` from 44 to about 50 minutes at three processes.
-That figure is an estimate until the target runs.
+extraction, so its annotation was quicker. The routed netlist's replays, at
+about 12 minutes each, bring ``make gls`` from 44 to about 50 minutes at three
+processes by estimate, since the target has not run with all eight replays.
 
 Self-test
 ---------

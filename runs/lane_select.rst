@@ -151,6 +151,11 @@ repeaters are: 15 on bank 4's wires and 31 on bank 5's.
 The same script on that build's placed database (``4_place.odb``) gave the
 same counts, with boxes within 4 um of these and 319 shared cells, so the
 clock tree stage's repair moved the selection cells by a few um at most.
+On the routed database (``6_route.odb``, before the routed timing repair)
+the selection boxes were those of the clock tree database and the capture
+boxes within 4 um of theirs, again with 16 crossing wires a bank. The routing stage's repair had added
+repeaters on the crossing wires of banks 0 (2), 4 (23), 6 (12) and 9 (2), and
+the bank selection had grown to 343 cells.
 
 Not yet run
 -----------

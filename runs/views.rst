@@ -215,8 +215,18 @@ all corners. The readout items passed at every corner::
   PASS readout/typ_1p20V_25C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.002 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 0.694 to 1.833 ns
   PASS readout/fast_1p32V_m40C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.002 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 0.364 to 1.203 ns
 
-The items that compare with sign-off's report failed there, since that
-database has no sign-off run. The slow model written with the arcs was
+The same steps on that build's routed database (``6_route.odb``, before the
+routed timing repair), with ``extract.tcl``'s own extraction in place of the
+estimate, gave::
+
+  PASS readout/slow_1p08V_125C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.003 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 1.178 to 2.242 ns
+  PASS readout/typ_1p20V_25C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.002 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 0.531 to 1.370 ns
+  PASS readout/fast_1p32V_m40C: 40 arcs from clk to 19 ports agree within 0.222 ns, worst 0.002 ns on ro_clk cell_rise at 5.0000 pF; data after ro_clk by 0.232 to 0.884 ns
+
+The items that compare with sign-off's report, and the GDS items, failed on
+both databases, since neither has a sign-off run or a GDS. Each run printed
+51 PASS and 17 FAIL lines, and ``check_views.sh`` took 70 s on the clock tree
+database and 140 s on the routed one. The slow model written with the arcs was
 compared group by group with one written by the previous script in the same
 session setup: all 95 timing groups of the writer were there unchanged and 20
 groups were added, all from ``clk`` on readout pins. The writer's two arcs of
@@ -231,9 +241,14 @@ model)::
 
 ``break_views.sh`` now also delays the rise of ``ro_clk`` from ``clk`` by
 0.5 ns in the fast model, and ``make check-views-selftest`` requires the
-readout item of that corner to fail. On the views of ``5_cts.odb``::
+readout item of that corner to fail. On the views of ``6_route.odb`` every
+item that the self-test looks for failed, the readout item with::
 
-  FAIL readout/fast_1p32V_m40C: 1 readout arcs disagree, first: ro_clk cell_rise at 5.0000 pF: 2.907 ns in the model, 2.405 ns in the full design (within 0.222 ns)
+  FAIL readout/fast_1p32V_m40C: 1 readout arcs disagree, first: ro_clk cell_rise at 5.0000 pF: 2.821 ns in the model, 2.319 ns in the full design (within 0.222 ns)
+
+The setup item there failed for want of sign-off's figure rather than on the
+tightened clock, so the self-test's condition as a whole was not shown on
+these databases.
 
 Limits and unchecked items
 --------------------------
