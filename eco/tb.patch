@@ -19,7 +19,7 @@ Release 1.1 bench: ID 0x2E201001 and the saturation run
  
    // JTAG instructions
    localparam logic [3:0] IR_IDCODE = 4'b0001;
-@@ -2554,11 +2555,226 @@
+@@ -2554,11 +2555,244 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -118,6 +118,8 @@ Release 1.1 bench: ID 0x2E201001 and the saturation run
 +
 +  task automatic test_saturation();
 +    localparam int SEARCH_CYCLES = 64;
++    int          limit_banks[4] = '{0, 1, NUM_BANKS / 2, NUM_BANKS / 2 + 1};
++    logic [26:0] limit_events[4];
 +    logic [26:0] up_event;
 +    logic [26:0] down_event;
 +    logic [31:0] status;
@@ -127,34 +129,50 @@ Release 1.1 bench: ID 0x2E201001 and the saturation run
 +    int first_saturated;
 +    int first_drained;
 +    configure_single_view();
-+    up_event = event_for_bin(0, 1, 15);
-+    down_event = event_for_bin(1, 0, 15);
++
++    // Take lane 0 of word 0 in the first two banks of each strip, to +32767 in even banks and -32768 in odd ones
++    // The flags of the two strips merge on separate paths, so each strip clamps at both limits.
++    foreach (limit_events[i]) limit_events[i] = event_for_bin(limit_banks[i], (limit_banks[i] % 2 == 0) ? 1 : 0, 15);
++    up_event = limit_events[0];
++    down_event = limit_events[1];
 +    clamp_event = up_event;
 +    note($sformatf("bin 0 takes prompt events %07h, bin 1 delayed events %07h", up_event, down_event));
 +
-+    // Drive bin 0 to +32767 and bin 1 to -32768 without a clamp
++    // Drive those bins to their limits without a clamp
 +    ev_period_ns = EV_FAST_PERIOD_NS;
 +    start_frame();
 +    expect_saturated(1'b0, "first frame");
-+    for (int i = 0; i < 32768; i++) begin
-+      if (i != 0) send_queue.push_back(up_event);
-+      send_queue.push_back(down_event);
++    for (int step = 0; step < 32768; step++) begin
++      foreach (limit_events[i]) if (step != 0 || limit_banks[i] % 2 != 0) send_queue.push_back(limit_events[i]);
 +    end
-+    note($sformatf("sending %0d events to the two limits", send_queue.size()));
++    note($sformatf("sending %0d events to bins 0, 1, %0d and %0d", send_queue.size(), limit_banks[2],
++                   limit_banks[3]));
 +    sender_reset_log();
 +    send_enable = 1'b1;
-+    wait_sender_empty(2000.0);
++    wait_sender_empty(5000.0);
 +    send_enable = 1'b0;
 +    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
 +    ev_period_ns = EV_PERIOD_NS;
 +    spi_write(REG_CTRL, 32'h0);
 +    wait_idle(50.0);
-+    if (model_count(0) != 32767 || model_count(1) != -32768) fail("the model does not reach both limits");
-+    expect_saturated(1'b0, "bins at +32767 and -32768 without a clamp");
-+    check_counters("frame up to both limits");
++    foreach (limit_banks[i])
++      if (model_count(limit_banks[i]) != ((limit_banks[i] % 2 == 0) ? 32767 : -32768))
++        fail("the model does not reach the limits");
++    expect_saturated(1'b0, "four bins at their limits without a clamp");
++    check_counters("frame up to the limits");
 +
-+    // Clamp at each limit, and clear the flag by W1C
++    // Clamp in each of those banks alone
 +    start_frame();
++    foreach (limit_events[i]) begin
++      spi_write(REG_STATUS, 32'h0000_0800);
++      send_events(limit_events[i], 1);
++      expect_saturated(1'b1, $sformatf("a clamp at %0d in bank %0d", (limit_banks[i] % 2 == 0) ? 32767 : -32768,
++                                       limit_banks[i]));
++    end
++
++    // Clear the flag by W1C, and clamp at each limit again
++    spi_write(REG_STATUS, 32'h0000_0800);
++    expect_saturated(1'b0, "STATUS written with bit 11 at 1");
 +    send_events(up_event, 1);
 +    expect_saturated(1'b1, "a prompt event at +32767");
 +    spi_write(REG_STATUS, 32'hFFFF_F7FF);
@@ -220,8 +238,8 @@ Release 1.1 bench: ID 0x2E201001 and the saturation run
 +    spi_write(REG_STATUS, 32'h0000_0800);
 +    expect_saturated(1'b0, "STATUS written with bit 11 at 1");
 +    set_ro_last(0);
-+    readout("word 0 with bins at +32767 and -32768", 0, 0);
-+    expect_saturated(1'b0, "readout of bins at both limits");
++    readout("word 0 with four bins at their limits", 0, 0);
++    expect_saturated(1'b0, "readout of bins at the limits");
 +    spi_write(REG_CTRL, CTRL_CLEAR);
 +    wait_idle(200.0);
 +    expect_saturated(1'b0, "clear");
@@ -248,7 +266,7 @@ Release 1.1 bench: ID 0x2E201001 and the saturation run
    int test_index;
    bit test_finished;
  
-@@ -2640,6 +2856,13 @@
+@@ -2640,6 +2874,13 @@
    end
  
    initial begin
@@ -262,12 +280,11 @@ Release 1.1 bench: ID 0x2E201001 and the saturation run
      // Drive every input before the first edge
      clk = 1'b0;
      ev_clk = 1'b0;
-@@ -2729,7 +2952,7 @@
-   task automatic watchdog();
+@@ -2730,6 +2971,7 @@
      real limit_us;
      case (test_name)
--      "single_bank": limit_us = 4000.0;
-+      "single_bank", "saturation": limit_us = 4000.0;
+       "single_bank": limit_us = 4000.0;
++      "saturation": limit_us = 5000.0;
        "bist", "jtag": limit_us = 3000.0;
        default: limit_us = 2500.0;
      endcase
