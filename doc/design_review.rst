@@ -362,16 +362,24 @@ raised. Status names the run that settles each, or says that it is open.
        wires hold only if the lane selections stay beside the capture
        registers.
      - note
-     - No placement report of the selection cells was written.
-     - None
-     - Open
+     - ``make lane-report`` places each bank's lane selection against its
+       capture registers and counts the crossing wires.
+     - ``make lane-report`` (runs/lane_select.rst)
+     - On the rebuilt base's placed, clock-tree and routed databases each
+       bank has 80 lane-selection cells 48 to 215 um from its capture
+       registers and 16 crossing wires, 160 in all. The finished database's
+       report is still to come.
    * - R-RO12
      - BIST does not reach the lane selection, so only a functional readout
        exercises the round trip at speed.
      - note
-     - The timed gate-level runs cover ``bist`` and ``jtag`` only.
-     - None
-     - Open
+     - ``make gls`` gains a ``readout`` run at the slow and fast corners,
+       cut after the bench's short sweeps (360 counters, every bank's four
+       lanes in eight words).
+     - ``make gls`` (runs/gls.rst)
+     - Both readout replays matched on the clock-tree and the routed
+       databases of the rebuilt base. The finished database's run is still
+       to come.
    * - R-RO13
      - The change moves power, and the BIST-against-workload comparison was
        measured before it.
