@@ -878,7 +878,10 @@ then the flow through global placement, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, with the floorplan check and its self-test. It then runs
 ``signoff run --early`` on the placed database, the scan shift simulation on
-that database and the four-state check.
+that database and the four-state check. Between the RTL check and the flow,
+``make eco-src`` patches a copy of the sources for release 1.1, and
+``signoff run --only lock,design,bench`` checks that copy with the release 1.1
+configuration, without coverage or mutants.
 
 ``make signoff`` rebuilds everything from a clean checkout to GDS, runs the
 command, and then every script above with its self-test. The design is signed
