@@ -426,3 +426,191 @@ Not checked
 * The spare flops are not scan flops, so the eleven new registers stay off the
   scan chains.
 * Coverage, mutants and gate-level runs were not run on the patched RTL.
+
+Bench
+-----
+
+The bench patch ``eco/tb.patch`` applies to the base bench after
+``eco/rtl.patch`` in ``make eco-src``, and was written from the Ezhou-HIST
+interface, sections Saturation flag, Requests that meet and Resets. It sets the
+bench's expected ID and IDCODE to 0x2E201001, which the ``spi``,
+``reset_rst_n``, ``bist`` and ``jtag`` runs check, and adds a twelfth run,
+``saturation``, which ``eco/design_json.py`` appends to the ECO design
+description. Its steps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Step
+     - Checked
+   * - Lane 0 of word 0 in banks 0 and 6 driven to +32767 and in banks 1 and
+       5 to -32768, 131,070 updates without a clamp
+     - ``SATURATED`` stays 0, frame counters against the model
+   * - One clamp in each of the four banks, with a W1C clear before each
+     - ``SATURATED`` is set by each bank's clamp alone
+   * - STATUS written with bit 11 at 0, then at 1
+     - The first write keeps the bit, the second clears it
+   * - A clamp, then five delayed events to the same counter
+     - The counter ends at 32762 and ``SATURATED`` stays 1 after the frame
+   * - A rise of ``RUN``, then five prompt events back to +32767
+     - The rise clears the bit and the updates leave it clear
+   * - A W1C write, and separately a rise of ``RUN``, against the arrival of
+       a clamp's flag
+     - The last write cycle that leaves the bit set is the same for both,
+       and the cycle before it also leaves it set
+   * - STATUS reads around the flag of a frame's last update, which clamps
+     - No read shows ``DRAINED`` without ``SATURATED``, and ``DRAINED``
+       appears at least three edges after ``SATURATED``
+   * - Readout of word 0 with the four counters at their limits, a clear,
+       and BIST
+     - ``SATURATED`` stays 0, the readouts match the model, BIST passes
+
+The meeting steps need a clamp whose flag arrives at a cycle that the bench
+controls. The event clock is then derived from the core clock at half its rate,
+the clamping event waits in the pad capture register after the last tail edge
+with the event clock stopped, and the clock is released at a fixed core cycle.
+The SPI write starts a chosen number of core cycles after the same even cycle,
+so each step moves the write by exactly one edge against the arrival. The pins
+do not show the arrival edge, so the bench bisects for the last write cycle that
+leaves the bit set and requires the W1C write and the rise of ``RUN`` to agree.
+A probe outside the repository, bound into the register block of a scratch
+build, printed both edges: at write cycle 53 the write is taken one edge before
+the flag's arrival, at 54 on the arrival edge and at 55 one edge after. The
+bench read 1, 1 and 0 there for both writes, which are the outcomes of the
+collision table. The STATUS reads step in the same way, and showed
+``SATURATED`` from the read at cycle 47 and ``DRAINED`` from 50, three edges,
+which is the interface's least distance::
+
+  saturation: W1C write: SATURATED stays set up to the write at cycle 54 and clears from cycle 55 on
+  saturation: RUN rise: SATURATED stays set up to the write at cycle 54 and clears from cycle 55 on
+  saturation: STATUS shows SATURATED from the read at cycle 47 and DRAINED from 50
+
+Sign-off ran the bench on the patched copy with the release 1.1
+configuration, and then coverage and mutants with ``-j 4``::
+
+  signoff run signoff/ezhou_hist_eco.toml --only lock,design,bench --out build/signoff/eco_bench
+  PASS  bench        17 of 17 items passed, 44 s
+  signoff run signoff/ezhou_hist_eco.toml --only coverage,mutants -j 4 --out build/signoff/eco_bench_mutants
+  PASS  coverage     3 of 3 items passed, 94 s
+  PASS  mutants      2 of 2 items passed, 241 s
+
+Coverage was 99.12% of lines (792 of 799) and 95.87% of branches (395 of
+412), against 90% each. The misses are those of the base bench, in the TAP's
+pause states and one event-domain reset branch. The twelve runs simulated for
+25.0 s in all, on a machine that also ran the base layout build.
+
+The first mutant run, with clamps in banks 0 and 1 only, left one survivor: bit
+13 of the constant in ``counter == 16'h8000`` in bank 5, which no run reached::
+
+  note: survivor 20 (all): bank.sv:276: bit 13 of a constant inverted in 'counter == 16'h8000', in the logic of u_core.gen_bank[5].u_bank.clamp
+
+A version that took every bank to a limit caught it, but its saturation run
+simulated for 5.1 ms. The kept version takes the first two banks of each strip
+to opposite limits. The flags of the two strips merge on separate paths, so
+each strip now clamps at both limits. The other six banks' limit compares are
+still not reached, because each limit costs 32,768 updates of one counter and
+the whole bench must stay under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Limit
+     - Banks 0, 1
+     - All banks
+     - Banks 0, 1, 5, 6
+   * - Mutants caught, all
+     - 85%
+     - 29 of 30
+     - 30 of 30
+     - 30 of 30
+   * - Mutants caught, control
+     - 70%
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - Saturation run, simulated
+     -
+     - 2.09 ms
+     - 5.10 ms
+     - 2.86 ms
+
+The three throughput figures stay at 50, 1 and 2.
+
+Each new check was seen to fail on a bad input. The patched bench against the
+frozen RTL, in a scratch copy, fails in the saturation run and at every ID
+check::
+
+  saturation: a clamp at 32767 in bank 0: STATUS 0x00000001, SATURATED expected 1
+  spi: first access in test mode: register 0x00 reads 0x1e201001, expected 0x2e201001
+  jtag: IDCODE after Test-Logic-Reset: IDCODE scan reads 0x1e201001, expected 0x2e201001
+  reset_rst_n: first access after rst_n: register 0x00 reads 0x1e201001, expected 0x2e201001
+  bist: first access after rst_n in mid-BIST: register 0x00 reads 0x1e201001, expected 0x2e201001
+
+Seven faults were planted, one at a time, in scratch copies of the patched RTL,
+and the saturation run failed on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Fault
+     - First failure
+   * - A rise of ``RUN`` does not clear the flag
+     - ``RUN risen: STATUS 0x00000801, SATURATED expected 0``
+   * - A sweep's zero write can set the flag
+     - ``readout of bins at the limits: STATUS 0x00000802, SATURATED expected 0``
+   * - A STATUS write clears the flag whatever bit 11 holds
+     - ``STATUS written with bit 11 at 0: STATUS 0x00000001, SATURATED expected 1``
+   * - A W1C write wins over an arriving flag, a rise of ``RUN`` does not
+     - ``a W1C write keeps SATURATED up to cycle 53, a rise of RUN up to cycle 54``
+   * - Two more register stages on the merged flag
+     - ``DRAINED rises 1 edges after the last flag's arrival, at least 3 expected``
+   * - Only prompt events clamp
+     - ``a clamp at -32768 in bank 1: STATUS 0x00000001, SATURATED expected 1``
+   * - A prompt at +32766 counts as a clamp
+     - ``four bins at their limits without a clamp: STATUS 0x00000802, SATURATED expected 0``
+
+A fault that made both writes win over an arriving flag would move both
+searches by one cycle alike, and the pins cannot tell it from a write path one
+cycle shorter. The bench does not catch such a fault, and only the probe above
+shows where the edges fall.
+
+The base bench's ``frame_tail`` run gained a case for the 1.0 text that an
+event counted in the cycle in which ``RUN`` rises is counted in the new frame
+(Ezhou-HIST interface, section Frame counters). With the event clock running
+freely, the ports cannot make that collision. After the write that clears
+``RUN``, the tail and a full FIFO, skid buffer and queue, all to one bank at two
+cycles an update, drain in about 100 core cycles, while the write that sets
+``RUN`` again needs 40 rising edges of ``spi_sclk``, at least 360 core cycles
+later. The case therefore holds an event in the last tail cycle with the event
+clock stopped, releases it at a fixed cycle, and moves the write that raises
+``RUN`` one core cycle a step. Bisection finds the
+adjacent pair of steps between which the event leaves the new frame's
+``CNT_EVENTS``, and one step of that pair counts it in the rise cycle. A probe
+showed that on the frozen RTL this is the second step, cycle 41, where the rise
+meets the count strobe and the new frame reads 0 events and 1 update. The
+register block gives the rise priority over the three increments, so a count
+in that cycle is lost. Seen from the pins, this is a rise taken one edge later,
+and the interface states no cycle count from the SPI write to the register
+block, so the case passes on the frozen RTL and no pending row is needed::
+
+  signoff run signoff/ezhou_hist.toml --only lock,design,bench --out build/signoff/eco_bench_base
+  PASS  bench        16 of 16 items passed, 35 s
+
+A planted fault that keeps the old frame's count when an event is counted in the
+rise cycle fails it::
+
+  frame_tail: RUN written at cycle 41, event released at 400: new frame counts 4 event, 1 update, 0 drop
+  BENCH FAIL frame_tail: the new frame counts 4 events, 1 updates and 0 drops of one held event
+
+Continuous integration now runs ``make eco-src`` and the release 1.1 bench
+after the base function step. That step alone passed in 44 s, and with the bench
+patch left out of the copy it failed with exit code 1 on the four ID checks and
+the unknown saturation run.
+
+Not checked: gate-level runs of the patched bench, on the patched netlist or on
+the ECO layout, and a whole ``make ci``, which would start base flow stages
+while the base layout build runs.
