@@ -726,7 +726,9 @@ Verification and sign-off
 
 The interface specification and a Python reference model come before the RTL.
 The self-checking SystemVerilog testbench is written from the specification,
-independently of the RTL. It has eleven runs, under 40 s together.
+independently of the RTL. Release 1.0's bench has eleven runs, under 40 s
+together. Release 1.1's bench, a patch on it, expects the new ID and adds a
+twelfth run, ``saturation`` (see `Saturation flag`_).
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +764,9 @@ independently of the RTL. It has eleven runs, under 40 s together.
      - Events up to the fall of ``RUN`` and through the sender's tail, every
        frame's totals against the model, ``CNT_PORT_DROP``. Then 40 short
        frames, each ending with one event in the last tail cycle while a
-       readout is pending, to each lane of each bank of word 0 in turn.
+       readout is pending, to each lane of each bank of word 0 in turn. Then
+       a held event released against a rise of ``RUN`` moved one core cycle a
+       step, which must leave the new frame's counts exact at every step.
    * - ``reset_rst_n``
      - ``rst_n`` in mid-traffic, an access in the first cycle after, the
        automatic clear. ``rst_n`` while the readout port holds a counter
@@ -787,6 +791,11 @@ independently of the RTL. It has eleven runs, under 40 s together.
        that completed BIST run: no BIST starts and the IDCODE comes first.
        With one stuck cell in each of a few chosen banks, BIST must flag
        exactly those banks.
+   * - ``saturation`` (release 1.1)
+     - Clamps at +32767 and -32768 in both strips, a clamped counter brought
+       down by delayed events, the W1C clear, a rise of ``RUN``, a W1C write
+       and a rise of ``RUN`` moved across a clamp's arrival, ``DRAINED`` after
+       the last flag, and readout, clear and BIST leaving the bit clear.
    * - ``vectors``
      - Fixed events against the bins that the reference model computes,
        including every drop rule, the ends of each configuration field, and a

@@ -425,7 +425,8 @@ Not checked
   the layout ECO runs, since routing and timing repair may add buffers.
 * The spare flops are not scan flops, so the eleven new registers stay off the
   scan chains.
-* Coverage, mutants and gate-level runs were not run on the patched RTL.
+* Coverage and mutants on the patched RTL are in the section Bench below.
+  Gate-level runs of the patched bench have not run.
 
 Bench
 -----
