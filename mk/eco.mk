@@ -39,3 +39,42 @@ eco-lint: eco-src
 	  read_slang -D SYNTHESIS --ignore-assertions --top $(DESIGN) $$(cat $(ECO_SRC)/files.f | tr '\n' ' '); \
 	  hierarchy -check -top $(DESIGN)"
 	@echo "eco-lint: the patched RTL reads without errors"
+
+# Release 1.1 layout on release 1.0's database
+# The ECO's stages keep their own build folder and a thread count of their own, pinned as the
+# base stages' are.
+ECO_BUILD   := build/eco
+override ECO_THREADS := 8
+ECO_STAMP   := BUILD_DIR=$(ECO_BUILD) $(STAMP) --threads $(ECO_THREADS)
+ECO_SETUP   := $(FLOW_SETUP) $(SDC)
+
+.PHONY: eco-synth eco-netlist eco-route eco
+
+# Synthesis of the patched RTL, the netlist that equivalence compares the ECO with
+# Its numbered registers take the base synthesis's numbers, which the ECO's netlist keeps.
+eco-synth: eco-src synth
+	@$(ECO_STAMP) 1_synth $(ECO_BUILD)/1_synth.v -- flow/synth.tcl eco/align_names.py $(RTL) eco/rtl.patch \
+	  $(BUILD_DIR)/1_synth.v -- \
+	  $(SHELL) -c 'BUILD_DIR=$(ECO_BUILD)/synth RTL_LIST=$(ECO_BUILD)/src/files.f yosys -c flow/synth.tcl \
+	    && python3 eco/align_names.py $(BUILD_DIR)/1_synth.v $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/1_synth.v'
+
+# The change on the spare cells
+eco-netlist: finish
+	@$(ECO_STAMP) 7_1_eco_netlist $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt -- \
+	  eco/eco.tcl eco/netlist.tcl $(ECO_SETUP) $(BUILD_DIR)/6_final.odb -- \
+	  env ECO_BASE=$(BUILD_DIR)/6_final.odb $(OPENROAD) eco/eco.tcl
+
+# The touched nets routed with every other wire held
+eco-route: eco-netlist
+	@$(ECO_STAMP) 7_2_eco_route $(ECO_BUILD)/7_2_eco_route.odb -- \
+	  eco/route.sh eco/route.tcl eco/route_layers.tcl eco/route_guides.tcl eco/route_scratch.tcl \
+	  eco/route_splice.tcl $(ECO_SETUP) \
+	  $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt -- \
+	  eco/route.sh
+
+# Antenna check, GDS and fill on the changed layers
+eco: eco-route eco-synth
+	@$(ECO_STAMP) 7_eco $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.gds -- \
+	  eco/finish.tcl eco/fill_layers.py flow/gds.py flow/fill.py $(ECO_SETUP) \
+	  $(ECO_BUILD)/7_2_eco_route.odb $(BUILD_DIR)/6_final.gds -- \
+	  env ECO_BASE_GDS=$(BUILD_DIR)/6_final.gds $(OPENROAD) eco/finish.tcl
