@@ -114,9 +114,12 @@ Open:
 
 - No `make signoff` from an empty build folder has been made at the release
   commit. The release build reused closure pass 2's databases up to the
-  antenna stage, whose content stamps equal their inputs at `e8f8584`, so
-  such a run should rebuild them unchanged (about four hours at 10 threads),
-  but that has not been shown.
+  antenna stage. Each base stage now runs at the thread count that built
+  release 1.0 (10 up to the antenna stage, 14 for the finishing stage),
+  whatever `THREADS=` says, and a cached stage built at another count is
+  rebuilt. A rebuild from an empty folder at those counts is under way
+  (runs/rebuild_1_0.rst). The released databases are no longer held, so the
+  rebuilt base becomes the reference of the ECO.
 - The kit's extra DRC rules are left out of the sign-off configuration, as a
   release leaves them out at this size. On a placed trial GDS of this die two
   of their six parts ran for over two and a half hours each, so they have not
@@ -125,11 +128,21 @@ Open:
   inside the platform's `bondpad_70x70` on every pad: Pad.kR (144, the
   TopVia2 array under the opening) and Pad.d1R (about 3, the opening within
   11.2 um of the I/O cell's active area).
-- The timing models of the hand-off views have no arcs for the readout port,
-  which is timed against the forwarded `ro_clk` (the model writer relates arcs
-  only to clocks that enter at an input port). The readout review's findings
-  R-RO1 (one case), R-RO3 (one case), R-RO6, R-RO9 to R-RO12 stay open, as
-  listed in the design review.
+- The hand-off Liberty of release 1.0 has no arcs for the readout port. The
+  view writer now adds them (clock-to-output of `ro_clk`, `ro_valid` and
+  `ro_data` from `clk`, setup and hold of `ro_ready`), and `make
+  check-views` compares each with the full design, but only on intermediate
+  databases of the rebuild so far (runs/views.rst).
+- The readout review's findings R-RO6 and R-RO9 stay open. R-RO1, R-RO3 and
+  R-RO10 now have bench cases, which pass on release 1.0's RTL, so release
+  1.0 has no erratum from them. R-RO11 (lane placement report) and R-RO12
+  (timed readout run) have their scripts, run so far on intermediate
+  databases of the rebuild only.
+- An event counted in exactly the core cycle in which a CTRL write raises
+  `RUN` is lost from the new frame's counters, where the interface counts it
+  in the new frame. At the pins this cannot be told from a rise one cycle
+  later, since an SPI write has no fixed cycle against the core, so no bench
+  case can fail on it (runs/eco_1_1.rst, section Bench).
 - Known weaknesses: one tie cell per flip-flop without a reset; OpenSTA's SRAM
   power comes from a typical-only model; the spare flip-flops keep `RESET_B`
   tied low; the die holds one unloaded clock buffer (`clk_early_0_0`); the
@@ -137,6 +150,39 @@ Open:
   stage stops after three repair passes, each a detailed route of the whole
   die, so a design that needed a fourth would leave its last pins to
   sign-off.
+
+## Release 1.1, in progress
+
+Release 1.1 adds `STATUS.SATURATED` (bit 11, W1C), set when an update of
+histogramming clamps a counter, and raises the ID and IDCODE to 0x2E201001.
+It is a metal-only ECO on release 1.0's spare cells: the frozen RTL and base
+scripts stay as they are, `eco/rtl.patch` and `eco/tb.patch` are applied to a
+copy under `build/eco/src`, and `make eco` changes the base database.
+Its sign-off configuration is `signoff/ezhou_hist_eco.toml`, which includes
+the same locked limits, a `[frozen]` table (base layers, ports, pins, pin
+order, outline, clock tree, TopMetal1 and TopMetal2 with their vias) and goals
+of no cell added, removed, moved or resized.
+
+Done so far (runs/eco_1_1.rst):
+
+- The function in the interface and specification, with the flag's two
+  registers and its timing against W1C writes, rises of `RUN` and `DRAINED`.
+- The RTL and bench patches. The patched bench passes all 12 runs on the
+  patched RTL, and its saturation run fails on release 1.0's RTL and on seven
+  planted faults. Coverage 99.1% of lines and 95.9% of branches, mutants 30
+  of 30 and 20 of 20.
+- The count: 62 of the 590 free spare cells in 19 clusters, reusing the base
+  netlist's limit compares, write enable, STATUS strobe, read select and RUN
+  rise, so the change fits a metal-only ECO.
+- `make eco`, tried on the rebuilt base's routed database (before its timing
+  repair): the changed netlist passes sign-off's equivalence check against the
+  patched synthesis, and its frozen check passes. The touched nets are routed
+  on Metal2 and Metal3 alone, with every other wire held, in two rounds of
+  about ten minutes at 4 threads, with no router marker on a routed net.
+
+Open: the ECO on the finished base, the ECO configuration's own run and its
+record, its release run, the hand-off views, IR report and gate-level runs on
+the ECO database.
 
 ## Building
 
