@@ -92,11 +92,35 @@ result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}
     [expr {100 * $utilization}] $cell_area $macro_area $core_area \
     [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
+# Spares that an ECO has connected
+# A spare is used once its output drives a load. The count, ties and reach below hold the free
+# ones, and the used ones are listed by type.
+set free_spares {}
+set used [dict create]
+foreach inst $spares {
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      set driving 1
+    }
+  }
+  if {$driving} {
+    dict incr used [[$inst getMaster] getName]
+  } else {
+    lappend free_spares $inst
+  }
+}
+set used_count [expr {[llength $spares] - [llength $free_spares]}]
+set used_list [lmap {master count} $used {string cat "$count $master"}]
+result 1 spare_use [format "%d spare cells used%s, %d free" $used_count \
+  [expr {$used_count ? " ([join $used_list {, }])" : ""}] [llength $free_spares]]
+
 # Spare count against the logic instances
-set spare_share [expr {double([llength $spares]) / max($logic_count, 1)}]
+set spare_share [expr {double([llength $free_spares]) / max($logic_count, 1)}]
 result [expr {$spare_share >= $spare_share_min && $spare_share <= $spare_share_max}] spare_count \
-  [format "%d spare cells, %.2f%% of %d logic instances, target %.1f%% to %.1f%%" \
-    [llength $spares] [expr {100 * $spare_share}] $logic_count \
+  [format "%d free spare cells, %.2f%% of %d logic instances, target %.1f%% to %.1f%%" \
+    [llength $free_spares] [expr {100 * $spare_share}] $logic_count \
     [expr {100 * $spare_share_min}] [expr {100 * $spare_share_max}]]
 
 # Cluster contents: every kind in every cluster
@@ -132,7 +156,7 @@ result [expr {[dict size $clusters] > 0 && [llength $incomplete] == 0}] spare_mi
 # Spare inputs tied, every other cell kept from repair but the flip-flops
 set untied 0
 set loose 0
-foreach inst $spares {
+foreach inst $free_spares {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} {
       continue
@@ -166,9 +190,9 @@ foreach row [$block getRows] {
 }
 set row_lines [lsort -unique $row_lines]
 
-# Spare cell centres, sorted by y
+# Free spare cell centres, sorted by y
 set centres {}
-foreach inst $spares {
+foreach inst $free_spares {
   set box [$inst getBBox]
   lappend centres [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
