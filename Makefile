@@ -176,9 +176,12 @@ own-checks: finish check-finish check-finish-selftest
 
 # Every check, then the project's own ones
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# Release 1.1's configuration and checks follow in the same run (ECO_SIGNOFF_FLAGS, by default
+# SIGNOFF_FLAGS).
 signoff: finish
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -46,3 +46,7 @@ foreach name $eco_used {
   puts $stream "$name [[$inst getMaster] getName]"
 }
 close $stream
+
+# Keep the base's chain report beside the ECO's database
+# The change adds no scan flop, so the scan shift simulation follows the base's chains.
+file copy -force [file dirname $::env(ECO_BASE)]/reports/scan_chains.txt $report_dir/scan_chains.txt

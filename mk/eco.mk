@@ -1,7 +1,7 @@
 # Release 1.1 sources
 
 ECO_SRC     := build/eco/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/tests.patch)
 
 .PHONY: eco-src eco-lint
 
@@ -12,7 +12,7 @@ eco-src: eco/design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r tests/cases tests/fourstate $(ECO_SRC)/tests/
 	@for patch_file in $(ECO_PATCHES); do \
 	  echo "eco-src: applying $$patch_file"; \
 	  if ! patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
@@ -78,3 +78,19 @@ eco: eco-route eco-synth
 	  eco/finish.tcl eco/fill_layers.py flow/gds.py flow/fill.py $(ECO_SETUP) \
 	  $(ECO_BUILD)/7_2_eco_route.odb $(BUILD_DIR)/6_final.gds -- \
 	  env ECO_BASE_GDS=$(BUILD_DIR)/6_final.gds $(OPENROAD) eco/finish.tcl
+
+# Release 1.1 sign-off and the project's own checks on the ECO database
+ECO_SIGNOFF       := signoff/ezhou_hist_eco.toml
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: eco-own-checks eco-signoff
+
+eco-own-checks: eco
+	CHECK_DB=$(ECO_BUILD)/7_eco.odb $(OPENROAD) scripts/check_finish.tcl 2>&1 | \
+	  tee $(ECO_BUILD)/reports/check_finish.txt; exit $${PIPESTATUS[0]}
+	FOURSTATE_ROOT=$(ECO_BUILD)/src FOURSTATE_DIR=$(ECO_BUILD)/fourstate scripts/fourstate.sh
+	SCAN_DIR=$(ECO_BUILD)/scan scripts/scan_shift.sh $(ECO_BUILD)/7_eco.odb
+
+eco-signoff: eco eco-synth
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) eco-own-checks || status=1; exit $$status

@@ -23,8 +23,12 @@ run_check() {
   echo "fourstate: $name: compiling $rtl_root/rtl with Icarus $(iverilog -V 2>&1 | head -n 1 | cut -d' ' -f4)"
   local sources
   mapfile -t sources < <(sed "s|^rtl/|$rtl_root/rtl/|" rtl/files.f)
+  local harness=tests/fourstate/fourstate_tb.sv
+  if [ -f "$rtl_root/$harness" ]; then
+    harness=$rtl_root/$harness
+  fi
   iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$dir/sim.vvp" \
-    tests/fourstate/fourstate_tb.sv "${sources[@]}" \
+    "$harness" "${sources[@]}" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
@@ -122,7 +126,7 @@ run_fault() {
 
 mkdir -p "$out"
 if [ "$mode" = check ]; then
-  if run_check rtl .; then
+  if run_check rtl "${FOURSTATE_ROOT:-.}"; then
     echo "fourstate: PASS"
     exit 0
   fi
