@@ -56,15 +56,14 @@ proc eco_report_nets {report names} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
+    # Names keep their backslashes, so the line is split by pattern and not read as a list.
     set routed 0
     set others {}
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        if {[lsearch -exact $names $name] >= 0} {
-          set routed 1
-        } else {
-          lappend others $name
-        }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[lsearch -exact $names $name] >= 0} {
+        set routed 1
+      } else {
+        lappend others $name
       }
     }
     if {$routed} {
