@@ -63,20 +63,38 @@ Stages
      -
    * - Antenna stage
      - 10
-     - running
-     - rounds of 31, 5 and 2 nets (1,705 s and 1,403 s for the first two)
+     - 4,550
+     - rounds of 31, 5 and 2 nets, 65 diodes, 2 nets left to the finishing
+       stage, 0 router violations
    * - Finishing stage
      - 14
-     - not yet run
-     -
+     - running
+     - pass 1 strengthens drivers and routes the touched nets again
 
-The antenna rounds repeat those of a from-empty build of the same commit at 14
-threads, which also went through rounds of 31, 5 and 2 nets.
+The antenna rounds repeat those of a from-empty build of commit ``12a7cea`` at
+14 threads, which also went through rounds of 31, 5 and 2 nets and left 2 nets
+after 65 diodes.
+
+The finishing stage's first detailed route
+==========================================
+
+The third guides-tiles iteration of the first pass's detailed route stood at
+40% with 42 violations from 19:27 on, with 2 of its 14 threads busy and the
+others idle. Both busy threads were inside the router's rule checker as it set
+up its tile (``gdb -p``, ``thread apply all bt``)::
+
+  #5  drt::FlexGCWorker::Impl::initNet_pins_polygonCorners_helper(drt::gcNet*, drt::gcPin*) ()
+  #6  drt::FlexGCWorker::Impl::init(drt::frDesign const*) ()
+  #7  drt::FlexDRWorker::init(drt::frDesign const*) ()
+  #8  drt::FlexDRWorker::main(drt::frDesign*) ()
+
+The installed OpenROAD carries no debug information, so the two tiles' boxes
+and the nets whose pin polygons they were walking could not be read from the
+process. A scan of the frames' registers and stack for a tile-sized rectangle
+found none.
 
 Not yet done
 ============
 
-The finishing stage, the DEF checksum and XOR-ready GDS of the rebuilt base,
-and the search for the detailed-route worker that stalled in the finishing
-stage of the 14-thread build (about an hour at 50% of the third guides-tiles
-iteration, in the rule checker's set-up of one tile).
+The finishing stage, the DEF checksum and time-stamp-free GDS of the rebuilt
+base (``make base-reference``), and the region and nets of the stalled tiles.

@@ -151,3 +151,25 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 593,225 (finished)
      - 52.6%
      - Release 1.0
+   * - rebuild 1.0
+     - bc3479f
+     - antenna stage, finishing stage running
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - Release 1.0 rebuilt from an empty folder
+   * - ECO trial
+     - 246035c
+     - release 1.1 netlist change and routing on the rebuild's routed database (before its timing repair)
+     - -
+     - -
+     - -
+     - -
+     - 0 (router, on routed nets)
+     - -
+     - -
+     - Release 1.1 ECO, section Layout trial
