@@ -193,18 +193,29 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (bench, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation and the four-state reset check |
+| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (bench, coverage, mutants), release 1.1's bench on the patched copy, the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation and the four-state reset check |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, global placement and scan stitching |
 | `make cts`, `make route` | Clock tree with the spare cells and repair at one corner and mode a session; routing with repair on the global routes |
 | `make timing-eco`, `make route-eco`, `make finish` | Repair on the extracted routes, the antenna ECO, and the finishing passes (drivers still over a limit on the extraction, diodes), fill, seal ring and GDS |
 | `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC per mode) and their read-back check |
-| `make pad-map`, `make ir-report`, `make gls` | The pad map, the IR report at 1.25 times the BIST load, and timed gate-level runs of BIST and JTAG (outside CI) |
+| `make pad-map`, `make ir-report`, `make gls` | The pad map, the IR report at 1.25 times the BIST load, and timed gate-level runs of BIST, JTAG and readout (outside CI) |
 | `make model` | The bank-loop model check (outside CI) |
+| `make lane-report` | Placement of each bank's lane selection against its capture registers |
+| `make base-reference`, `make check-base` | Checksums of the finished base's DEF, netlist and time-stamp-free GDS, and their comparison with `eco/base.sha256` |
+| `make eco-src`, `make eco-synth` | Release 1.1's patched RTL, bench and four-state harness under `build/eco/src`, and the synthesis of the patched RTL that equivalence compares with |
+| `make eco` | Release 1.1's metal-only ECO on the finished base: the netlist change on the spare cells, the touched nets routed with every other wire held, GDS with fill redone on the changed layers |
+| `make eco-signoff` | Sign-off of `signoff/ezhou_hist_eco.toml` and the own checks on the ECO database; `make signoff` runs it after release 1.0's |
 
 `build/` holds every result and may be a link to a cache folder. Every stage
-reruns only when the content of its inputs changes, so one `make signoff`
-rebuilds every result from the committed files.
+reruns only when the content of its inputs changes, or when it was built at
+another thread count than the one the Makefile pins for it, so one `make
+signoff` rebuilds every result from the committed files.
+
+Release 1.0 stays buildable at the head of the tree: its RTL, flow scripts,
+block files and constraints are unchanged, so `make finish` and `signoff run
+signoff/ezhou_hist.toml` build and judge release 1.0 exactly. Its release
+commit `e8f8584` also builds it on its own.
 
 ## Layout
 
@@ -218,7 +229,8 @@ rebuilds every result from the committed files.
 | `flow/` | The Tcl flow, one script per stage |
 | `blocks/ezhou_hist/` | The block's setup, floorplan, clock and wire-parasitic settings |
 | `scripts/` | The project's own checks, hand-off views, pad map, IR report and gate-level runs |
-| `mk/` | Make targets of the hand-off views, pad map, IR report and gate-level runs |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `mk/` | Make targets of the hand-off views, pad map, IR report, gate-level runs, lane report, base reference and release 1.1 |
+| `eco/` | Release 1.1: RTL, bench and harness patches, the ECO scripts and the design description of the patched copy |
+| `signoff/` | Sign-off configurations of release 1.0 and 1.1, their shared settings, locked limits and the pending list |
 | `doc/` | Specification, interface, design review, integration notes, pad map |
 | `runs/` | Run table, run records, layout pictures, report excerpts |
