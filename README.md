@@ -214,8 +214,10 @@ signoff` rebuilds every result from the committed files.
 
 Release 1.0 stays buildable at the head of the tree: its RTL, flow scripts,
 block files and constraints are unchanged, so `make finish` and `signoff run
-signoff/ezhou_hist.toml` build and judge release 1.0 exactly. Its release
-commit `e8f8584` also builds it on its own.
+signoff/ezhou_hist.toml` build and judge release 1.0 at the thread counts
+that built it. The release commit `e8f8584` pins no thread count, so a build
+there needs `THREADS=10` up to the antenna stage and `THREADS=14` for the
+finishing stage.
 
 ## Layout
 
