@@ -69,7 +69,8 @@ Stages
    * - Finishing stage
      - 14
      - running
-     - pass 1 strengthens drivers and routes the touched nets again
+     - pass 1: 54 drivers, 230 nets routed again in 3,241 s; pass 2: 1
+       driver and 5 antenna nets
 
 The antenna rounds repeat those of a from-empty build of commit ``12a7cea`` at
 14 threads, which also went through rounds of 31, 5 and 2 nets and left 2 nets
@@ -88,10 +89,23 @@ up its tile (``gdb -p``, ``thread apply all bt``)::
   #7  drt::FlexDRWorker::init(drt::frDesign const*) ()
   #8  drt::FlexDRWorker::main(drt::frDesign*) ()
 
-The installed OpenROAD carries no debug information, so the two tiles' boxes
-and the nets whose pin polygons they were walking could not be read from the
-process. A scan of the frames' registers and stack for a tile-sized rectangle
-found none.
+From 19:37 one thread alone held the iteration at 50% until 19:59, when it
+went to 100% with 2 violations left, which the fourth iteration cleared. The
+pass took 3,241 s, against 2,509 s in the release build and 6,266 s in the
+14-thread build of ``12a7cea``, whose tile sat for about an hour. The pass
+itself matched the release build's: 54 drivers strengthened, no antenna net,
+230 nets routed again, and then 1 driver and 5 antenna nets in the second pass.
+The stalled tile's time therefore varies from run to run at the same thread
+count, while the result does not, as far as these counts show.
+
+The installed OpenROAD carries no debug information, so the tile's box and the
+net whose pin polygons it was walking could not be read directly. A scan of
+the busy thread's stack for strings behind its pointers found one net name,
+``_11185_``, a two-pin net at (800.6 to 810.7, 2366.3) um under the west end
+of bank 0's SRAM (which spans 370 to 1155 um in x from 2401 um up). That the
+tile lies there is a likelihood, not a reading. The ECO's own routing
+(``eco/route.sh``) runs in a scratch copy that keeps only the cells and wires
+near its nets, so its tiles are not those of the base's whole-die route.
 
 Not yet done
 ============
