@@ -276,6 +276,45 @@ Each step is an SPI access unless stated.
 8. Write ``CTRL`` = 0x1 to start the next frame. This clears the three frame
    counters, so read them first.
 
+From release 1.1 on, step 7 also reads ``STATUS.SATURATED``. It is 1 when an
+update of the frame clamped a counter at +32767 or -32768, so the frame's
+counts near that bin are not exact, even if the counter came off the limit
+afterwards. Writing ``CTRL`` = 0x1 clears it with the frame counters.
+
+
+Release 1.1
+===========
+
+Release 1.1 is a metal-only change of release 1.0, made on the spare cells
+that release 1.0 placed. Pads, pins, outline, cell placement, clock tree and
+the top metals are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` and JTAG IDCODE
+     - 0x1E201001
+     - 0x2E201001 (version field 2)
+   * - ``STATUS`` bit 11
+     - Reads 0
+     - ``SATURATED``, W1C, reset 0 (Ezhou-HIST interface, section Saturation
+       flag)
+
+Software tells the revisions apart by the version field of ``ID`` or of the
+IDCODE. The bench cases of the readout review (a second readout and BIST
+during a long stall on the last word, an event in the last tail cycle to
+every lane of every bank, and each reset during a send with ``ro_ready`` low)
+pass on release 1.0's RTL, so release 1.0 has no erratum from them.
+
+One difference from the interface text cannot be seen at the pins. An event
+counted in exactly the core cycle in which a ``CTRL`` write raises ``RUN`` is
+lost from the new frame's counters, where the interface counts it in the new
+frame. Since an SPI write has no fixed cycle against the core, this looks at
+the pins like a rise one cycle later.
+
 
 Hand-off views
 ==============

@@ -418,8 +418,10 @@ clamps counters at both limits but never reads the bit.
 Not checked
 -----------
 
-* The layout ECO is not done, so no timing, DRC, LVS or equivalence of the
-  changed layout exists. The delay above is an estimate without extraction.
+* The layout ECO has run only on the rebuilt base's routed database, before
+  its timing repair (section Layout trial). No timing, DRC or LVS of a changed
+  finished layout exists yet, and the delay above is an estimate without
+  extraction.
 * The count was read from ``5_cts.odb``. The nets' names, the reset branches
   and the spare cells' state must be read again from the final database before
   the layout ECO runs, since routing and timing repair may add buffers.
@@ -615,3 +617,104 @@ the unknown saturation run.
 Not checked: gate-level runs of the patched bench, on the patched netlist or on
 the ECO layout, and a whole ``make ci``, which would start base flow stages
 while the base layout build runs.
+
+Layout method
+-------------
+
+``make eco`` runs three stages in ``build/eco`` at a pinned 8 threads, each
+with its own content stamp, on the base's ``6_final.odb``.
+
+* ``eco/eco.tcl`` makes the netlist change of the section Mapping. It finds
+  every base net by name, checks that the named cell still drives it, and
+  takes each spare only while its inputs sit on the cluster's tie net and its
+  output is open. Reset branches are traced through the buffer tree to
+  ``core_rst_n``, since registers without a reset have their ``RESET_B`` on a
+  tie cell. The flags and the sticky bit take the names of the patched RTL's
+  register outputs (``u_core.bank_saturated[b]``, ``u_regs.saturated_sticky``),
+  by which equivalence matches them. No cell is added, removed or moved, and no
+  touched net has more than 8 loads.
+* ``eco/route.sh`` routes the touched nets, and nothing else, on Metal2 and
+  Metal3. A round lays their global routes with every other wire held, then
+  routes them in a scratch copy of the database that keeps only the cells,
+  wires and supply shapes within 10 um of those routes, with every wire there
+  held as special wiring, and copies their wiring back from the copy's DEF.
+  The detailed router spends its time in every tile of the die whatever it
+  routes, so the empty copy is what makes a round short. A marker between a
+  routed net and a held wire frees that wire in the next round.
+* ``eco/finish.tcl`` checks the antenna rules, streams the GDS and fills it as
+  the base flow does, and ``eco/fill_layers.py`` then puts back release 1.0's
+  fill on every layer whose drawn shapes did not change and lists the masks
+  that did.
+
+The equivalence check compares the ECO's netlist with the patched RTL's
+synthesis. Yosys numbers the registers it cannot name (four copies of the
+addresser's segment), and a second synthesis numbers them differently, so such
+a register would meet another of the same number. ``eco/align_names.py`` gives
+each numbered flip-flop of the patched synthesis the base's number of the
+flip-flop with the same named D input, and ``make eco-synth`` writes that
+netlist as ``build/eco/1_synth.v``.
+
+Layout trial
+------------
+
+The method was tried on ``build/ezhou_hist/6_route.odb``, the rebuild's routed
+database ahead of its timing repair, since the finished base did not exist
+yet. The netlist change touched 161 nets. The route took two rounds at 3
+threads, 26 minutes in all::
+
+  eco_route: 161 nets to route in 1682 bins of 20.0 um
+  eco_route: 365887 cells and 15439 wires away from the region left out of the scratch copy
+  eco_route: detailed route in 719 s
+  eco_route: round 1 left 14 markers on routed nets, 7 held nets join them
+  eco_route: detailed route in 696 s
+  eco_route: 0 markers on routed nets
+  eco_route: round 2 left no marker on the 168 routed nets
+
+The markers of the first round were shorts and spacing on Metal2 over spare
+cells' pins, where release 1.0 had routed other nets across the open outputs
+and inputs. The seven nets that crossed them were routed again in the second
+round. One of them is the clock leaf ``clknet_leaf_57_clk_trunk_net_1_regs``
+over the inverter of the ID's bit 29 in cluster 23. Its cells and sinks are
+unchanged.
+
+A first run of the same trial counted only 9 of the 14 markers and stopped
+after its second round with 5 left. The route script read each marker's
+sources as a Tcl list, which drops the backslashes of names such as
+``u_core.bank_saturated\[2\]``, so markers against those nets were taken for
+held wires alone. Sign-off's routing check on that result showed the missed
+spacing between ``net11206`` and ``u_core.bank_saturated[2]``. The sources are
+now read by pattern.
+
+In the scratch copy the router also counts about 8,500 markers between held
+wires alone, nearly all Min Area on held wires that are split into separate
+special shapes. They lie on no routed net, cost each iteration about a minute
+and are left to sign-off's own routing check.
+
+A first attempt that held every wire on the whole die, without the scratch
+copy, took 25 minutes for its first router iteration at 4 threads, as long as
+the base's whole-die route, and was stopped.
+
+Sign-off on the trial database, with a configuration of the ECO's that points
+at it and at ``6_route.odb`` as the frozen start::
+
+  PASS  equiv        6 of 6 items passed, 21 s
+  PASS  frozen       10 of 10 items passed, 95 s
+  FAIL  antenna      0 of 1 items passed, 62 s
+        fail nets: 2 nets break an antenna rule: net10996 on Metal2 at
+        u_core.gen_bank[2].u_bank.update_in_data[4]_reg/D (ratio 437.83, at most 200.00),
+        net11761 on Metal3 at u_core.gen_bank[5].u_bank.sweep_in_word[8]_reg/D
+
+Both antenna nets were already in the base's ``6_route.odb`` antenna report and
+are repaired by the base's antenna stage. Neither is a net that the ECO
+routed. The finish check on the trial database lists the cells used::
+
+  PASS spare_use: 62 spare cells used (12 sg13g2_mux2_1, 11 sg13g2_dfrbpq_1, 12 sg13g2_nand2_1,
+       12 sg13g2_nor2_1, 7 sg13g2_nor2_2, 3 sg13g2_nand2_2, 2 sg13g2_inv_1, 1 sg13g2_inv_2, 2 sg13g2_buf_4), 528 free
+  PASS spare_count: 528 free spare cells, 1.76% of 30043 logic instances, target 1.5% to 2.5%
+  PASS spare_coverage: largest distance from a row point to a spare cell 240 um, limit 300 um
+
+The scan shift simulation passes on the trial database (16 chains), and the
+four-state check passes on the patched RTL with its harness patched for the
+new ID (``eco/tests.patch``), while the base harness fails it on the two ID
+reads.
+
