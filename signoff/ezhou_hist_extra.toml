@@ -1,0 +1,18 @@
+# Ezhou-HIST release 1.0 with the kit's extra DRC rules
+# A configuration of its own name, so that its folder under build/signoff is its own. Run its drc
+# check alone, for example: signoff run signoff/ezhou_hist_extra.toml --only drc --out build/signoff/extra_drc
+
+name = "ezhou_hist-extra"
+include = ["signoff/ezhou_hist.limits.toml", "signoff/ezhou_hist.common.toml"]
+design = "design.json"
+
+# The extra rules ran for over two and a half hours on a placed trial GDS
+patience = 6
+
+[files]
+synth = "build/ezhou_hist/1_synth.v"
+odb = "build/ezhou_hist/6_final.odb"
+gds = "build/ezhou_hist/6_final.gds"
+
+[decks]
+extra_rules = true
