@@ -688,7 +688,7 @@ now read by pattern.
 In the scratch copy the router also counts about 8,500 markers between held
 wires alone, nearly all Min Area on held wires that are split into separate
 special shapes. They lie on no routed net, cost each iteration about a minute
-and are left to sign-off's own routing check.
+and are left to sign-off's own routing check, which passes.
 
 A first attempt that held every wire on the whole die, without the scratch
 copy, took 25 minutes for its first router iteration at 4 threads, as long as
@@ -697,16 +697,19 @@ the base's whole-die route, and was stopped.
 Sign-off on the trial database, with a configuration of the ECO's that points
 at it and at ``6_route.odb`` as the frozen start::
 
-  PASS  equiv        6 of 6 items passed, 21 s
-  PASS  frozen       10 of 10 items passed, 95 s
-  FAIL  antenna      0 of 1 items passed, 62 s
+  PASS  equiv        6 of 6 items passed, 18 s
+  PASS  frozen       10 of 10 items passed, 90 s
+  PASS  routing      6 of 6 items passed, 2725 s
+  FAIL  antenna      0 of 1 items passed, 54 s
         fail nets: 2 nets break an antenna rule: net10996 on Metal2 at
         u_core.gen_bank[2].u_bank.update_in_data[4]_reg/D (ratio 437.83, at most 200.00),
         net11761 on Metal3 at u_core.gen_bank[5].u_bank.sweep_in_word[8]_reg/D
 
 Both antenna nets were already in the base's ``6_route.odb`` antenna report and
 are repaired by the base's antenna stage. Neither is a net that the ECO
-routed. The finish check on the trial database lists the cells used::
+routed. The routing check's two tilings gave the same router markers on the
+trial database as on ``6_route.odb`` itself (13 and 12, all on nets that the
+ECO did not touch), and sign-off passes both. The finish check on the trial database lists the cells used::
 
   PASS spare_use: 62 spare cells used (12 sg13g2_mux2_1, 11 sg13g2_dfrbpq_1, 12 sg13g2_nand2_1,
        12 sg13g2_nor2_1, 7 sg13g2_nor2_2, 3 sg13g2_nand2_2, 2 sg13g2_inv_1, 1 sg13g2_inv_2, 2 sg13g2_buf_4), 528 free

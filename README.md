@@ -175,10 +175,12 @@ Done so far (runs/eco_1_1.rst):
   netlist's limit compares, write enable, STATUS strobe, read select and RUN
   rise, so the change fits a metal-only ECO.
 - `make eco`, tried on the rebuilt base's routed database (before its timing
-  repair): the changed netlist passes sign-off's equivalence check against the
-  patched synthesis, and its frozen check passes. The touched nets are routed
-  on Metal2 and Metal3 alone, with every other wire held, in two rounds of
-  about ten minutes at 4 threads, with no router marker on a routed net.
+  repair): the changed netlist passes sign-off's equivalence, frozen and
+  routing checks, with that database as the frozen start. The 161 touched
+  nets, and 7 held nets over spare pins, are routed on Metal2 and Metal3
+  alone, with every other wire held, in two rounds of about 12 minutes at 3
+  threads. The finish check counts 62 spare cells used and 528 free, and the
+  scan shift simulation passes on the trial database.
 
 Open: the ECO on the finished base, the ECO configuration's own run and its
 record, its release run, the hand-off views, IR report and gate-level runs on
