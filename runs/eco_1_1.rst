@@ -708,7 +708,7 @@ at it and at ``6_route.odb`` as the frozen start::
 Both antenna nets were already in the base's ``6_route.odb`` antenna report and
 are repaired by the base's antenna stage. Neither is a net that the ECO
 routed. The routing check's two tilings gave the same router markers on the
-trial database as on ``6_route.odb`` itself (13 and 12, all on nets that the
+trial database as on ``6_route.odb`` itself (13 and 11, all on nets that the
 ECO did not touch), and sign-off passes both. The finish check on the trial database lists the cells used::
 
   PASS spare_use: 62 spare cells used (12 sg13g2_mux2_1, 11 sg13g2_dfrbpq_1, 12 sg13g2_nand2_1,
