@@ -654,6 +654,28 @@ each numbered flip-flop of the patched synthesis the base's number of the
 flip-flop with the same named D input, and ``make eco-synth`` writes that
 netlist as ``build/eco/1_synth.v``.
 
+The eleven new registers stand on spare flip-flops, which are plain
+``sg13g2_dfrbpq_1`` cells and on no scan chain. A scan test neither loads nor
+observes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flip-flop
+     - Reset branch (on the trial database)
+   * - ``u_core.bank_saturated[0]`` to ``[4]``
+     - ``spare_41_5``, ``spare_42_5``, ``spare_44_5``, ``spare_46_5``,
+       ``spare_48_5``
+     - ``net10812``, ``net10885``, ``net10894``, ``net10915``, ``net10942``
+   * - ``u_core.bank_saturated[5]`` to ``[9]``
+     - ``spare_1_5``, ``spare_2_5``, ``spare_4_5``, ``spare_6_5``,
+       ``spare_8_5``
+     - ``net10765``, ``net10770``, ``net10875``, ``net10904``, ``net10926``
+   * - ``u_regs.saturated_sticky``
+     - ``spare_22_5``
+     - ``net10779``
+
 Layout trial
 ------------
 
