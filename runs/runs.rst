@@ -153,7 +153,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - Release 1.0
    * - rebuild 1.0
      - bc3479f
-     - antenna stage, finishing stage running
+     - finishing stage (pass 2 of 3 when recorded)
      - -
      - -
      - -
@@ -163,13 +163,13 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - -
      - Release 1.0 rebuilt from an empty folder
    * - ECO trial
-     - 246035c
+     - 5b401f9
      - release 1.1 netlist change and routing on the rebuild's routed database (before its timing repair)
      - -
      - -
      - -
      - -
-     - 0 (router, on routed nets)
+     - 0 (router, on routed nets), sign-off routing check passes
      - -
      - -
      - Release 1.1 ECO, section Layout trial
