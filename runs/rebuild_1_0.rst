@@ -70,7 +70,8 @@ Stages
      - 14
      - running
      - pass 1: 54 drivers, 230 nets routed again in 3,241 s; pass 2: 1
-       driver and 5 antenna nets
+       driver and 5 antenna nets, 11 nets in 2,092 s; pass 3: 1 driver
+       (``fanout13749``) and 2 antenna nets
 
 The antenna rounds repeat those of a from-empty build of commit ``12a7cea`` at
 14 threads, which also went through rounds of 31, 5 and 2 nets and left 2 nets
@@ -94,7 +95,8 @@ went to 100% with 2 violations left, which the fourth iteration cleared. The
 pass took 3,241 s, against 2,509 s in the release build and 6,266 s in the
 14-thread build of ``12a7cea``, whose tile sat for about an hour. The pass
 itself matched the release build's: 54 drivers strengthened, no antenna net,
-230 nets routed again, and then 1 driver and 5 antenna nets in the second pass.
+230 nets routed again, then 1 driver and 5 antenna nets (11 nets in 2,092 s,
+against 1,076 s), then ``fanout13749`` and 2 antenna nets in the third pass.
 The stalled tile's time therefore varies from run to run at the same thread
 count, while the result does not, as far as these counts show.
 
