@@ -127,7 +127,9 @@ Open:
   windows of about 1 mm of that trial GDS, found recommended-rule markers
   inside the platform's `bondpad_70x70` on every pad: Pad.kR (144, the
   TopVia2 array under the opening) and Pad.d1R (about 3, the opening within
-  11.2 um of the I/O cell's active area).
+  11.2 um of the I/O cell's active area). `signoff/ezhou_hist_extra.toml`
+  holds the configuration of their run on the finished base, which has not
+  run yet.
 - The hand-off Liberty of release 1.0 has no arcs for the readout port. The
   view writer now adds them (clock-to-output of `ro_clk`, `ro_valid` and
   `ro_data` from `clk`, setup and hold of `ro_ready`), and `make
@@ -184,7 +186,10 @@ Done so far (runs/eco_1_1.rst):
 
 Open: the ECO on the finished base, the ECO configuration's own run and its
 record, its release run, the hand-off views, IR report and gate-level runs on
-the ECO database.
+the ECO database, and gate-level runs of the patched bench. An antenna
+violation on a routed ECO net would stop `make eco`, since its mending by a
+jump to a higher layer is not written yet (the trial needed none). Release
+1.1 is not signed off.
 
 ## Building
 
