@@ -59,7 +59,7 @@ eco-synth: eco-src synth
 	    && python3 eco/align_names.py $(BUILD_DIR)/1_synth.v $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/1_synth.v'
 
 # The change on the spare cells
-eco-netlist: finish
+eco-netlist: check-base
 	@$(ECO_STAMP) 7_1_eco_netlist $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt -- \
 	  eco/eco.tcl eco/netlist.tcl $(ECO_SETUP) $(BUILD_DIR)/6_final.odb -- \
 	  env ECO_BASE=$(BUILD_DIR)/6_final.odb $(OPENROAD) eco/eco.tcl
