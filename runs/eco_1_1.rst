@@ -743,3 +743,51 @@ four-state check passes on the patched RTL with its harness patched for the
 new ID (``eco/tests.patch``), while the base harness fails it on the two ID
 reads.
 
+
+ECO on the finished base
+------------------------
+
+Once the rebuild finished, ``make eco`` ran on its ``6_final.odb`` at 8
+threads: the netlist change in 28 s, the route in 552 s and the antenna check,
+GDS, fill and layer comparison in 489 s. The route took the same two rounds as
+the trial, 161 nets and then the same 7 held nets, with 0 markers on the 168
+routed nets. No net breaks the antenna rules (``check_antennas``: 0 net and 0
+pin violations).
+
+``eco/fill_layers.py`` found every placed cell where the base has it and listed
+the drawn changes by layer::
+
+  placed cells      439255, all as in the base
+  drawn changed     Metal1 8/0: 195 shapes, 11.090 um2
+  drawn changed     Metal2 10/0: 1075 shapes, 2025.768 um2
+  drawn changed     Via1 19/0: 198 shapes, 6.778 um2
+  drawn changed     Via2 29/0: 1397 shapes, 50.365 um2
+  drawn changed     Metal3 30/0: 668 shapes, 3878.333 um2
+  drawn changed     Via3 49/0: 57 shapes, 2.058 um2
+  drawn changed     Metal4 50/0: 39 shapes, 100.790 um2
+  drawn changed     Via4 66/0: 28 shapes, 1.011 um2
+  drawn changed     Metal5 67/0: 13 shapes, 232.114 um2
+  fill as released  Activ 1/22
+  fill as released  TopMetal1 126/22
+  fill as released  TopMetal2 134/22
+  masks changed     Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+
+The new wires lie on Metal2 and Metal3, with Via1 and Metal1 at the pins. The
+changes on Via3, Metal4, Via4 and Metal5 are wires taken away: each base net
+that gains a load, and each held net freed over a spare pin, is routed again
+whole on Metal2 and Metal3, so its old upper segments go. Keeping those nets'
+own wires and routing only the new branch would leave Via3 to Metal5 as
+released. That is not done yet, so nine masks change.
+
+Sign-off's checks that need neither timing nor the decks, on
+``signoff/ezhou_hist_eco.toml``::
+
+  PASS  structure    6 of 6 items passed, 11 s
+  PASS  equiv        6 of 6 items passed, 19 s
+  PASS  antenna      1 of 1 items passed, 38 s
+  PASS  frozen       10 of 10 items passed, 56 s
+
+The frozen check's figures are cells_added 0, cells_removed 0, cells_moved 0,
+cells_resized 0 and nets_rerouted 168. The goals of those four figures hold.
+Timing, routing, power, IR, DRC and LVS of the ECO database, the ECO's own
+record and its release run have not run yet.

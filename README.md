@@ -184,8 +184,14 @@ Done so far (runs/eco_1_1.rst):
   threads. The finish check counts 62 spare cells used and 528 free, and the
   scan shift simulation passes on the trial database.
 
-Open: the ECO on the finished base, the ECO configuration's own run and its
-record, its release run, the hand-off views, IR report and gate-level runs on
+- `make eco` on the finished base: 62 spare cells, 168 nets routed in two
+  rounds, 0 antenna nets, and sign-off's structure, equivalence, antenna and
+  frozen checks pass (cells added, removed, moved and resized all 0). Nine
+  masks change, Metal1 to Metal5 with Via1 to Via4, the upper ones only where
+  rerouted base nets lose their old segments (runs/eco_1_1.rst).
+
+Open: timing, routing, power, IR, DRC and LVS of the ECO database, fewer
+changed masks, the ECO configuration's own run and its record, its release run, the hand-off views, IR report and gate-level runs on
 the ECO database, and gate-level runs of the patched bench. An antenna
 violation on a routed ECO net would stop `make eco`, since its mending by a
 jump to a higher layer is not written yet (the trial needed none). Release
