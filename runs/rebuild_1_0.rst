@@ -68,10 +68,11 @@ Stages
        stage, 0 router violations
    * - Finishing stage
      - 14
-     - running
+     - 6,602
      - pass 1: 54 drivers, 230 nets routed again in 3,241 s; pass 2: 1
        driver and 5 antenna nets, 11 nets in 2,092 s; pass 3: 1 driver
-       (``fanout13749``) and 2 antenna nets
+       (``fanout13749``) and 2 antenna nets; 0 drivers over a limit and 0
+       antenna nets left, as in the release build
 
 The antenna rounds repeat those of a from-empty build of commit ``12a7cea`` at
 14 threads, which also went through rounds of 31, 5 and 2 nets and left 2 nets
@@ -109,8 +110,23 @@ tile lies there is a likelihood, not a reading. The ECO's own routing
 (``eco/route.sh``) runs in a scratch copy that keeps only the cells and wires
 near its nets, so its tiles are not those of the base's whole-die route.
 
+Reference
+=========
+
+``make base-reference`` on the finished rebuild wrote ``eco/base.sha256``::
+
+  e8a41be6aaa3867cb241eb93993e1789832f98d610527f4410ab6d1d95cf7b06  6_final.def
+  9b0ff29f3649d23fb7f8bc811aad7df2e18c6e2ecd6d1e3b468452b11a96c1d8  6_final.v
+  b90f7a8751246cec4e20ca9e1aab51709b82b361ff96c29b1f9f9e073a4ce15d  6_final_normal.gds
+
+``6_final_normal.gds`` is the GDS written again without time stamps. The
+ECO's netlist stage runs only after ``make check-base`` finds these checksums
+again, so a later rebuild that differs from this base stops the ECO, and
+``scripts/xor/gds_xor.sh`` then shows on which layers it differs.
+
 Not yet done
 ============
 
-The finishing stage, the DEF checksum and time-stamp-free GDS of the rebuilt
-base (``make base-reference``), and the region and nets of the stalled tiles.
+A second rebuild from an empty folder to show that the checksums repeat, a
+sign-off run on the rebuilt base, and the region and nets of the stalled tile
+(a likelihood only, above).

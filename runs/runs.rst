@@ -153,7 +153,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - Release 1.0
    * - rebuild 1.0
      - bc3479f
-     - finishing stage (pass 2 of 3 when recorded)
+     - filled GDS, no sign-off run yet
      - -
      - -
      - -
@@ -162,6 +162,17 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - -
      - -
      - Release 1.0 rebuilt from an empty folder
+   * - ECO 1.1 on the rebuilt base
+     - bf48b01
+     - ECO GDS; structure, equiv, antenna and frozen checks pass
+     - -
+     - -
+     - -
+     - -
+     - 0 (router, on routed nets)
+     - -
+     - -
+     - Release 1.1 ECO, section ECO on the finished base
    * - ECO trial
      - 5b401f9
      - release 1.1 netlist change and routing on the rebuild's routed database (before its timing repair)
