@@ -163,7 +163,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - -
      - Release 1.0 rebuilt from an empty folder
    * - ECO 1.1 on the rebuilt base
-     - bf48b01
+     - e2f8896
      - ECO GDS; structure, equiv, antenna and frozen checks pass
      - -
      - -
