@@ -789,5 +789,26 @@ Sign-off's checks that need neither timing nor the decks, on
 
 The frozen check's figures are cells_added 0, cells_removed 0, cells_moved 0,
 cells_resized 0 and nets_rerouted 168. The goals of those four figures hold.
-Timing, routing, power, IR, DRC and LVS of the ECO database, the ECO's own
-record and its release run have not run yet.
+
+Timing on the ECO database, in a run of its own (``--only
+parasitics,slack,clocks,electrical``)::
+
+  PASS  parasitics   3 of 3 items passed, 161 s
+  PASS  slack        60 of 60 items passed, 161 s
+  PASS  clocks       39 of 39 items passed, 259 s
+  FAIL  electrical   25 of 28 items passed, 161 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst
+        u_core.gen_bank[6].u_bank.u_memory.u_sram/A_DIN[4] 0.598 ns (at most 0.5952)
+  figures: period_ns=11.111 setup_slack_ns=0.87586 hold_slack_ns=0.036587
+
+The worst setup and hold are release 1.0's own paths, so no path through the
+new logic is the worst at either corner. The slew miss is new: the same check
+on the rebuilt base passes 28 of 28. The net ``u_core.gen_bank[6].u_bank.
+u_memory.din[4]`` was not routed again, so the added load must come from a
+routed ECO net beside it, near bank 6's cluster 2. It is 0.5% over the SRAM
+input's limit and stands open, to be mended in metal (a wider spacing for the
+ECO's nets beside SRAM inputs, or another path for the neighbour), since the
+goals allow no resized cell.
+
+Routing, power, IR, DRC and LVS of the ECO database, the worst paths through
+the new logic, the ECO's own record and its release run have not run yet.
