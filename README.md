@@ -189,13 +189,14 @@ Done so far (runs/eco_1_1.rst):
   frozen checks pass (cells added, removed, moved and resized all 0). Nine
   masks change, Metal1 to Metal5 with Via1 to Via4, the upper ones only where
   rerouted base nets lose their old segments (runs/eco_1_1.rst).
-
-  Setup and hold on the ECO database are release 1.0's (+0.876 ns and
-  +0.037 ns); one SRAM input of bank 6 (`A_DIN[4]`) is 0.598 ns against its
-  0.5952 ns slew limit since the ECO, an open miss.
+- Timing on the ECO database: setup and hold are release 1.0's (+0.876 ns
+  and +0.037 ns), so no path through the new logic is the worst. One SRAM
+  input of bank 6 (`A_DIN[4]`) reads 0.598 ns against its 0.5952 ns slew
+  limit since the ECO, an open miss.
 
 Open: the slew miss above, routing, power, IR, DRC and LVS of the ECO
-database, fewer changed masks, the ECO configuration's own run and its record, its release run, the hand-off views, IR report and gate-level runs on
+database, fewer changed masks, the ECO configuration's own run and its
+record, its release run, the hand-off views, IR report and gate-level runs on
 the ECO database, and gate-level runs of the patched bench. An antenna
 violation on a routed ECO net would stop `make eco`, since its mending by a
 jump to a higher layer is not written yet (the trial needed none). Release
