@@ -1,9 +1,11 @@
 # Hand-off views
 
+VIEWS_DB    ?= $(BUILD_DIR)/6_final.odb
+VIEWS_GDS   ?= $(BUILD_DIR)/6_final.gds
 VIEWS_DIR   ?= $(BUILD_DIR)/views
 VIEWS_WORK  ?= $(BUILD_DIR)/views_work
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-export VIEWS_DIR VIEWS_WORK SIGNOFF_DIR
+export VIEWS_DB VIEWS_GDS VIEWS_DIR VIEWS_WORK SIGNOFF_DIR
 
 VIEWS_LOGS := $(VIEWS_WORK)/logs
 VIEWS_CORNERS := slow typ fast
@@ -15,7 +17,7 @@ VIEWS_MODES := func shift bist
 # Each timing model is written in a session with its own corner alone, after the parasitics.
 views: finish
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 	$(OPENROAD) scripts/views/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/abstract.log; \
 	  exit $${PIPESTATUS[0]}
 	$(OPENROAD) scripts/views/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract.log; \

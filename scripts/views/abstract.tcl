@@ -3,7 +3,9 @@
 source flow/common.tcl
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-read_db $build_dir/6_final.odb
+set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/6_final.odb"}]
+read_db $views_db
+puts "abstract: database $views_db"
 set block [ord::get_db_block]
 
 # Write the abstract

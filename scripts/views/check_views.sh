@@ -9,6 +9,8 @@ export THREADS=${THREADS:-4}
 export VIEWS_DIR=${VIEWS_DIR:-$BUILD_DIR/views}
 export VIEWS_WORK=${VIEWS_WORK:-$BUILD_DIR/views_work}
 export SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff/$DESIGN}
+export VIEWS_DB=${VIEWS_DB:-$BUILD_DIR/6_final.odb}
+export VIEWS_GDS=${VIEWS_GDS:-$BUILD_DIR/6_final.gds}
 openroad="openroad -no_init -no_splash -exit"
 logs=$VIEWS_WORK/check
 mkdir -p "$logs"
@@ -70,11 +72,29 @@ if [ ! -s "$SIGNOFF_DIR/report.json" ]; then
   result FAIL "file/report.json" "sign-off's report is missing in $SIGNOFF_DIR"
 fi
 
-# Compare the GDS with the one sign-off checks
-if cmp -s "$VIEWS_DIR/$DESIGN.gds" "$BUILD_DIR/6_final.gds"; then
-  result PASS gds "same as $BUILD_DIR/6_final.gds"
+# Check that sign-off's figures are those of the database
+# A rebuilt database leaves the older sign-off report in place, and its figures would be compared.
+signed=$(python3 -c '
+import json, sys
+inputs = json.load(open(sys.argv[1])).get("inputs", {})
+print(" ".join(digest for name, digest in inputs.items() if name.endswith(".odb")))
+' "$SIGNOFF_DIR/report.json" 2>/dev/null)
+actual=$(sha256sum "$VIEWS_DB" 2>/dev/null | cut -d' ' -f1)
+if [ -z "$actual" ]; then
+  result FAIL signoff/database "$VIEWS_DB is missing"
+elif [ "$signed" = "$actual" ]; then
+  result PASS signoff/database "the report in $SIGNOFF_DIR was made on $VIEWS_DB (${actual:0:12})"
+elif [ -n "$signed" ]; then
+  result FAIL signoff/database "the report in $SIGNOFF_DIR was made on another database (${signed:0:12}), not on $VIEWS_DB (${actual:0:12})"
 else
-  result FAIL gds "differs from $BUILD_DIR/6_final.gds or one is missing"
+  result FAIL signoff/database "the report in $SIGNOFF_DIR names no database"
+fi
+
+# Compare the GDS with the one sign-off checks
+if cmp -s "$VIEWS_DIR/$DESIGN.gds" "$VIEWS_GDS"; then
+  result PASS gds "same as $VIEWS_GDS"
+else
+  result FAIL gds "differs from $VIEWS_GDS or one is missing"
 fi
 
 # Link the abstract and the physical netlist, and read the models and parasitics

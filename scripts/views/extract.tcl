@@ -4,7 +4,8 @@ source flow/common.tcl
 source scripts/views/corners.tcl
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-read_db $build_dir/6_final.odb
+set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/6_final.odb"}]
+read_db $views_db
 
 # Extract with the kit's rules, as sign-off does
 foreach {layer ohms} $via_resistance {

@@ -11,7 +11,8 @@ file mkdir $views_dir $work_dir/constraints
 # Load the design at this corner alone
 # With the slow and fast corners loaded together, write_timing_model -scene fast wrote the slow
 # delays and the slow corner's nominal conditions, so each corner gets a session of its own.
-read_db $build_dir/6_final.odb
+set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/6_final.odb"}]
+read_db $views_db
 define_corners $corner
 foreach lib $corner_libs($corner) {
   read_liberty -corner $corner $lib

@@ -6,7 +6,8 @@ set mode $::env(VIEWS_MODE)
 file mkdir $views_dir
 
 # Load the design at the slow corner
-read_db $build_dir/6_final.odb
+set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/6_final.odb"}]
+read_db $views_db
 define_corners slow
 foreach lib $corner_libs(slow) {
   read_liberty -corner slow $lib
