@@ -1,7 +1,11 @@
 # Timed gate-level runs on the final netlist
 
-GLS_DIR ?= $(BUILD_DIR)/gls
-GLS_ENV = GLS_DIR=$(GLS_DIR) GLS_ODB=$(BUILD_DIR)/6_final.odb GLS_NETLIST=$(BUILD_DIR)/6_final.v GLS_JOBS=$(THREADS)
+GLS_DIR         ?= $(BUILD_DIR)/gls
+GLS_ODB         ?= $(BUILD_DIR)/6_final.odb
+GLS_NETLIST     ?= $(BUILD_DIR)/6_final.v
+GLS_SOURCE_ROOT ?= .
+GLS_ENV = GLS_DIR=$(GLS_DIR) GLS_ODB=$(GLS_ODB) GLS_NETLIST=$(GLS_NETLIST) GLS_SOURCE_ROOT=$(GLS_SOURCE_ROOT) \
+  GLS_JOBS=$(THREADS)
 
 .PHONY: gls gls-selftest
 

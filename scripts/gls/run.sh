@@ -14,7 +14,8 @@ build_dir=${BUILD_DIR:-build/ezhou_hist}
 out=${GLS_DIR:-$build_dir/gls}
 odb=${GLS_ODB:-$build_dir/6_final.odb}
 netlist=${GLS_NETLIST:-$build_dir/6_final.v}
-spef=${GLS_SPEF:-$out/6_final.spef}
+source_root=${GLS_SOURCE_ROOT:-.}
+spef=${GLS_SPEF:-$out/$(basename "$odb" .odb).spef}
 corners=${GLS_CORNERS:-slow fast}
 runs=${GLS_RUNS:-bist jtag jtag_faults readout}
 fault_banks=${GLS_FAULT_BANKS:-321}
@@ -67,10 +68,13 @@ for tool in openroad verilator iverilog vvp perl timeout stdbuf; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -f "$netlist" ] || fail "netlist $netlist not found"
+for source in tb/ezhou_hist_tb.sv tb/sram_model.sv rtl/ezhou_pkg.sv; do
+  [ -f "$source_root/$source" ] || fail "$source_root/$source not found"
+done
 for run in $runs; do
   plusargs_of "$run" > /dev/null || fail "unknown run $run"
 done
-step "netlist $netlist, corners $corners, runs $runs, output in $out"
+step "netlist $netlist, bench and package from $source_root, corners $corners, runs $runs, output in $out"
 step "Icarus $(iverilog -V 2>&1 | head -n 1 | cut -d' ' -f4), Verilator $(verilator --version | cut -d' ' -f2)"
 
 # Extract the parasitics unless a SPEF is given
@@ -144,13 +148,13 @@ fi
 reference_sources=(
   scripts/gls/record.sv
   scripts/gls/port_samples.sv
-  tb/ezhou_hist_tb.sv
-  rtl/ezhou_pkg.sv
+  "$source_root/tb/ezhou_hist_tb.sv"
+  "$source_root/rtl/ezhou_pkg.sv"
   "$netlist"
   "$cells"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   tests/power/sg13g2_udp_models.v
-  tb/sram_model.sv
+  "$source_root/tb/sram_model.sv"
   tests/power/sg13g2_io_pads.v
 )
 reference=$out/reference/Vgls_record
@@ -169,9 +173,9 @@ fi
 
 # Rename the testbench's SRAM model for the timed wrapper, which takes its module name
 behaviour=$out/sram_behaviour.sv
-perl -pe 's/^module RM_IHPSG13_1P_2048x64_c2_bm_bist\b/module gls_sram_behaviour/' tb/sram_model.sv > "$behaviour.new" ||
+perl -pe 's/^module RM_IHPSG13_1P_2048x64_c2_bm_bist\b/module gls_sram_behaviour/' "$source_root/tb/sram_model.sv" > "$behaviour.new" ||
   fail "SRAM model renaming"
-[ "$(grep -c '^module gls_sram_behaviour\b' "$behaviour.new")" -eq 1 ] || fail "tb/sram_model.sv: no module $sram to rename"
+[ "$(grep -c '^module gls_sram_behaviour\b' "$behaviour.new")" -eq 1 ] || fail "$source_root/tb/sram_model.sv: no module $sram to rename"
 if cmp -s "$behaviour.new" "$behaviour"; then
   rm "$behaviour.new"
 else
