@@ -58,8 +58,68 @@ below it), with 84,944 timing checks. Icarus honoured the unconditional IOPATH d
 the tri-state pads' enable paths) and the INTERCONNECT delays (all but the
 40 from an input port to its pad). It ignored every COND path (27,368) and
 every timing check (5,107 TIMINGCHECK blocks), so a setup or hold violation
-shows only where a flip-flop takes a wrong value. The rest of this record was
-made on an earlier run's database.
+shows only where a flip-flop takes a wrong value. The sections from How a run
+works on were made on an earlier run's database.
+
+On the rebuilt base
+-------------------
+
+``make gls THREADS=4`` ran on the finished rebuild of release 1.0
+(``build/ezhou_hist/6_final.odb`` and ``6_final.v`` of the build of commit
+``bc3479f``, SHA-256 ``84eb413f133d...`` and ``9b0ff29f3649...``) with the
+scripts of commit ``221cda7``, and ``GLS_DIR`` outside the base's build
+folder. Every base stage's stamp was up to date, so make ran no stage. All
+eight runs passed in 1,868 s (31 minutes) at four processes::
+
+  gls: PASS, 8 timed runs match their references
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Samples, all matching
+     - Annotation (s)
+     - Replay (s)
+   * - ``bist``
+     - slow / fast
+     - 88,545
+     - 212 / 253
+     - 797 / 878
+   * - ``jtag``
+     - slow / fast
+     - 72,385
+     - 211 / 294
+     - 765 / 930
+   * - ``jtag``, stuck cells in banks 0, 5, 8 and 9
+     - slow / fast
+     - 72,385
+     - 217 / 285
+     - 788 / 861
+   * - ``readout``, up to the short sweep with 50% stalls
+     - slow / fast
+     - 13,035
+     - 215 / 302
+     - 303 / 400
+
+The references ended as on the release build (``BIST passed, automatic clear
+done`` at 610.263 us, failing banks 0x321 at 595.969 us in the fault run, and
+the readout's short sweep at 187.744 us with the four lanes of every bank told
+apart). The SDF held the release build's counts: 80,492 unconditional IOPATH
+entries, 27,368 under COND and 84,944 timing checks, with 53,449 (slow) and
+54,524 (fast) INTERCONNECT entries over 0.5 ps. The SRAM read delay was
+9.0375 ns at the slow corner and 3.3028 ns at the fast one. Icarus ignored the
+same parts as before (every COND path, the 5,107 TIMINGCHECK blocks, the
+40 input-port wires and the 2 tri-state enable paths), and found every
+instance. Annotation took 211 to 302 s here against about 600 s in the
+release build, on the same number of entries.
+
+The self-test was not run again on this netlist.
+
+``scripts/gls/run.sh`` now takes the testbench, the SRAM model and the package
+from ``GLS_SOURCE_ROOT`` (by default the checkout), and names the SPEF after
+the database, so that the release 1.1 target can run the patched bench on the
+ECO netlist.
 
 How a run works
 ---------------

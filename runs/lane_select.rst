@@ -157,11 +157,59 @@ boxes within 4 um of theirs, again with 16 crossing wires a bank. The routing st
 repeaters on the crossing wires of banks 0 (2), 4 (23), 6 (12) and 9 (2), and
 the bank selection had grown to 343 cells.
 
-Not yet run
+On the finished base
+--------------------
+
+``make lane-report`` ran on the finished rebuild of release 1.0
+(``build/ezhou_hist/6_final.odb`` of the build of commit ``bc3479f``,
+SHA-256 ``84eb413f133d...``) with the script of commit ``ab80ccb``, in 6 s,
+with ``LANE_REPORT`` outside the base's build folder::
+
+  lane_report: lane selection cells by type: sg13g2_a22oi_1 160, sg13g2_nand2b_1 320, sg13g2_a21oi_1 320
+  lane_report: 348 shared cells of the bank selection at (1516, 1032) to (3215, 2385)
+  lane_report: 160 wires cross from 10 banks to the readout
+
+Every bank still has its own lane selection of 80 cells and exactly 16
+crossing wires, 160 in all. The selection and capture boxes lie within 4 um
+of those on the clock tree database (only bank 0's selection box grew, by
+4 um), each selection's distance to the slot register within 2 um, and bank
+8 keeps its 3.8 um gap. The routing stages' repair added repeaters on the
+crossing wires and cells to the bank selection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Repeaters, clock tree database
+     - Repeaters, finished base
+     - Centres (um), finished base
+   * - 0
+     - 0
+     - 6
+     - 156.6
+   * - 4
+     - 15
+     - 23
+     - 216.6
+   * - 5
+     - 31
+     - 31
+     - 155.8
+   * - 6
+     - 1
+     - 14
+     - 58.0
+   * - 9
+     - 0
+     - 3
+     - 214.3
+
+Banks 1, 2, 3, 7 and 8 are as on the clock tree database (1, 0, 0, 0 and 0
+repeaters). The bank selection has 348 shared cells, against 320 on the
+clock tree database and 343 on the routed one.
+
+Not checked
 -----------
 
-- ``make lane-report`` on the finished database, which adds the routing
-  stages' repair buffers. Its report is to be quoted here when the final
-  database exists.
 - The routed length and layers of the crossing wires, which this report does
   not read.

@@ -43,7 +43,68 @@ same way):
 
 The check notes that the three timing models carry no arc for 19 signal ports
 (``ro_data``, ``ro_valid``, ``ro_ready`` and ``test_mode``), as below. The
-rest of this record was made on the previous run's database.
+sections from Views on were made on the previous run's database.
+
+On the rebuilt base
+-------------------
+
+The views were written and read back on the finished rebuild of release 1.0,
+``build/ezhou_hist/6_final.odb`` of the build of commit ``bc3479f`` (SHA-256
+``84eb413f133d...``), with the view scripts of commit ``ab80ccb``. Every
+base stage's stamp was up to date, so make ran no stage. ``VIEWS_DIR`` and
+``VIEWS_WORK`` pointed at a folder outside ``build/ezhou_hist``, which stayed
+as built. Release 1.0's sign-off report of the rebuild does not exist yet, so
+``SIGNOFF_DIR`` pointed at a run of sign-off's ``parasitics`` and ``slack``
+checks alone on the same database (both passed, 111 s at 3 cores)::
+
+  signoff run signoff/ezhou_hist.toml --only parasitics,slack -j 3 --out build/signoff/<run>
+  make views check-views check-views-selftest THREADS=4 VIEWS_DIR=<out>/views \
+    VIEWS_WORK=<out>/views_work SIGNOFF_DIR=build/signoff/<run>
+
+The three targets took 257 s together. ``make check-views`` printed 69 PASS
+lines and no FAIL, and ``make check-views-selftest`` failed on every damaged
+view as it must (15 FAIL lines). The slacks are release 1.0's to the
+picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, views and sign-off (ns)
+     - Hold, views and sign-off (ns)
+   * - func and bist, slow
+     - 0.876
+     - 0.198
+   * - func and bist, fast
+     - 4.232
+     - 0.058
+   * - shift, slow
+     - 2.565
+     - 0.070
+   * - shift, fast
+     - 3.120
+     - 0.037
+
+The SPEF totals equal sign-off's (384.99, 343.74 and 302.49 pF at the slow,
+typical and fast corners), the netlist links with 31,991 instances and the
+physical netlist with 439,255. The readout items passed at every corner, with
+the data after ``ro_clk`` by 1.698 to 3.109 ns (slow), 0.846 to 1.898 ns
+(typical) and 0.430 to 1.212 ns (fast). Only ``test_mode`` is left without an
+arc in the models.
+
+The 69th item is new. ``signoff/database`` compares the SHA-256 of the
+database in sign-off's report with that of ``VIEWS_DB``, since a rebuilt
+database leaves an older report in place. Pointed at a sign-off report of the
+ECO database, the same views fail it, and fail the capacitance items as well,
+since the ECO adds 4.6 pF (1.2%)::
+
+  FAIL signoff/database: the report in build/signoff/eco_timing was made on another database (6320e6d8a475), not on build/ezhou_hist/6_final.odb (84eb413f133d)
+  FAIL spef/slow_1p08V_125C/capacitance: 384.99 pF against sign-off's 389.58 pF (within 1%)
+  check_views: 65 passed, 4 failed
+
+The view scripts now read ``VIEWS_DB`` and ``VIEWS_GDS`` (by default
+``$(BUILD_DIR)/6_final.odb`` and ``6_final.gds``), which the release 1.1
+targets point at the ECO database.
 
 Views
 -----
