@@ -40,6 +40,16 @@ save_stage 7_1_eco_netlist
 set stream [open $build_dir/7_1_eco_nets.txt w]
 puts $stream [join $eco_touched "\n"]
 close $stream
+# Base nets that only gain pins keep their wiring, and the router adds a branch to it
+# Each line names the net and its new pins as instance and pin pairs.
+set stream [open $build_dir/7_1_eco_branches.txt w]
+foreach name $eco_touched {
+  if {[dict exists $eco_gained $name] && [lsearch -exact $eco_lost $name] < 0
+      && [[$block findNet $name] getWire] ne "NULL"} {
+    puts $stream [list $name {*}[dict get $eco_gained $name]]
+  }
+}
+close $stream
 set stream [open $report_dir/7_1_eco_spares.txt w]
 foreach name $eco_used {
   set inst [$block findInst $name]

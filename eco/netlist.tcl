@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set eco_touched {}
 set eco_used {}
+set eco_created {}
+set eco_gained [dict create]
+set eco_lost {}
 
 # Find a net of the base netlist
 proc eco_net {name} {
@@ -77,11 +80,15 @@ proc eco_connect {inst pin net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
+    lappend ::eco_lost [$old getName]
   }
   eco_touch $old
   $iterm disconnect
   $iterm connect $net
   eco_touch $net
+  if {[lsearch -exact $::eco_created [$net getName]] < 0} {
+    dict lappend ::eco_gained [$net getName] [list [$inst getName] $pin]
+  }
 }
 
 # Make a new net
@@ -92,6 +99,7 @@ proc eco_new_net {name} {
   }
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
+  lappend ::eco_created $name
   eco_touch $net
   return $net
 }

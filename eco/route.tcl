@@ -46,37 +46,202 @@ proc eco_release_net {net wire} {
 
 # Markers that a router report gives on the routed nets
 # Each marker names its sources as net:NAME or inst:NAME. A marker between held wires alone was
-# there before the change and is left to sign-off's own routing check. The result is the count
-# of markers on routed nets and the held nets that they name.
-proc eco_report_nets {report names} {
+# there before the change and is left to sign-off's own routing check. A branch and the held
+# wiring of its own base net become one net once the branch is copied back, so an overlap of
+# their metal, or of one whole cut on another, is left out. Any other marker between them, such
+# as a cut overlapping part of another, is real on the merged net, so that base net is routed
+# whole in the next round. The result is the count of markers on routed nets, the held nets that
+# they name and the base nets to route whole.
+proc eco_report_nets {report names {parents {}}} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
   set nets {}
+  set whole {}
   set markers 0
+  set type ""
+  set sources ""
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
       continue
     }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\) on Layer (\S+)} $line -> \
+            x1 y1 x2 y2 layer_name]} {
+      continue
+    }
+
     # Names keep their backslashes, so the line is split by pattern and not read as a list.
-    set routed 0
+    set routed {}
     set others {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       if {[lsearch -exact $names $name] >= 0} {
-        set routed 1
+        lappend routed $name
       } else {
         lappend others $name
       }
     }
-    if {$routed} {
-      incr markers
-      foreach name $others {
-        if {[lsearch -exact $nets $name] < 0} {
-          lappend nets $name
+    if {[llength $routed] == 0} {
+      continue
+    }
+
+    # A marker between a branch and its own base net alone
+    if {[llength $routed] == 1 && [llength $others] == 1 && [dict exists $parents [lindex $routed 0]]
+        && [dict get $parents [lindex $routed 0]] eq [lindex $others 0]} {
+      set layer [$tech findLayer $layer_name]
+      set harmless 0
+      if {$type eq "Short" && [$layer getType] eq "ROUTING"} {
+        set harmless 1
+      } elseif {$type eq "Cut Short" && [$layer getType] eq "CUT"} {
+        set cut [expr {[$layer getWidth] / double($dbu)}]
+        if {abs($x2 - $x1 - $cut) < 0.002 && abs($y2 - $y1 - $cut) < 0.002} {
+          set harmless 1
         }
+      }
+      if {!$harmless} {
+        incr markers
+        if {[lsearch -exact $whole [lindex $others 0]] < 0} {
+          lappend whole [lindex $others 0]
+        }
+      }
+      continue
+    }
+
+    incr markers
+    foreach name $others {
+      if {[lsearch -exact $nets $name] < 0} {
+        lappend nets $name
       }
     }
   }
   close $stream
-  return [list $markers $nets]
+  return [list $markers $nets $whole]
+}
+
+# Base nets that only gain pins, from the netlist stage's list
+# Each entry is the net's name followed by its new pins, each a list of instance and pin.
+proc eco_read_branches {path} {
+  set stream [open $path]
+  set entries {}
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend entries $line
+    }
+  }
+  close $stream
+  return $entries
+}
+
+# Split each such net into its held base wiring and a branch to route
+# The branch is a net of its own in the scratch copy: the new pins and one base pin near them,
+# the anchor. The base wiring stays on the anchor's pin shape, so the branch joins it there once
+# it is copied back. A branch whose via meets the base via on its anchor is tried again from the
+# next nearest base pin, and after three anchors its base net is routed whole. The map of branch
+# to base net and anchor is written to a file.
+set eco_branch_tries 3
+proc eco_split_branches {entries path {failed {}}} {
+  set block [ord::get_db_block]
+  set stream [open $path w]
+  set index 0
+  foreach entry $entries {
+    set tries [llength [lsearch -all -exact $failed [lindex $entry 0]]]
+    if {$tries >= $::eco_branch_tries} {
+      continue
+    }
+    set parent [$block findNet [lindex $entry 0]]
+    if {$parent eq "NULL"} {
+      utl::error FLW 238 "no base net [lindex $entry 0] to branch from"
+    }
+    set new {}
+    foreach pair [lrange $entry 1 end] {
+      lassign $pair inst pin
+      set iterm [[$block findInst $inst] findITerm $pin]
+      if {[$iterm getNet] ne $parent} {
+        utl::error FLW 239 "$inst/$pin is not on [$parent getName]"
+      }
+      lappend new $iterm
+    }
+
+    # Base pins by distance to the nearest new pin
+    set candidates {}
+    foreach iterm [$parent getITerms] {
+      if {[lsearch -exact $new $iterm] >= 0} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set distance -1
+      foreach target $new {
+        set other [$target getBBox]
+        set d [expr {abs(([$box xMin] + [$box xMax] - [$other xMin] - [$other xMax]) / 2)
+                     + abs(([$box yMin] + [$box yMax] - [$other yMin] - [$other yMax]) / 2)}]
+        if {$distance < 0 || $d < $distance} {
+          set distance $d
+        }
+      }
+      lappend candidates [list $distance [[$iterm getInst] getName] [[$iterm getMTerm] getName] $iterm]
+    }
+    set candidates [lsort -integer -index 0 [lsort -index 1 $candidates]]
+    if {$tries >= [llength $candidates]} {
+      continue
+    }
+    lassign [lindex $candidates $tries] best anchor_inst anchor_pin anchor
+
+    set name eco_branch_$index
+    incr index
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType [$parent getSigType]
+    foreach iterm [concat $new [list $anchor]] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts $stream [list $name [$parent getName] [[$anchor getInst] getName] [[$anchor getMTerm] getName] \
+      [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  }
+  close $stream
+}
+
+# Lines of a file, or none if it is missing
+proc eco_read_lines {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set stream [open $path]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  return $lines
+}
+
+# Map of branch to base net, from the split's file
+proc eco_read_split {path} {
+  set parents [dict create]
+  if {[file exists $path]} {
+    set stream [open $path]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      if {[string trim $line] ne ""} {
+        dict set parents [lindex $line 0] [lindex $line 1]
+      }
+    }
+    close $stream
+  }
+  return $parents
+}
+
+# Names to route: each base net that gains pins alone is replaced by its branch
+proc eco_route_names {names parents} {
+  set result {}
+  dict for {branch parent} $parents {
+    set of($parent) $branch
+  }
+  foreach name $names {
+    if {[info exists of($name)]} {
+      lappend result $of($name)
+    } else {
+      lappend result $name
+    }
+  }
+  return $result
 }
 
 set eco_route_iterations 8
@@ -231,10 +396,23 @@ proc eco_empty_outside {region names} {
 
 # Give a net the wiring of its DEF entry
 # The router's DEF holds paths of points, vias and patches. Anything else stops the copy.
-proc eco_encode_wire {net routing} {
+# With append set, the paths are added to the net's own wire, which keeps every shape it had.
+proc eco_encode_wire {net routing {append 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set wire [$net getWire]
+  if {$append} {
+    if {$wire eq "NULL"} {
+      utl::error FLW 241 "[$net getName] has no wire to add a branch to"
+    }
+    if {[string trim $routing] eq ""} {
+      utl::error FLW 242 "the branch of [$net getName] has no routing"
+    }
+    set encoder [odb::new_dbWireEncoder]
+    odb::dbWireEncoder_append $encoder $wire
+    eco_encode_paths $net $encoder $routing
+    return
+  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -247,6 +425,13 @@ proc eco_encode_wire {net routing} {
   set wire [odb::dbWire_create $net]
   set encoder [odb::new_dbWireEncoder]
   odb::dbWireEncoder_begin $encoder $wire
+  eco_encode_paths $net $encoder $routing
+}
+
+# Encode the paths of a DEF entry's routing
+proc eco_encode_paths {net encoder routing} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   set tokens [regexp -all -inline {\S+} $routing]
   set count [llength $tokens]
   set x 0

@@ -10,6 +10,11 @@ set stream [open $::env(ECO_NETS)]
 set names [split [string trim [read $stream]] "\n"]
 close $stream
 
+# Split each base net that only gains pins into its held wiring and a branch to route
+eco_split_branches [eco_read_branches $::env(ECO_BRANCHES)] $::env(ECO_SPLIT) \
+  [eco_read_lines $::env(ECO_FAILED)]
+set names [eco_route_names $names [eco_read_split $::env(ECO_SPLIT)]]
+
 # Lay the global routes with every other wire in place
 set held [eco_hold_all $names]
 global_route -verbose
@@ -21,4 +26,4 @@ foreach {net wire} $held {
 set region [eco_region $names $eco_region_margin]
 eco_write_region $region $::env(ECO_REGION)
 write_db $::env(ECO_TO)
-puts "eco_route: global routes of [llength $names] nets in [dict size [lindex $region 1]] bins of $eco_bin_size um"
+puts "eco_route: global routes of [llength $names] nets and branches in [dict size [lindex $region 1]] bins of $eco_bin_size um"

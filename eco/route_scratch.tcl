@@ -9,6 +9,8 @@ source eco/route_layers.tcl
 set stream [open $::env(ECO_NETS)]
 set names [split [string trim [read $stream]] "\n"]
 close $stream
+set parents [eco_read_split $::env(ECO_SPLIT)]
+set names [eco_route_names $names $parents]
 set region [eco_read_region $::env(ECO_REGION)]
 
 # Keep the region alone, find pin access, then hold the wires there
@@ -17,7 +19,7 @@ set region [eco_read_region $::env(ECO_REGION)]
 eco_empty_outside $region $names
 pin_access
 set held [eco_hold_all $names 1]
-puts "eco_route: [llength $names] nets to route, [expr {[llength $held] / 2}] wires held"
+puts "eco_route: [llength $names] nets and branches to route, [expr {[llength $held] / 2}] wires held"
 
 # Route along the stored global routes
 # A marker that a held wire causes stays through every later iteration, so the round stops
@@ -33,11 +35,14 @@ if {![file exists $::env(ECO_REPORT)]} {
 write_def $::env(ECO_DEF)
 
 # List the markers on routed nets and the held nets that they name
-lassign [eco_report_nets $::env(ECO_REPORT) $names] markers nets
+lassign [eco_report_nets $::env(ECO_REPORT) $names $parents] markers nets whole
 set stream [open $::env(ECO_REPORT).nets w]
 puts $stream "markers $markers"
 foreach name $nets {
   puts $stream $name
+}
+foreach name $whole {
+  puts $stream "whole $name"
 }
 close $stream
 puts "eco_route: $markers markers on routed nets"

@@ -10,9 +10,12 @@ set names [split [string trim [read $stream]] "\n"]
 close $stream
 
 # Copy each routed net's wiring from the scratch copy's DEF
-set routing [eco_read_routing $::env(ECO_DEF) $names]
-foreach name $names {
-  eco_encode_wire [$block findNet $name] [dict get $routing $name]
+# A branch is added to its base net's own wire.
+set parents [eco_read_split $::env(ECO_SPLIT)]
+set routed [eco_route_names $names $parents]
+set routing [eco_read_routing $::env(ECO_DEF) $routed]
+foreach name $names route $routed {
+  eco_encode_wire [$block findNet $name] [dict get $routing $route] [expr {$route ne $name}]
 }
 write_db $::env(ECO_TO)
-puts "eco_route: wiring of [llength $names] nets copied into $::env(ECO_TO)"
+puts "eco_route: wiring of [llength $names] nets copied into $::env(ECO_TO), [dict size $parents] of them as branches"

@@ -60,7 +60,8 @@ eco-synth: eco-src synth
 
 # The change on the spare cells
 eco-netlist: check-base
-	@$(ECO_STAMP) 7_1_eco_netlist $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt -- \
+	@$(ECO_STAMP) 7_1_eco_netlist $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt \
+	  $(ECO_BUILD)/7_1_eco_branches.txt -- \
 	  eco/eco.tcl eco/netlist.tcl $(ECO_SETUP) $(BUILD_DIR)/6_final.odb -- \
 	  env ECO_BASE=$(BUILD_DIR)/6_final.odb $(OPENROAD) eco/eco.tcl
 
@@ -69,7 +70,7 @@ eco-route: eco-netlist
 	@$(ECO_STAMP) 7_2_eco_route $(ECO_BUILD)/7_2_eco_route.odb -- \
 	  eco/route.sh eco/route.tcl eco/route_layers.tcl eco/route_guides.tcl eco/route_scratch.tcl \
 	  eco/route_splice.tcl $(ECO_SETUP) \
-	  $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt -- \
+	  $(ECO_BUILD)/7_1_eco_netlist.odb $(ECO_BUILD)/7_1_eco_nets.txt $(ECO_BUILD)/7_1_eco_branches.txt -- \
 	  eco/route.sh
 
 # Antenna check, GDS and fill on the changed layers
