@@ -95,3 +95,18 @@ eco-own-checks: eco
 eco-signoff: eco eco-synth
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) eco-own-checks || status=1; exit $$status
+
+# Worst setup and hold through the new cells, at the setup and hold corners
+# The parasitics are those of the ECO's sign-off run, which must have reached its parasitics step.
+ECO_SIGNOFF_DIR ?= build/signoff/ezhou_hist-eco
+.PHONY: eco-paths
+eco-paths: eco
+	@for corner in slow fast; do \
+	  spef=$(ECO_SIGNOFF_DIR)/parasitics/$$(if [ $$corner = slow ]; then echo slow_1p08V_125C; else echo fast_1p32V_m40C; fi).spef; \
+	  test -f $$spef || { echo "eco-paths: no parasitics $$spef; sign-off's parasitics step must run first"; exit 1; }; \
+	  BUILD_DIR=$(ECO_BUILD) ECO_CORNER=$$corner ECO_DB=$(ECO_BUILD)/7_eco.odb ECO_SPEF=$$spef \
+	    ECO_SPARES=$(ECO_BUILD)/reports/7_1_eco_spares.txt \
+	    $(OPENROAD) eco/paths.tcl > $(ECO_BUILD)/reports/7_eco_paths_$$corner.txt 2>&1 \
+	    || { tail -n 5 $(ECO_BUILD)/reports/7_eco_paths_$$corner.txt; exit 1; }; \
+	  grep '^eco_paths:' $(ECO_BUILD)/reports/7_eco_paths_$$corner.txt; \
+	done
