@@ -4,6 +4,12 @@ IR_DB       ?= $(BUILD_DIR)/6_final.odb
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 IR_POWER    ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_DIR      ?= $(BUILD_DIR)/ir
+IR_STAMPS   ?= $(BUILD_DIR)
+IR_IMAGE    ?= runs/ir_map.png
+IR_RST      ?= runs/ir_report.rst
+IR_TARGET   ?= ir-report
+IR_SOURCE   ?= the final database
+IR_TITLE    ?= Static IR drop at the stated load
 IR_PYTHON   ?= python3
 IR_RAILS    := VDD VSS
 
@@ -12,7 +18,7 @@ IR_SCALE   := 1.25
 IR_VOLTAGE := 1.2
 IR_LIMIT   := 2.0
 IR_REPORT  := $(IR_PYTHON) scripts/ir_report.py --dir $(IR_DIR) --rails $(IR_RAILS) \
-  --voltage $(IR_VOLTAGE) --scale $(IR_SCALE)
+  --voltage $(IR_VOLTAGE) --scale $(IR_SCALE) --target $(IR_TARGET) --source '$(IR_SOURCE)' --title '$(IR_TITLE)'
 
 .PHONY: ir-solutions ir-report ir-report-selftest
 
@@ -21,7 +27,7 @@ ir-solutions: finish
 	@mkdir -p $(IR_DIR)
 	@test -f $(IR_POWER) || { echo "ir-solutions: no power table $(IR_POWER); sign-off's power step must run first"; exit 1; }
 	@for rail in $(IR_RAILS); do \
-	  $(STAMP) ir_$$rail $(IR_DIR)/$$rail.report.txt $(IR_DIR)/$$rail.voltage.csv $(IR_DIR)/$$rail.current.csv -- \
+	  BUILD_DIR=$(IR_STAMPS) $(STAMP) ir_$$rail $(IR_DIR)/$$rail.report.txt $(IR_DIR)/$$rail.voltage.csv $(IR_DIR)/$$rail.current.csv -- \
 	    scripts/ir_report.tcl $(BLOCK_DIR)/setup.tcl $(IR_DB) $(IR_POWER) -- \
 	    env IR_NET=$$rail IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_DIR=$(IR_DIR) IR_SCALE=$(IR_SCALE) \
 	      IR_VOLTAGE=$(IR_VOLTAGE) $(OPENROAD) scripts/ir_report.tcl || exit 1; \
@@ -29,7 +35,7 @@ ir-solutions: finish
 
 # Worst drop, supply pad shares and current densities, with the drop map
 ir-report: ir-solutions
-	$(IR_REPORT) --limit-pct $(IR_LIMIT) --image runs/ir_map.png --rst runs/ir_report.rst
+	$(IR_REPORT) --limit-pct $(IR_LIMIT) --image $(IR_IMAGE) --rst $(IR_RST)
 
 # The report must fail at a limit of 0.1% and without the VSS voltage file
 ir-report-selftest: ir-solutions
