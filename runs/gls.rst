@@ -121,6 +121,67 @@ from ``GLS_SOURCE_ROOT`` (by default the checkout), and names the SPEF after
 the database, so that the release 1.1 target can run the patched bench on the
 ECO netlist.
 
+On the ECO database
+-------------------
+
+``make eco-gls`` runs the same script on release 1.1's netlist, with the SDF
+from the parasitics of the ECO database and the reference built from the
+patched bench and package in ``build/eco/src``, whose runs check the new ID
+and IDCODE (0x2E201001). It ran on ``build/eco/7_eco.odb`` and ``7_eco.v`` of
+``make eco`` at commit ``d30f1a0`` (SHA-256 ``74d554dcdffc...`` and
+``a65efb0213a0...``) with the target of commit ``54e5844``, at three
+processes because the IR analysis held the fourth. All eight runs passed in
+1,973 s::
+
+  make -o eco -o eco-src THREADS=3 eco-gls
+  gls: PASS, 8 timed runs match their references
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Samples, all matching
+     - Annotation (s)
+     - Replay (s)
+   * - ``bist``
+     - slow / fast
+     - 88,545
+     - 224 / 271
+     - 747 / 782
+   * - ``jtag``
+     - slow / fast
+     - 72,385
+     - 219 / 302
+     - 719 / 845
+   * - ``jtag``, stuck cells in banks 0, 5, 8 and 9
+     - slow / fast
+     - 72,385
+     - 222 / 240
+     - 826 / 671
+   * - ``readout``, up to the short sweep with 50% stalls
+     - slow / fast
+     - 13,035
+     - 337 / 208
+     - 443 / 278
+
+The sample counts and the references' lines are those of the base. The SDF
+holds the base's cell and IOPATH counts, since the ECO connects spare cells
+that the base already holds, with 53,440 (slow) and 54,518 (fast)
+INTERCONNECT entries over 0.5 ps. The extraction left 741 drivers without
+parasitics against the base's 802, all open outputs or port nets, as the
+connected spare cells now drive loads. Icarus ignored the same parts as on
+the base.
+
+``make eco-gls-selftest`` passed on the same netlist in 620 s at one process.
+The slow replay of ``bist`` recorded at a 4 ns core clock differed where it
+must::
+
+  gls: selftest.slow: afull         2978 samples, 2 edges in the reference, 1 in the replay, largest shift 0 samples, 1 differ
+  gls: selftest.slow: miso           480 samples in the reference,     480 in the replay, 3 differ
+  gls: selftest.slow:   #196 at 21.138 us: expected 0, got 1
+  gls: selftest PASS, the slow corner fails at a 4.0 ns core clock
+
 How a run works
 ---------------
 

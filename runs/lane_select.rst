@@ -208,6 +208,17 @@ Banks 1, 2, 3, 7 and 8 are as on the clock tree database (1, 0, 0, 0 and 0
 repeaters). The bank selection has 348 shared cells, against 320 on the
 clock tree database and 343 on the routed one.
 
+On the ECO database
+-------------------
+
+``make eco-lane-report`` runs the same script on release 1.1's database and
+writes ``build/eco/reports/lane_select.txt``. On ``build/eco/7_eco.odb`` of
+``make eco`` at commit ``d30f1a0`` (SHA-256 ``74d554dcdffc...``), with the
+target of commit ``54e5844``, the report equals the finished base's line for
+line apart from the database line and the thread count, so the ECO leaves the
+lane and bank selections, their repeaters and the 160 crossing wires as they
+were.
+
 Not checked
 -----------
 

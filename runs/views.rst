@@ -106,6 +106,55 @@ The view scripts now read ``VIEWS_DB`` and ``VIEWS_GDS`` (by default
 ``$(BUILD_DIR)/6_final.odb`` and ``6_final.gds``), which the release 1.1
 targets point at the ECO database.
 
+On the ECO database
+-------------------
+
+``make eco-views eco-check-views eco-check-views-selftest`` runs the same
+targets on release 1.1's database with ``VIEWS_DB``, ``VIEWS_GDS``,
+``VIEWS_DIR`` and ``VIEWS_WORK`` pointed at ``build/eco`` and ``SIGNOFF_DIR``
+at the ECO sign-off folder (``ECO_SIGNOFF_DIR``, by default
+``build/signoff/ezhou_hist-eco``). They ran on ``build/eco/7_eco.odb`` of
+``make eco`` at commit ``d30f1a0`` (SHA-256 ``74d554dcdffc...``, GDS
+``6577e8c99db3...``) with the hand-off targets of commit ``54e5844``. The ECO
+sign-off run had not reached timing, so ``ECO_SIGNOFF_DIR`` pointed at a run of
+the ECO configuration's ``parasitics``, ``slack`` and ``power`` checks alone on
+the same database (all passed, 212 s at 3 cores)::
+
+  signoff run signoff/ezhou_hist_eco.toml --only parasitics,slack,power -j 3 --out build/signoff/<run>
+  make -o eco eco-views eco-check-views eco-check-views-selftest ECO_SIGNOFF_DIR=build/signoff/<run>
+
+``-o eco`` kept make from checking the ECO's stages, which were being built
+again at the time. ``make eco-check-views`` printed 69 PASS lines and no FAIL,
+and the self-test failed on every damaged view (15 FAIL lines). Every worst
+slack equals the base's in the table above, to the picosecond. The ECO's
+wiring adds 4.82 pF at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SPEF total, base (pF)
+     - SPEF total, ECO, views and sign-off (pF)
+   * - slow
+     - 384.99
+     - 389.81
+   * - typical
+     - 343.74
+     - 348.05
+   * - fast
+     - 302.49
+     - 306.28
+
+The netlists link as the base's do (31,991 and 439,255 instances, 65 ports on
+79 bond pads), with 741 unloaded outputs against the base's 802 since the
+spare cells that the ECO connects now drive loads. The readout arcs agree at
+every corner, with the data after ``ro_clk`` by 1.697 to 3.109 ns at the slow
+corner, the shortest 1 ps below the base's.
+
+The views were first written while ``make eco`` was writing a newer database,
+and read a mix of the two. That run was discarded and repeated on the finished
+database above.
+
 Views
 -----
 
