@@ -812,3 +812,79 @@ goals allow no resized cell.
 
 Routing, power, IR, DRC and LVS of the ECO database, the worst paths through
 the new logic, the ECO's own record and its release run have not run yet.
+
+
+Hand-off on the ECO database
+----------------------------
+
+Release 1.1's hand-off runs release 1.0's own targets on the ECO database
+(``mk/eco_handoff.mk``). Each ``eco-`` target runs the base target in a second
+make with the database, GDS, netlist, sources and output folders pointed at
+the ECO's, so the scripts and their checks are those of release 1.0. Each
+depends on ``make eco``, and ``eco-gls`` also on ``make eco-src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets
+     - Reads
+     - Writes
+     - Result
+   * - ``eco-views``, ``eco-check-views``, ``eco-check-views-selftest``
+     - ``7_eco.odb``, ``7_eco.gds``, the ECO sign-off report
+     - ``build/eco/views``, ``build/eco/views_work``
+     - 69 of 69 items pass, and the self-test fails every damaged view
+       (Hand-off views, section On the ECO database)
+   * - ``eco-ir-solutions``, ``eco-ir-report``, ``eco-ir-report-selftest``
+     - ``7_eco.odb``, the ECO sign-off run's power table
+     - ``build/eco/ir``, ``runs/ir_report_1_1.rst``, ``runs/ir_map_1_1.png``
+     - pass on both rails, and the self-test fails as it must (Static IR
+       drop of release 1.1 at the stated load)
+   * - ``eco-pad-map``, ``eco-pad-map-selftest``
+     - ``7_eco.odb``, ``doc/pad_map.rst``
+     - ``build/eco/reports/pad_map.rst``
+     - equal to release 1.0's pad map, and the comparison fails on a pad
+       moved by 1 um
+   * - ``eco-lane-report``
+     - ``7_eco.odb``
+     - ``build/eco/reports/lane_select.txt``
+     - the base's report (Lane selection placement, section On the ECO
+       database)
+   * - ``eco-gls``, ``eco-gls-selftest``
+     - ``7_eco.odb``, ``7_eco.v``, the patched bench and package in
+       ``build/eco/src``
+     - ``build/eco/gls``
+     - 8 of 8 timed runs match, and the self-test fails at a 4 ns core
+       clock (Timed gate-level runs, section On the ECO database)
+
+Every figure of these records was made on one database,
+``build/eco/7_eco.odb`` of ``make eco`` at commit ``d30f1a0`` (SHA-256
+``74d554dcdffc8af6...``, netlist ``a65efb0213a0...``, GDS
+``6577e8c99db3...``), with the targets of commit ``54e5844`` at four
+processes at most. ``make`` ran with ``-o eco``, so that it did not check the
+ECO's stages, which were being built again meanwhile. The ECO sign-off run had
+not written its report, so the views check and the IR analysis took their
+figures and power table from a run of the ECO configuration's ``parasitics``,
+``slack`` and ``power`` checks alone on the same database::
+
+  signoff run signoff/ezhou_hist_eco.toml --only parasitics,slack,power -j 3 --out build/signoff/<run>
+  PASS  parasitics   3 of 3 items passed, 188 s
+  PASS  slack        60 of 60 items passed, 188 s
+  PASS  power        5 of 5 items passed, 210 s
+  figures: power_mw=130.74 period_ns=11.111 setup_slack_ns=0.87586 hold_slack_ns=0.03659
+  make -o eco eco-ir-report IR_POWER=build/signoff/<run>/power/instances.tsv
+
+Its power table is byte for byte the one in the ECO sign-off folder's
+``power/instances.tsv``, the default of ``eco-ir-report``, which was not run
+with that default. The pad map of the ECO database differs from release 1.0's
+in its two comment lines alone::
+
+  eco-pad-map: build/eco/reports/pad_map.rst equals release 1.0's doc/pad_map.rst
+  eco-pad-map-selftest: passed, the comparison failed on the moved pad
+
+Note that every ``make eco`` writes a new database, and these results hold for
+the one named above. The targets must run again on a newer one, and
+``eco-check-views`` fails its ``signoff/database`` item when the sign-off
+report is of another database. The hand-off of the base itself has no IR
+report yet, because release 1.0's sign-off report of the rebuild, which holds
+its power table, does not exist.
