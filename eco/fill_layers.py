@@ -10,6 +10,13 @@ NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 8: "Metal1", 19: "Via1", 10: "Meta
          126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
 
 
+# Filler space of the kit's fill rules (MxFil.b), in um
+# The base fill keeps 0.6 um between its own shapes, but the kit's extra deck still finds fill
+# closer than 0.42 um on Metal2 to Metal5 of release 1.0. On a layer whose fill is redone, every
+# fill polygon that takes part in such a pair is taken out.
+FILL_SPACE = {8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42}
+
+
 def layer_name(layer, datatype):
     return f"{NAMES.get(layer, 'layer')} {layer}/{datatype}"
 
@@ -80,6 +87,22 @@ for layer in sorted({layer for layer, datatype in keys if datatype == FILL_DATAT
     eco_index = eco.layer(layer, FILL_DATATYPE)
     if layer in changed:
         lines.append(f"fill redone       {layer_name(layer, FILL_DATATYPE)}")
+        if layer in FILL_SPACE:
+            fill = pya.Region(eco_top.shapes(eco_index))
+            fill.merge()
+            space = int(round(FILL_SPACE[layer] / eco.dbu))
+            pairs = fill.space_check(space)
+            close = fill.interacting(pairs.polygons(1))
+            if not close.is_empty():
+                eco_top.shapes(eco_index).clear()
+                eco_top.shapes(eco_index).insert(fill - close)
+            left = (fill - close).space_check(space).count()
+            lines.append(f"fill space        {layer_name(layer, FILL_DATATYPE)}: {pairs.count()} pairs under "
+                         f"{FILL_SPACE[layer]} um, {close.count()} polygons taken out "
+                         f"({close.area() * eco.dbu * eco.dbu:.1f} um2), {left} pairs left")
+            if left:
+                sys.exit(f"fill_layers: {left} fill pairs under {FILL_SPACE[layer]} um left on "
+                         f"{layer_name(layer, FILL_DATATYPE)}")
         continue
     eco_top.shapes(eco_index).clear()
     ref_index = ref.find_layer(layer, FILL_DATATYPE)

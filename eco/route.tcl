@@ -403,10 +403,10 @@ proc eco_encode_wire {net routing {append 0}} {
   set wire [$net getWire]
   if {$append} {
     if {$wire eq "NULL"} {
-      utl::error FLW 241 "[$net getName] has no wire to add a branch to"
+      utl::error FLW 243 "[$net getName] has no wire to add a branch to"
     }
     if {[string trim $routing] eq ""} {
-      utl::error FLW 242 "the branch of [$net getName] has no routing"
+      utl::error FLW 244 "the branch of [$net getName] has no routing"
     }
     set encoder [odb::new_dbWireEncoder]
     odb::dbWireEncoder_append $encoder $wire

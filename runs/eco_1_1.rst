@@ -747,71 +747,158 @@ reads.
 ECO on the finished base
 ------------------------
 
+First run
+~~~~~~~~~
+
 Once the rebuild finished, ``make eco`` ran on its ``6_final.odb`` at 8
-threads: the netlist change in 28 s, the route in 552 s and the antenna check,
-GDS, fill and layer comparison in 489 s. The route took the same two rounds as
-the trial, 161 nets and then the same 7 held nets, with 0 markers on the 168
-routed nets. No net breaks the antenna rules (``check_antennas``: 0 net and 0
-pin violations).
+threads, at commit ``4310c5b``: the netlist change in 28 s, the route in 552 s
+and the antenna check, GDS, fill and layer comparison in 489 s. The route took
+the same two rounds as the trial, 161 nets and then the same 7 held nets, with
+0 markers on the 168 routed nets, and no net broke the antenna rules. Each
+base net that gained a load was routed again whole on Metal2 and Metal3, so
+nine masks changed (Metal1 to Metal5, Via1 to Via4), the upper ones by the
+loss of those nets' old segments.
 
-``eco/fill_layers.py`` found every placed cell where the base has it and listed
-the drawn changes by layer::
+Sign-off's structure, equivalence, antenna and frozen checks passed, and so did
+setup, hold and clocks, but the electrical check failed on one new slew miss::
 
-  placed cells      439255, all as in the base
-  drawn changed     Metal1 8/0: 195 shapes, 11.090 um2
-  drawn changed     Metal2 10/0: 1075 shapes, 2025.768 um2
-  drawn changed     Via1 19/0: 198 shapes, 6.778 um2
-  drawn changed     Via2 29/0: 1397 shapes, 50.365 um2
-  drawn changed     Metal3 30/0: 668 shapes, 3878.333 um2
-  drawn changed     Via3 49/0: 57 shapes, 2.058 um2
-  drawn changed     Metal4 50/0: 39 shapes, 100.790 um2
-  drawn changed     Via4 66/0: 28 shapes, 1.011 um2
-  drawn changed     Metal5 67/0: 13 shapes, 232.114 um2
-  fill as released  Activ 1/22
-  fill as released  TopMetal1 126/22
-  fill as released  TopMetal2 134/22
-  masks changed     Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
-
-The new wires lie on Metal2 and Metal3, with Via1 and Metal1 at the pins. The
-changes on Via3, Metal4, Via4 and Metal5 are wires taken away: each base net
-that gains a load, and each held net freed over a spare pin, is routed again
-whole on Metal2 and Metal3, so its old upper segments go. Keeping those nets'
-own wires and routing only the new branch would leave Via3 to Metal5 as
-released. That is not done yet, so nine masks change.
-
-Sign-off's checks that need neither timing nor the decks, on
-``signoff/ezhou_hist_eco.toml``::
-
-  PASS  structure    6 of 6 items passed, 11 s
-  PASS  equiv        6 of 6 items passed, 19 s
-  PASS  antenna      1 of 1 items passed, 38 s
-  PASS  frozen       10 of 10 items passed, 56 s
-
-The frozen check's figures are cells_added 0, cells_removed 0, cells_moved 0,
-cells_resized 0 and nets_rerouted 168. The goals of those four figures hold.
-
-Timing on the ECO database, in a run of its own (``--only
-parasitics,slack,clocks,electrical``)::
-
-  PASS  parasitics   3 of 3 items passed, 161 s
-  PASS  slack        60 of 60 items passed, 161 s
-  PASS  clocks       39 of 39 items passed, 259 s
   FAIL  electrical   25 of 28 items passed, 161 s
         fail slew/func/slow_1p08V_125C: 1 pins over; worst
         u_core.gen_bank[6].u_bank.u_memory.u_sram/A_DIN[4] 0.598 ns (at most 0.5952)
-  figures: period_ns=11.111 setup_slack_ns=0.87586 hold_slack_ns=0.036587
 
-The worst setup and hold are release 1.0's own paths, so no path through the
-new logic is the worst at either corner. The slew miss is new: the same check
-on the rebuilt base passes 28 of 28. The net ``u_core.gen_bank[6].u_bank.
-u_memory.din[4]`` was not routed again, so the added load must come from a
-routed ECO net beside it, near bank 6's cluster 2. It is 0.5% over the SRAM
-input's limit and stands open, to be mended in metal (a wider spacing for the
-ECO's nets beside SRAM inputs, or another path for the neighbour), since the
-goals allow no resized cell.
+The net ``u_core.gen_bank[6].u_bank.u_memory.din[4]`` was not routed again,
+and its load rose from 57.1 fF in the base to 69.7 fF. Its wires run 260 um on
+Metal3 from the write-data register to the SRAM pin. The ECO had routed the
+reset branch ``net10770`` again whole, because spare flop ``spare_2_5`` joined
+it, and the new route ran beside ``din[4]`` on the next Metal3 track for
+167.5 um. A comparison of the two DEF files, net by net, found no other
+routed net within a track of it for more than 5 um.
 
-Routing, power, IR, DRC and LVS of the ECO database, the worst paths through
-the new logic, the ECO's own record and its release run have not run yet.
+Branch routing
+~~~~~~~~~~~~~~
+
+Of the 161 nets that the netlist change touches, 65 are base nets that only
+gain a pin (the limit compares, write enables, select bits, reset branches and
+register-block nets that the new cells read), 62 are new, 28 are tie nets that
+lose a spare input and 6 both lose and gain a pin. A base net that only gains
+a pin now keeps its released wiring, and the router adds a branch to it. In the
+scratch copy the branch is a net of its own, made of the new pin and the base
+net's pin nearest to it (the anchor), while the base net's wiring stays held.
+The branch is copied back onto the base net's wire, to which it connects
+through the anchor's pin shape.
+
+The router sees the base via on the anchor as another net's shape. An overlap
+of metal, or a branch via exactly on the base via, merges into the one net and
+is left out of the marker count. Any other marker between the two (mostly a
+branch via that overlaps part of the base via at a neighbouring access point)
+would be a real cut or spacing error on the merged net, so such a branch is
+tried again from the next nearest base pin, and after three anchors its base
+net is routed whole.
+
+``make eco`` at commit ``d30f1a0``, 8 threads::
+
+  eco_route: round 1 left 62 markers on routed nets, 11 held nets join them, 40 branches take another anchor or their whole base net
+  eco_route: round 2 left 24 markers on routed nets, 3 held nets join them, 20 branches take another anchor or their whole base net
+  eco_route: round 3 left 19 markers on routed nets, 2 held nets join them, 13 branches take another anchor or their whole base net
+  eco_route: wiring of 177 nets copied into build/eco/7_2_eco_route.odb, 52 of them as branches
+  eco_route: round 4 left no marker on the 177 routed nets
+
+Each round's detailed route took 240 to 285 s. 52 of the 65 nets kept their
+wiring (25 on their first anchor, 20 on the second, 7 on the third), and 13
+were routed whole. ``net10770`` kept its wiring with a branch from its second
+anchor, and the load of ``din[4]`` went back to 57.4 fF, so its slew reads
+0.497 ns against 0.494 ns in the base.
+
+The upper layers still change. Eight routed nets had wiring on Metal4 or
+Metal5 in the base: the two nets of the bit-28 rewires (``_04416_``,
+``_05007_``), which lose a pin as well, four nets routed whole after three
+anchors (``_16776_``, ``net10765``, ``net10812``, ``net10904``), bank 7's
+``op_data[0]`` and the held net ``net11099``, freed over a spare pin::
+
+  drawn changed     Metal1 8/0: 200 shapes, 11.385 um2
+  drawn changed     Metal2 10/0: 959 shapes, 1958.766 um2
+  drawn changed     Via1 19/0: 202 shapes, 6.906 um2
+  drawn changed     Via2 29/0: 1240 shapes, 44.697 um2
+  drawn changed     Metal3 30/0: 586 shapes, 3404.939 um2
+  drawn changed     Via3 49/0: 25 shapes, 0.902 um2
+  drawn changed     Metal4 50/0: 12 shapes, 69.352 um2
+  drawn changed     Via4 66/0: 5 shapes, 0.180 um2
+  drawn changed     Metal5 67/0: 2 shapes, 40.916 um2
+  masks changed     Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+
+Against the first run, Via3 to Metal5 lose 25 shapes in place of 57, 12 in
+place of 39, 5 in place of 28 and 2 in place of 13. Those four masks would stay
+as released only if the eight nets kept their upper segments, which would
+need a trimmed base wire for a net that loses a pin and branches that reach a
+wire rather than a pin. That is not done, so nine masks change.
+
+Fill spacing
+~~~~~~~~~~~~
+
+The kit's extra rules on release 1.0's GDS (runs/rebuild_1_0.rst, section
+Extra DRC rules) found fill shapes closer than the filler space of 0.42 um
+(rules M2Fil.b to M5Fil.b) in 117 places in the core. The base fill asks for
+0.6 um between fill shapes, yet its shifted passes of small squares leave a
+few closer, for example two 1 um squares of Metal2 fill 0.215 um apart at
+(819.8, 1633.7) um. The cause inside the fill step was not traced. The ECO redoes the fill of Metal1 to
+Metal5, which would repeat the markers, so ``eco/fill_layers.py`` now takes
+out every fill polygon of a redone layer that takes part in a pair under
+0.42 um, and stops if any pair is left::
+
+  fill space        Metal1 8/22: 0 pairs under 0.42 um, 0 polygons taken out (0.0 um2), 0 pairs left
+  fill space        Metal2 10/22: 59 pairs under 0.42 um, 96 polygons taken out (243.0 um2), 0 pairs left
+  fill space        Metal3 30/22: 53 pairs under 0.42 um, 84 polygons taken out (276.0 um2), 0 pairs left
+  fill space        Metal4 50/22: 5 pairs under 0.42 um, 10 polygons taken out (70.0 um2), 0 pairs left
+  fill space        Metal5 67/22: 2 pairs under 0.42 um, 4 polygons taken out (10.0 um2), 0 pairs left
+
+The base fill script stays as it is, since it is part of the frozen base. The
+kit's extra rules have not run on the ECO's GDS, so the fix is shown by the
+script's own space check alone.
+
+Worst paths through the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-paths`` times the func mode at the slow and at the fast corner
+with sign-off's extracted parasitics of the ECO database, and reports the
+worst paths through the output of any used spare cell, into the sticky bit and
+from the ten flag registers to it. Its design-wide worst setup at the slow
+corner and hold at the fast corner equal sign-off's (+0.876 ns and
++0.058 ns), so the session agrees with sign-off's timing::
+
+  eco_paths: 62 output pins of the used spare cells, slow corner, func mode
+  eco_paths: setup slack 3.016 ns from u_core.gen_bank[2].u_bank.forward_reg/Q to spare_44_5/D
+  eco_paths: hold slack 0.598 ns from u_core.gen_bank[3].u_bank.op_zero_reg/Q to spare_46_5/D
+  eco_paths: flag hop setup slack 6.968 ns from spare_48_5/Q
+  eco_paths: 62 output pins of the used spare cells, fast corner, func mode
+  eco_paths: setup slack 7.833 ns from u_core.gen_bank[2].u_bank.forward_reg/Q to spare_44_5/D
+  eco_paths: hold slack 0.170 ns from u_core.gen_bank[3].u_bank.op_data[0]_reg/Q to spare_46_5/D
+  eco_paths: flag hop hold slack 0.479 ns from spare_2_5/Q
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup, slow
+     - Hold, fast
+   * - Into a bank's flag register (worst of ten)
+     - +3.016 ns (bank 2)
+     - +0.170 ns (bank 3)
+   * - Flag hop to ``STATUS.SATURATED``
+     - +6.968 ns (bank 4)
+     - +0.479 ns (bank 6)
+   * - Into the sticky bit, any start
+     - +6.162 ns (SPI chip-select synchronizer)
+     - +0.479 ns
+   * - STATUS read of bit 11 into the SPI shift register
+     - +6.788 ns (SPI address bit)
+     - +0.321 ns (sticky bit)
+   * - Design, for comparison
+     - +0.876 ns
+     - +0.058 ns
+
+The flag hop's slack is 0.29 ns below the planned estimate of 7.254 ns
+(section Flag hop and DRAINED). No path through the new logic is the worst at
+either corner.
 
 
 Hand-off on the ECO database

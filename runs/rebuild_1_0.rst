@@ -124,9 +124,56 @@ ECO's netlist stage runs only after ``make check-base`` finds these checksums
 again, so a later rebuild that differs from this base stops the ECO, and
 ``scripts/xor/gds_xor.sh`` then shows on which layers it differs.
 
+Extra DRC rules
+===============
+
+Sign-off's drc check ran once with the kit's extra rules on the finished
+base's GDS, from a configuration of its own name, in the background at 4
+processes::
+
+  signoff run signoff/ezhou_hist_extra.toml -j 4 --only drc --out build/signoff/extra_drc
+  FAIL  drc          3 of 7 items passed, 5188 s
+        fail rule/M2Fil.b: 57 of 'Min. Metal2:filler space = 0.42' at (957.54, 1137.41) in ezhou_hist, ...
+        fail rule/M3Fil.b: 53 of 'Min. Metal3:filler space = 0.42' at (810.73, 1619.06) in ezhou_hist, ...
+        fail rule/M4Fil.b: 5 of 'Min. Metal4:filler space = 0.42' at (891.82, 2359.25) in ezhou_hist, ...
+        fail rule/M5Fil.b: 2 of 'Min. Metal5:filler space = 0.42' at (3783.64, 1074.26) in ezhou_hist, (2533.68, 2338.98) in ezhou_hist
+        note: not counted: 914 markers inside black boxes, where a bond pad meets its I/O cell
+        (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+A first start of the same run, in the session before, stopped with that
+session after 46 minutes and is not counted. The deck's ten parts ran in 290 to
+4,735 s each; the longest held 13 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Where
+     - Cause and fix
+   * - M2Fil.b, M3Fil.b, M4Fil.b, M5Fil.b (filler space 0.42 um)
+     - 57, 53, 5, 2
+     - Metal fill in the core
+     - The base fill leaves a few fill squares closer than 0.42 um to each
+       other. The ECO redoes the fill of Metal1 to Metal5 and takes such
+       pairs out (runs/eco_1_1.rst, section Fill spacing).
+   * - Pad.fR (recommended metal exit length from a pad, 7 um) on Metal2 to TopMetal2
+     - 492, 79, 79, 79, 79, 106
+     - Inside the kit's ``bondpad_70x70`` where it meets its I/O cell, on
+       every pad
+     - Both cells are the kit's own and are placed as the kit's pad ring
+       requires, so the design cannot change their metal. Sign-off notes
+       them and does not count them.
+
+Pad.kR and Pad.d1R, which the kit's full deck found on clipped windows of a
+trial GDS in release 1.0, gave no marker here. Sign-off reads the kit's pad,
+I/O and SRAM cells as black boxes, so rules inside them are not judged, and
+the Pad.fR markers are listed only as a note. Every other rule of the extra
+parts passed outside those cells.
+
 Not yet done
 ============
 
 A second rebuild from an empty folder to show that the checksums repeat, a
-sign-off run on the rebuilt base, and the region and nets of the stalled tile
-(a likelihood only, above).
+whole sign-off run on the rebuilt base, and the region and nets of the stalled
+tile (a likelihood only, above).

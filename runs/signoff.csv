@@ -17,3 +17,17 @@ ezhou_hist,setup_slack_ns,0.875864
 ezhou_hist,synth_cells,24922
 ezhou_hist,timed_endpoints,36662
 ezhou_hist,wire_length_um,2.39591e+06
+ezhou_hist-eco,bench_bank_cycles_per_update,2
+ezhou_hist-eco,bench_bist_end_ns,554251
+ezhou_hist-eco,bench_bist_start_ns,121398
+ezhou_hist-eco,bench_event_rate_mevents,50
+ezhou_hist-eco,bench_updates_per_cycle,1
+ezhou_hist-eco,cell_area_um2,593225
+ezhou_hist-eco,core_area_um2,1.04771e+07
+ezhou_hist-eco,die_area_um2,1.59128e+07
+ezhou_hist-eco,hold_slack_ns,0.03659
+ezhou_hist-eco,period_ns,11.111
+ezhou_hist-eco,power_mw,130.735
+ezhou_hist-eco,setup_slack_ns,0.875864
+ezhou_hist-eco,synth_cells,24947
+ezhou_hist-eco,wire_length_um,2.4168e+06
