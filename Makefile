@@ -175,22 +175,17 @@ own-checks: finish check-finish check-finish-selftest
 	scripts/power_compare.sh --selftest
 
 # Every check, then the project's own ones
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Release 1.1's configuration runs
-# beside release 1.0's with half the threads each, since neither reads the other's results
-# (ECO_SIGNOFF_FLAGS, by default SIGNOFF_FLAGS). Each line of output names its release.
-SIGNOFF_SPLIT = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Release 1.1's configuration and
+# checks follow in the same run (ECO_SIGNOFF_FLAGS, by default SIGNOFF_FLAGS). The two sign-off
+# runs go one after the other, since side by side they need more than the machine's 47 GB. They
+# keep to lines of their own, without $(MAKE), so that make -n only prints them.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff.status
-
-# The sign-off runs keep to a line of their own, without $(MAKE), so that make -n only prints them.
 signoff: finish eco eco-synth
-	( signoff run $(SIGNOFF) -j $(SIGNOFF_SPLIT) $(SIGNOFF_FLAGS) 2>&1 | sed -u 's/^/1.0: /'; \
-	    exit $${PIPESTATUS[0]} ) & base=$$!; \
-	  ( signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_SPLIT) $(ECO_SIGNOFF_FLAGS) 2>&1 | sed -u 's/^/1.1: /'; \
-	    exit $${PIPESTATUS[0]} ) & eco=$$!; \
-	  status=0; wait $$base || status=1; wait $$eco || status=1; echo $$status > $(SIGNOFF_STATUS)
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks || echo 1 > $(SIGNOFF_STATUS)
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	$(MAKE) eco-own-checks || echo 1 > $(SIGNOFF_STATUS)
-	@exit $$(cat $(SIGNOFF_STATUS))
+	@exit $$(test "$$(cat $(SIGNOFF_STATUS))" = 0 && echo 0 || echo 1)
 
 clean:
 	rm -rf $(BUILD_DIR)
