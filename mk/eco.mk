@@ -110,3 +110,10 @@ eco-paths: eco
 	    || { tail -n 5 $(ECO_BUILD)/reports/7_eco_paths_$$corner.txt; exit 1; }; \
 	  grep '^eco_paths:' $(ECO_BUILD)/reports/7_eco_paths_$$corner.txt; \
 	done
+
+# Picture of the nets that the ECO routes and the spare cells it uses, on the die
+.PHONY: eco-picture
+eco-picture: eco
+	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/picture.py -rd def=$(ECO_BUILD)/7_eco.def \
+	  -rd nets=$(ECO_BUILD)/7_2_eco_routed_nets.txt -rd spares=$(ECO_BUILD)/reports/7_1_eco_spares.txt \
+	  -rd image=runs/eco_1_1.png -rd width=1400

@@ -25,9 +25,13 @@ ezhou_hist-eco,bench_updates_per_cycle,1
 ezhou_hist-eco,cell_area_um2,593225
 ezhou_hist-eco,core_area_um2,1.04771e+07
 ezhou_hist-eco,die_area_um2,1.59128e+07
+ezhou_hist-eco,excepted_endpoints,20146
+ezhou_hist-eco,exceptions,15
 ezhou_hist-eco,hold_slack_ns,0.03659
+ezhou_hist-eco,max_delays_ns,33
 ezhou_hist-eco,period_ns,11.111
 ezhou_hist-eco,power_mw,130.735
 ezhou_hist-eco,setup_slack_ns,0.875864
 ezhou_hist-eco,synth_cells,24947
+ezhou_hist-eco,timed_endpoints,36717
 ezhou_hist-eco,wire_length_um,2.4168e+06
