@@ -315,6 +315,21 @@ lost from the new frame's counters, where the interface counts it in the new
 frame. Since an SPI write has no fixed cycle against the core, this looks at
 the pins like a rise one cycle later.
 
+The change uses 62 of release 1.0's 590 spare cells and alters the masks of
+Metal1 to Metal5 and Via1 to Via4. Active, poly, contact, the top metals and
+their vias are as released, and so is the fill on those layers. The fill of
+Metal1 to Metal5 is redone. The eleven new registers (the ten bank flags and
+``STATUS.SATURATED``) stand on spare flip-flops, which are not scan flops, so
+a scan test neither loads nor observes them. The 16 scan chains and their
+lengths are those of release 1.0.
+
+You build release 1.1 from the same tree. ``make eco`` writes its database
+and GDS into ``build/eco`` (``7_eco.odb``, ``7_eco.gds``, ``7_eco.v``), and
+``make eco-views`` writes its hand-off views into ``build/eco/views`` with the
+same file names as release 1.0's. ``make eco-pad-map`` checks that the pad map
+equals release 1.0's, ``make eco-ir-report`` writes the IR report, and ``make
+eco-gls`` runs the timed gate-level runs with the release 1.1 testbench.
+
 
 Hand-off views
 ==============

@@ -418,17 +418,13 @@ clamps counters at both limits but never reads the bit.
 Not checked
 -----------
 
-* The layout ECO has run only on the rebuilt base's routed database, before
-  its timing repair (section Layout trial). No timing, DRC or LVS of a changed
-  finished layout exists yet, and the delay above is an estimate without
-  extraction.
-* The count was read from ``5_cts.odb``. The nets' names, the reset branches
-  and the spare cells' state must be read again from the final database before
-  the layout ECO runs, since routing and timing repair may add buffers.
+* The kit's extra DRC rules have not run on release 1.1's GDS. The fill pairs
+  that they found in release 1.0 are taken out by ``eco/fill_layers.py``,
+  whose own space check leaves none.
 * The spare flops are not scan flops, so the eleven new registers stay off the
-  scan chains.
-* Coverage and mutants on the patched RTL are in the section Bench below.
-  Gate-level runs of the patched bench have not run.
+  scan chains, and a scan test neither loads nor observes them.
+* The flag hop's delay was estimated here before layout. The extracted paths
+  are in the section Worst paths through the new logic.
 
 Bench
 -----
@@ -614,9 +610,10 @@ after the base function step. That step alone passed in 44 s, and with the bench
 patch left out of the copy it failed with exit code 1 on the four ID checks and
 the unknown saturation run.
 
-Not checked: gate-level runs of the patched bench, on the patched netlist or on
-the ECO layout, and a whole ``make ci``, which would start base flow stages
-while the base layout build runs.
+The patched bench later ran at gate level on the ECO layout, in sign-off's
+gatesim check (24 of 24 items) and in ``make eco-gls`` (section Hand-off on
+the ECO database), and ``make ci`` passed on a clean checkout of ``0c63d36``
+(6 passed, 0 failed).
 
 Layout method
 -------------
@@ -803,6 +800,14 @@ net is routed whole.
   eco_route: wiring of 177 nets copied into build/eco/7_2_eco_route.odb, 52 of them as branches
   eco_route: round 4 left no marker on the 177 routed nets
 
+.. figure:: eco_1_1.png
+
+   The 177 nets that the ECO routes (red, whole nets, so a branched net shows
+   its kept base wiring too) and the 62 spare cells it uses (black), on the
+   die of release 1.0. The long wires in the channel are the flags' merge to
+   the register block. Written by ``make eco-picture`` (``eco/picture.py``)
+   from the ECO's DEF.
+
 Each round's detailed route took 240 to 285 s. 52 of the 65 nets kept their
 wiring (25 on their first anchor, 20 on the second, 7 on the third), and 13
 were routed whole. ``net10770`` kept its wiring with a branch from its second
@@ -900,6 +905,107 @@ The flag hop's slack is 0.29 ns below the planned estimate of 7.254 ns
 (section Flag hop and DRAINED). No path through the new logic is the worst at
 either corner.
 
+
+Sign-off
+--------
+
+The record was written by a run of the ECO configuration's own, at commit
+``250b675``'s tree, on the checks that give the record's figures::
+
+  signoff run signoff/ezhou_hist_eco.toml -j 14 --record --only lock,design,bench,size,placement,parasitics,slack,power,routing
+  PASS  routing      6 of 6 items passed, 1768 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` then ran from a clean
+checkout of ``250b675`` with ``build/`` a link to the cache folder, every
+stage up to date by its stamps and thread counts. Release 1.0's run passed::
+
+  1.0: SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The two runs went side by side at 7 threads each, and about 40 minutes in the
+kernel's out-of-memory killer stopped release 1.1's sign-off process, which
+held 14 GB, after 22 of its checks had passed. Release 1.0's run and the
+project's own checks on the base (finish check, four-state check, scan shift
+and power comparison, each with its self-test) passed. ``make signoff`` now
+runs the two configurations one after the other (commit ``376ffda``), and
+release 1.1's release run was made again alone from a clean checkout of that
+commit. Every check passed but the record, since the record run had left out
+the constraint checks::
+
+  SIGNOFF FAIL ezhou_hist-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+        fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+
+A record run of ``constrained`` and ``exceptions`` alone wrote the four
+(``timed_endpoints=36717 exceptions=15 excepted_endpoints=20146
+max_delays_ns=33``), which made commit ``0c63d36``, and the release run from a
+clean checkout of that commit gave::
+
+  make eco-signoff THREADS=14 ECO_SIGNOFF_FLAGS=--release
+  SIGNOFF PASS ezhou_hist-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are those of its release run on the rebuild (commit
+``250b675``), release 1.1's those of its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` and IDCODE
+     - 0x1E201001
+     - 0x2E201001
+   * - ``STATUS`` bit 11
+     - reads 0
+     - ``SATURATED``
+   * - Bench items on RTL
+     - 16 of 16
+     - 17 of 17
+   * - Cells placed, logic cells
+     - 31,902, 19,870
+     - the same cells; 62 spare cells now in use
+   * - Synthesized cells (sign-off's count of the RTL)
+     - 24,922
+     - 24,947
+   * - Timed endpoints
+     - 36,662
+     - 36,717
+   * - Setup, slow, func and bist / shift
+     - +0.876 ns / +2.565 ns
+     - +0.876 ns / +2.565 ns
+   * - Hold, fast, shift / func
+     - +0.037 ns / +0.058 ns
+     - +0.037 ns / +0.058 ns
+   * - Slew, capacitance, fanout
+     - 0 pins over
+     - 0 pins over
+   * - Wire length, vias
+     - 2.396 m, 212,827
+     - 2.417 m, 213,544
+   * - Router violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - DRC (main rules, density), LVS
+     - 0, pass
+     - 0, pass
+   * - Fill pairs under the filler space (extra rules)
+     - 117
+     - 0 by ``eco/fill_layers.py``'s check; the extra rules have not run
+   * - Power, BIST workload, typical
+     - 130.72 mW
+     - 130.74 mW
+   * - Static IR drop at the BIST workload (sign-off)
+     - 1.06%
+     - 1.06% (12.7 mV)
+   * - Static IR drop at 1.25 times the load, VDD / VSS
+     - 15.90 mV / 14.30 mV
+     - 15.90 mV / 14.30 mV
+   * - Free spare cells, largest distance to one
+     - 590, 239 um
+     - 528, 240 um
 
 Hand-off on the ECO database
 ----------------------------

@@ -184,3 +184,47 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - -
      - -
      - Release 1.1 ECO, section Layout trial
+   * - ECO 1.1, branch routing
+     - d30f1a0
+     - ECO GDS; 177 nets routed in four rounds, 52 base nets as branches; electrical passes 28 of 28
+     - +0.876
+     - -
+     - +0.037 (shift, fast)
+     - -
+     - 0 (router, on routed nets)
+     - 593,225
+     - 52.6%
+     - Release 1.1 ECO, section Branch routing
+   * - rebuild 1.0, release run
+     - 250b675
+     - make signoff --release on the rebuild: SIGNOFF PASS, 30 checks
+     - +0.876
+     - 0
+     - +0.037 (shift, fast)
+     - 0
+     - 0 (router), 0 (decks)
+     - 593,225
+     - 52.6%
+     - Release 1.1 ECO, section Sign-off
+   * - extra rules on the rebuild
+     - 4310c5b
+     - drc with the kit's extra rules: 117 filler-space markers, Pad.fR noted in the kit's pads
+     - -
+     - -
+     - -
+     - -
+     - 117 (extra decks)
+     - -
+     - -
+     - Rebuild of release 1.0, section Extra DRC rules
+   * - release 1.1
+     - 0c63d36
+     - make eco-signoff --release: SIGNOFF PASS ezhou_hist-eco: 31 passed; not applicable: rebuilt, levels, faults
+     - +0.876
+     - 0
+     - +0.037 (shift, fast)
+     - 0
+     - 0 (router), 0 (decks)
+     - 593,225
+     - 52.6%
+     - Release 1.1 ECO, section Sign-off

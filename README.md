@@ -18,26 +18,38 @@ ring. Decap and fill are left out of the picture.
 
 ## Status
 
-**Signed off: release 1.0, commit `e8f8584`.** The release run was
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
-with `build/` a link to a cache folder and every stage at 14 threads. Its
-verdict line is
+**Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
+release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
+0x2E201001. Its release run was `make eco-signoff THREADS=14
+ECO_SIGNOFF_FLAGS=--release` from a clean checkout of `0c63d36`, with
+`build/` a link to the cache folder in which release 1.0 was rebuilt and the
+ECO built. Its verdict line is
+
+    SIGNOFF PASS ezhou_hist-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks on the ECO database passed in the same make (finish
+check with the spare cells counted, four-state check on the patched RTL, scan
+shift on the 16 chains).
+
+**Release 1.0, commit `e8f8584`, stays signed off.** It was rebuilt from an
+empty folder at its pinned thread counts, and `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` from a clean checkout of `250b675` passed on the
+rebuild, with the project's own checks and their self-tests:
 
     SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The design was built at commit `1e321e1`, and the release commit adds only
-sign-off's renewed record to it, so every stage's content stamp equals its
-inputs at `e8f8584`. The build folder was not empty: the stages up to the
-antenna stage are those of closure pass 2 (built from an empty folder at
-`aed980a`), whose inputs are unchanged, and make rebuilt the finishing stage
-and everything after it. The project's own checks passed in the
-same `make signoff` (finish check, scan shift, four-state check and power
-comparison, each with its self-test). runs/release_1_0.rst gives every
-check's result and run time, and runs/closure.rst takes each miss of the
-earlier runs to this one. The figures below are those of the release run
-unless a row names another run.
+In that make, release 1.1's run went side by side with release 1.0's at 7
+threads each, and the kernel's out-of-memory killer stopped it (its sign-off
+process held 14 GB of the machine's 47). `make signoff` now runs the two one
+after the other, and release 1.1's run was made again alone. No single make
+has yet passed both. runs/release_1_0.rst gives release 1.0's first release
+run, runs/rebuild_1_0.rst its rebuild, and runs/eco_1_1.rst release 1.1.
 
-## Targets and measured results
+## Targets and measured results, release 1.0
+
+The figures are those of release 1.0's release run at `e8f8584` unless a row
+names another run. The rebuild's release run at `250b675` gave the same
+setup and hold slack, power, wire length, vias and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,7 +86,7 @@ unless a row names another run.
 | Four-state reset check | no unknown control output | pass | `scripts/fourstate.sh` in release 1.0 |
 | Timed gate-level BIST and JTAG, slow and fast SDF | every sample matches | 6 of 6 runs match (BIST, JTAG, JTAG with stuck cells; slow and fast); timing checks and COND delays ignored by Icarus | `make gls` on release 1.0, runs/gls.rst |
 | Hand-off views read back | pass | 59 checks pass; each mode's SDC with the SPEF gives sign-off's worst setup and hold to the picosecond | `make check-views` on release 1.0, runs/views.rst |
-| DRC, the kit's extra rules | no marker | not run (see below) | - |
+| DRC, the kit's extra rules | no marker | 117 filler-space markers (M2Fil.b to M5Fil.b) in the fill, mended in release 1.1; 914 Pad.fR markers inside the kit's pad cells, noted and not counted | extra-rules run on the rebuild, runs/rebuild_1_0.rst |
 
 Spare-cell coverage is measured on every point of the standard-cell rows, not
 on every core point. The rows end at the SRAM strips, and a point on a strip's
@@ -96,7 +108,11 @@ bench with the three throughput goals met and no surviving mutant, the mode
 constraints, the flow from synthesis to a filled GDS with a seal ring, and
 sign-off of release 1.0 with every check passed, the project's own checks,
 the hand-off views, the pad map, the IR report at 1.25 times the BIST load
-and the timed gate-level runs.
+and the timed gate-level runs. On the rebuilt base, the hand-off views now
+carry the readout port's arcs and pass their read-back check (69 items), the
+timed gate-level runs include the readout round trip at the slow and fast
+corners (8 of 8 match), and the lane placement report is written (R-RO11,
+R-RO12; runs/views.rst, runs/gls.rst, runs/lane_select.rst).
 
 Listed in the sign-off configuration, with their reasons:
 
@@ -112,34 +128,23 @@ Listed in the sign-off configuration, with their reasons:
 
 Open:
 
-- No `make signoff` from an empty build folder has been made at the release
-  commit. The release build reused closure pass 2's databases up to the
-  antenna stage. Each base stage now runs at the thread count that built
-  release 1.0 (10 up to the antenna stage, 14 for the finishing stage),
-  whatever `THREADS=` says, and a cached stage built at another count is
-  rebuilt. A rebuild from an empty folder at those counts is under way
+- Release 1.0 was rebuilt from an empty build folder with every stage at the
+  thread count that built it, which the Makefile now pins (10 up to the
+  antenna stage, 14 for the finishing stage) and each stage's stamp records
   (runs/rebuild_1_0.rst). The released databases are no longer held, so the
-  rebuilt base becomes the reference of the ECO.
-- The kit's extra DRC rules are left out of the sign-off configuration, as a
-  release leaves them out at this size. On a placed trial GDS of this die two
-  of their six parts ran for over two and a half hours each, so they have not
-  been run on the final GDS. The kit's full deck, run by hand on two clipped
-  windows of about 1 mm of that trial GDS, found recommended-rule markers
-  inside the platform's `bondpad_70x70` on every pad: Pad.kR (144, the
-  TopVia2 array under the opening) and Pad.d1R (about 3, the opening within
-  11.2 um of the I/O cell's active area). `signoff/ezhou_hist_extra.toml`
-  holds the configuration of their run on the finished base, which has not
-  run yet.
-- The hand-off Liberty of release 1.0 has no arcs for the readout port. The
-  view writer now adds them (clock-to-output of `ro_clk`, `ro_valid` and
-  `ro_data` from `clk`, setup and hold of `ro_ready`), and `make
-  check-views` compares each with the full design, but only on intermediate
-  databases of the rebuild so far (runs/views.rst).
+  rebuild is the reference of release 1.1 (`eco/base.sha256`, checked by
+  `make check-base`). A second rebuild from an empty folder, to show that the
+  checksums repeat, has not been made, and the router tile that stalls in the
+  finishing stage is placed only as a likelihood.
+- The kit's extra DRC rules stay out of both release configurations. Run once
+  on the rebuilt base's GDS (`signoff/ezhou_hist_extra.toml`, 5,188 s), they
+  found 117 markers of the filler space rules M2Fil.b to M5Fil.b in the
+  core, which release 1.1's redone fill takes out, and sign-off noted 914
+  Pad.fR markers inside the kit's own bond pad and I/O cells, which the design
+  cannot change (runs/rebuild_1_0.rst, section Extra DRC rules).
 - The readout review's findings R-RO6 and R-RO9 stay open. R-RO1, R-RO3 and
-  R-RO10 now have bench cases, which pass on release 1.0's RTL, so release
-  1.0 has no erratum from them. R-RO11 (lane placement report) and R-RO12
-  (timed readout run) have their scripts, run so far on intermediate
-  databases of the rebuild only.
+  R-RO10 have bench cases, which pass on release 1.0's RTL, so release 1.0
+  has no erratum from them.
 - An event counted in exactly the core cycle in which a CTRL write raises
   `RUN` is lost from the new frame's counters, where the interface counts it
   in the new frame. At the pins this cannot be told from a rise one cycle
@@ -153,54 +158,77 @@ Open:
   die, so a design that needed a fourth would leave its last pins to
   sign-off.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 adds `STATUS.SATURATED` (bit 11, W1C), set when an update of
-histogramming clamps a counter, and raises the ID and IDCODE to 0x2E201001.
-It is a metal-only ECO on release 1.0's spare cells: the frozen RTL and base
-scripts stay as they are, `eco/rtl.patch` and `eco/tb.patch` are applied to a
-copy under `build/eco/src`, and `make eco` changes the base database.
-Its sign-off configuration is `signoff/ezhou_hist_eco.toml`, which includes
-the same locked limits, a `[frozen]` table (base layers, ports, pins, pin
-order, outline, clock tree, TopMetal1 and TopMetal2 with their vias) and goals
-of no cell added, removed, moved or resized.
+histogramming clamps a counter, and raises the ID and IDCODE to 0x2E201001
+(version field 2). It is a metal-only ECO on release 1.0's spare cells. The
+frozen RTL and base scripts stay as they are, `eco/rtl.patch`, `eco/tb.patch`
+and `eco/tests.patch` are applied to a copy under `build/eco/src`, and `make
+eco` changes the finished base database in `build/eco`. Its sign-off
+configuration, `signoff/ezhou_hist_eco.toml`, includes the same locked
+limits, a `[frozen]` table (base layers, ports, pins, pin order, outline,
+clock tree, TopMetal1 and TopMetal2 with their vias) and goals of no cell
+added, removed, moved or resized.
 
-Done so far (runs/eco_1_1.rst):
+The change takes 62 of the 590 spare cells in 19 clusters and reuses the base
+netlist's limit compares, write enables, STATUS strobe, read select and RUN
+rise. The router adds a branch to each base net that only gains a pin and
+keeps the rest of its released wiring (52 of 65 such nets); the other touched
+nets are routed whole on Metal2 and Metal3 in an emptied scratch copy with
+every other wire held. Nine masks change, Metal1 to Metal5 and Via1 to Via4;
+Via3 to Metal5 lose 44 shapes of eight rerouted base nets and gain none. The
+redone fill of Metal1 to Metal5 leaves out the fill pairs under the kit's
+filler space, which release 1.0's fill breaks in 117 places.
 
-- The function in the interface and specification, with the flag's two
-  registers and its timing against W1C writes, rises of `RUN` and `DRAINED`.
-- The RTL and bench patches. The patched bench passes all 12 runs on the
-  patched RTL, and its saturation run fails on release 1.0's RTL and on seven
-  planted faults. Coverage 99.1% of lines and 95.9% of branches, mutants 30
-  of 30 and 20 of 20.
-- The count: 62 of the 590 free spare cells in 19 clusters, reusing the base
-  netlist's limit compares, write enable, STATUS strobe, read select and RUN
-  rise, so the change fits a metal-only ECO.
-- `make eco`, tried on the rebuilt base's routed database (before its timing
-  repair): the changed netlist passes sign-off's equivalence, frozen and
-  routing checks, with that database as the frozen start. The 161 touched
-  nets, and 7 held nets over spare pins, are routed on Metal2 and Metal3
-  alone, with every other wire held, in two rounds of about 12 minutes at 3
-  threads. The finish check counts 62 spare cells used and 528 free, and the
-  scan shift simulation passes on the trial database.
+![Release 1.1 nets](runs/eco_1_1.png)
 
-- `make eco` on the finished base: 62 spare cells, 168 nets routed in two
-  rounds, 0 antenna nets, and sign-off's structure, equivalence, antenna and
-  frozen checks pass (cells added, removed, moved and resized all 0). Nine
-  masks change, Metal1 to Metal5 with Via1 to Via4, the upper ones only where
-  rerouted base nets lose their old segments (runs/eco_1_1.rst).
-- Timing on the ECO database: setup and hold are release 1.0's (+0.876 ns
-  and +0.037 ns), so no path through the new logic is the worst. One SRAM
-  input of bank 6 (`A_DIN[4]`) reads 0.598 ns against its 0.5952 ns slew
-  limit since the ECO, an open miss.
+The picture shows the nets that release 1.1 routes (red) and the spare cells
+it uses (black) on release 1.0's die.
 
-Open: the slew miss above, routing, power, IR, DRC and LVS of the ECO
-database, fewer changed masks, the ECO configuration's own run and its
-record, its release run, the hand-off views, IR report and gate-level runs on
-the ECO database, and gate-level runs of the patched bench. An antenna
-violation on a routed ECO net would stop `make eco`, since its mending by a
-jump to a higher layer is not written yet (the trial needed none). Release
-1.1 is not signed off.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench runs on the patched RTL | all pass | 17 of 17 items (12 runs, new `saturation` run) | release 1.1 |
+| Event rate, core-side rate, single-bank rate | 50.0 / 1.0 / 2.0 | 50.00 / 1.00 / 2.00 | release 1.1, bench |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | release 1.1 |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | release 1.1 |
+| Equivalence with the patched RTL's synthesis, structure, crossings, corners | pass | pass | release 1.1 |
+| Frozen base: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0; 176 nets rerouted | release 1.1, frozen |
+| Masks changed | as few as possible, named | Metal1 to Metal5, Via1 to Via4 | `make eco`, runs/eco_1_1.rst |
+| Setup, extracted, slow corner: func and bist / shift | at least 0 | +0.876 ns / +2.565 ns (release 1.0's paths) | release 1.1 |
+| Hold, extracted, worst of every mode and corner | at least 0 | +0.037 ns (shift, fast); +0.058 ns (func, fast) | release 1.1 |
+| Worst path through the new logic, setup slow / hold fast | at least 0 | +3.016 ns / +0.170 ns (into bank flags); flag hop +6.968 ns | `make eco-paths`, runs/eco_1_1.rst |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over at every corner | release 1.1 |
+| Clock skew at port registers | 2% of the period or 0.3 ns of the mean | as release 1.0 (39 of 39 items) | release 1.1 |
+| Antennas | none | 0 nets | release 1.1 |
+| Detailed routing | no violation | 0 router violations, 2.42 m of wire, 213,544 vias | release 1.1 |
+| DRC, the kit's main rules and density | no marker | 0 (main rules and density) | release 1.1 |
+| LVS | pass | pass (25 of 25) | release 1.1 |
+| Static IR drop at the BIST workload | at most 1.6% | 1.06% (12.7 mV) | release 1.1 |
+| Static IR drop at 1.25 times the BIST load, supply pads only | at most 2% (24 mV) per rail | VDD 15.9 mV (1.32%), VSS 14.3 mV (1.19%) | `make eco-ir-report`, runs/ir_report_1_1.rst |
+| Power, BIST workload, typical corner | BIST the heavier | 130.7 mW | release 1.1 |
+| Spare cells | used ones counted, the rest within 300 um | 62 used, 528 free, every row point within 240 um | release 1.1, finish check |
+| Scan shift through every chain | pass | pass, 16 chains (the 11 new registers are on no chain) | release 1.1, `scripts/scan_shift.sh` |
+| Four-state reset check, patched RTL | no unknown control output | pass | release 1.1, `scripts/fourstate.sh` |
+| Timed gate-level runs with the patched bench | every sample matches | 8 of 8 runs match at slow and fast | `make eco-gls`, runs/gls.rst |
+| Hand-off views read back | pass | 69 of 69 items | `make eco-check-views`, runs/views.rst |
+| Pad map | as release 1.0 | equal | `make eco-pad-map` |
+| DRC, the kit's extra rules | no marker outside the kit's cells | not run on release 1.1's GDS; the fill's own space check leaves 0 pairs under 0.42 um | - |
+
+Open:
+
+- The kit's extra rules have not run on release 1.1's GDS, so the mended
+  fill is shown only by `eco/fill_layers.py`'s own space check (0 pairs
+  under 0.42 um left). `signoff/ezhou_hist_eco_extra.toml` holds the run's
+  configuration.
+- Via3 to Metal5 change because eight base nets are routed whole (two lose a
+  pin to the ID and IDCODE rewires, five found no clean anchor for a branch,
+  one crosses a spare pin). A branch that reaches a wire rather than a pin, and
+  a trimmed wire for a net that loses a pin, would keep them as released.
+- The eleven new registers are plain spare flip-flops on no scan chain, so a
+  scan test neither loads nor observes them.
+- An antenna violation on a routed ECO net would stop `make eco`, since its
+  mending by a jump to a higher layer is not written (none occurred).
 
 ## Building
 
@@ -215,7 +243,7 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make place` | Synthesis, floorplan, power grid, scan replacement, global placement and scan stitching |
 | `make cts`, `make route` | Clock tree with the spare cells and repair at one corner and mode a session; routing with repair on the global routes |
 | `make timing-eco`, `make route-eco`, `make finish` | Repair on the extracted routes, the antenna ECO, and the finishing passes (drivers still over a limit on the extraction, diodes), fill, seal ring and GDS |
-| `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Every stage from a clean checkout to GDS and the ECO, then release 1.0's and release 1.1's full sign-off runs, one after the other, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC per mode) and their read-back check |
 | `make pad-map`, `make ir-report`, `make gls` | The pad map, the IR report at 1.25 times the BIST load, and timed gate-level runs of BIST, JTAG and readout (outside CI) |
 | `make model` | The bank-loop model check (outside CI) |
@@ -224,6 +252,8 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make eco-src`, `make eco-synth` | Release 1.1's patched RTL, bench and four-state harness under `build/eco/src`, and the synthesis of the patched RTL that equivalence compares with |
 | `make eco` | Release 1.1's metal-only ECO on the finished base: the netlist change on the spare cells, the touched nets routed with every other wire held, GDS with fill redone on the changed layers |
 | `make eco-signoff` | Sign-off of `signoff/ezhou_hist_eco.toml` and the own checks on the ECO database; `make signoff` runs it after release 1.0's |
+| `make eco-paths` | Worst setup and hold through the ECO's spare cells and along the flag's hop, at the slow and fast corners, on the ECO sign-off run's parasitics |
+| `make eco-views`, `make eco-check-views`, `make eco-pad-map`, `make eco-ir-report`, `make eco-gls`, `make eco-lane-report` | Release 1.0's hand-off targets run on the ECO database, with the patched bench for the gate-level runs |
 
 `build/` holds every result and may be a link to a cache folder. Every stage
 reruns only when the content of its inputs changes, or when it was built at
