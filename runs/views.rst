@@ -155,6 +155,20 @@ The views were first written while ``make eco`` was writing a newer database,
 and read a mix of the two. That run was discarded and repeated on the finished
 database above.
 
+After the fill fix (runs/eco_1_1.rst, section Fill spacing) the same database
+came with a new GDS (``8ffb04032eb1...``). ``make -o eco eco-check-views``
+then ran against release 1.1's release report at ``0c63d36``, whose inputs
+also list release 1.0's database as the frozen start. The ``signoff/database``
+item read both digests together and failed on the right database::
+
+  FAIL signoff/database: the report in build/signoff/ezhou_hist-eco was made on another database (74d554dcdffc), not on build/eco/7_eco.odb (74d554dcdffc)
+
+It now reads the entry of ``VIEWS_DB`` and falls back to every database in the
+report only when that entry is missing. The rerun passed 69 of 69 items, with
+the views' GDS equal to ``7_eco.gds``. Note that the item passes for release
+1.0's database against release 1.1's report, since that report read it as the
+frozen start. The capacitance items still fail such a pair.
+
 Views
 -----
 

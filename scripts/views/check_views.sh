@@ -74,11 +74,13 @@ fi
 
 # Check that sign-off's figures are those of the database
 # A rebuilt database leaves the older sign-off report in place, and its figures would be compared.
+# A configuration with a frozen start lists that database too, so the entry of the checked one is read.
 signed=$(python3 -c '
 import json, sys
 inputs = json.load(open(sys.argv[1])).get("inputs", {})
-print(" ".join(digest for name, digest in inputs.items() if name.endswith(".odb")))
-' "$SIGNOFF_DIR/report.json" 2>/dev/null)
+named = [digest for name, digest in inputs.items() if name == sys.argv[2]]
+print(" ".join(named or [digest for name, digest in inputs.items() if name.endswith(".odb")]))
+' "$SIGNOFF_DIR/report.json" "$VIEWS_DB" 2>/dev/null)
 actual=$(sha256sum "$VIEWS_DB" 2>/dev/null | cut -d' ' -f1)
 if [ -z "$actual" ]; then
   result FAIL signoff/database "$VIEWS_DB is missing"
