@@ -167,7 +167,15 @@ It now reads the entry of ``VIEWS_DB`` and falls back to every database in the
 report only when that entry is missing. The rerun passed 69 of 69 items, with
 the views' GDS equal to ``7_eco.gds``. Note that the item passes for release
 1.0's database against release 1.1's report, since that report read it as the
-frozen start. The capacitance items still fail such a pair.
+frozen start. The capacitance items still fail such a pair. Pointed at
+another database file that the report does not name
+(``build/eco/7_2_eco_route.odb``), the item fails::
+
+  FAIL signoff/database: the report in build/signoff/ezhou_hist-eco was made on another database (74d554dcdffc), not on build/eco/7_2_eco_route.odb (74d554dcdffc)
+
+That file holds the same bytes as ``7_eco.odb``, since the finishing stage
+writes the database unchanged, so the item judges the path that the report
+names as well as the digest.
 
 Views
 -----
