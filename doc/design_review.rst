@@ -367,8 +367,8 @@ raised. Status names the run that settles each, or says that it is open.
      - ``make lane-report`` (runs/lane_select.rst)
      - On the rebuilt base's placed, clock-tree and routed databases each
        bank has 80 lane-selection cells 48 to 215 um from its capture
-       registers and 16 crossing wires, 160 in all. The finished database's
-       report is still to come.
+       registers and 16 crossing wires, 160 in all, and so has the
+       finished database (release 1.1's report is the same).
    * - R-RO12
      - BIST does not reach the lane selection, so only a functional readout
        exercises the round trip at speed.
@@ -378,8 +378,9 @@ raised. Status names the run that settles each, or says that it is open.
        lanes in eight words).
      - ``make gls`` (runs/gls.rst)
      - Both readout replays matched on the clock-tree and the routed
-       databases of the rebuilt base. The finished database's run is still
-       to come.
+       databases of the rebuilt base, and on its finished database with the
+       other six runs (8 of 8). Release 1.1's run with its patched bench also
+       matched 8 of 8.
    * - R-RO13
      - The change moves power, and the BIST-against-workload comparison was
        measured before it.
