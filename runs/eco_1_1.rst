@@ -943,6 +943,15 @@ clean checkout of that commit gave::
   make eco-signoff THREADS=14 ECO_SIGNOFF_FLAGS=--release
   SIGNOFF PASS ezhou_hist-eco: 31 passed; not applicable: rebuilt, levels, faults
 
+One ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``440f84d``, with the two configurations one after the other, then
+passed both, with the project's own checks on both (finish check, four-state
+check, scan shift and power comparison with their self-tests on the base, and
+finish check, four-state check and scan shift on the ECO database)::
+
+  SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ezhou_hist-eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Before and after
 ~~~~~~~~~~~~~~~~
 

@@ -228,3 +228,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 593,225
      - 52.6%
      - Release 1.1 ECO, section Sign-off
+   * - releases 1.0 and 1.1, one make
+     - 440f84d
+     - make signoff --release: SIGNOFF PASS for both configurations, own checks pass
+     - +0.876
+     - 0
+     - +0.037 (shift, fast)
+     - 0
+     - 0 (router), 0 (decks)
+     - 593,225
+     - 52.6%
+     - Release 1.1 ECO, section Sign-off

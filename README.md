@@ -41,9 +41,12 @@ rebuild, with the project's own checks and their self-tests:
 In that make, release 1.1's run went side by side with release 1.0's at 7
 threads each, and the kernel's out-of-memory killer stopped it (its sign-off
 process held 14 GB of the machine's 47). `make signoff` now runs the two one
-after the other, and release 1.1's run was made again alone. No single make
-has yet passed both. runs/release_1_0.rst gives release 1.0's first release
-run, runs/rebuild_1_0.rst its rebuild, and runs/eco_1_1.rst release 1.1.
+after the other. One `make signoff THREADS=14 SIGNOFF_FLAGS=--release` from a
+clean checkout of `440f84d` (a documentation commit after the release commit,
+with every stage up to date by its stamps) then passed both configurations and
+the project's own checks on both, with the two verdict lines above, in about
+100 minutes. runs/release_1_0.rst gives release 1.0's first release run,
+runs/rebuild_1_0.rst its rebuild, and runs/eco_1_1.rst release 1.1.
 
 ## Targets and measured results, release 1.0
 
