@@ -76,7 +76,8 @@
       "+test=reset_ev",
       "+test=bist",
       "+test=jtag +sram_fault_banks=321",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,7 +24,9 @@ module bank
   input  logic [WORD_WIDTH-1:0] bist_addr,
   input  logic                  bist_pattern,
   input  logic                  bist_clear,
-  output logic                  bist_fail
+  output logic                  bist_fail,
+  // saturation flag to the register block
+  output logic                  saturate_flag
 );
 
   // Hop input registers
@@ -72,6 +74,7 @@ module bank
   logic [DATA_WIDTH-1:0]    source;
   logic [COUNTER_WIDTH-1:0] counter;
   logic [COUNTER_WIDTH-1:0] bumped;
+  logic                     clamp;
   logic [DATA_WIDTH-1:0]    result;
 
   // SRAM functional port
@@ -270,6 +273,7 @@ module bank
   // Add one or subtract one with saturation
   assign source = forward ? write_data : capture;
   assign counter = source[op_data.lane * COUNTER_WIDTH +: COUNTER_WIDTH];
+  assign clamp = op_data.prompt ? (counter == 16'h7fff) : (counter == 16'h8000);
 
   always_comb begin
     if (op_data.prompt) begin
@@ -313,6 +317,16 @@ module bank
   always_ff @(posedge write_clk) begin
     write_word <= op_data.word;
     write_data <= result;
+  end
+
+  // Flag an update that clamps, in the cycle its result loads the write stage
+  // A sweep's zero write passes the add stage with a stale lane, so it never sets the flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturate_flag <= 1'b0;
+    end else begin
+      saturate_flag <= read_slot && op_valid && !op_zero && clamp;
+    end
   end
 
   // Delay the BIST read and its pattern to the capture

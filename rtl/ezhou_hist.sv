@@ -111,6 +111,7 @@ module ezhou_hist
   wire                 cnt_event;
   wire                 cnt_drop;
   wire                 cnt_update;
+  wire                 saturated;
   wire [15:0]          core_ro_data;
 
   // JTAG MBIST handshake
@@ -335,6 +336,7 @@ module ezhou_hist
     .flush_done      (flush_done),
     .refused         (refused),
     .overflow        (overflow),
+    .saturated       (saturated),
     .cnt_event       (cnt_event),
     .cnt_drop        (cnt_drop),
     .cnt_update      (cnt_update),
@@ -404,6 +406,7 @@ module ezhou_hist
     .cnt_event     (cnt_event),
     .cnt_drop      (cnt_drop),
     .cnt_update    (cnt_update),
+    .saturated     (saturated),
     .ro_div_clk    (ro_div_clk),
     .ro_rst_n      (ro_rst_n),
     .ro_data       (core_ro_data),

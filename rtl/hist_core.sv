@@ -41,6 +41,7 @@ module hist_core
   output logic                 cnt_event,
   output logic                 cnt_drop,
   output logic                 cnt_update,
+  output logic                 saturated,
   // readout port
   input  logic                 ro_div_clk,
   input  logic                 ro_rst_n,
@@ -80,6 +81,9 @@ module hist_core
   logic                  bist_clear;
   logic                  bist_finish;
   logic [NUM_BANKS-1:0]  bank_fail;
+
+  // Saturation flags from the banks
+  logic [NUM_BANKS-1:0]  bank_saturated;
 
   // Owner
   logic                  owner_idle;
@@ -148,9 +152,15 @@ module hist_core
       .bist_addr     (bist_addr),
       .bist_pattern  (bist_pattern),
       .bist_clear    (bist_clear),
-      .bist_fail     (bank_fail[b])
+      .bist_fail     (bank_fail[b]),
+      .saturate_flag (bank_saturated[b])
     );
   end
+
+  // Merge the flags for the register block
+  // The merge is not registered. Each flag leaves its own bank's register, and STATUS takes the
+  // merge in the next cycle, one hop across the channel like the dispatcher's.
+  assign saturated = |bank_saturated;
 
   // Sweep, clear and send the banks
   readout u_readout (

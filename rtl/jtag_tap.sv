@@ -19,7 +19,7 @@ module jtag_tap
   input  logic [NUM_BANKS-1:0] bist_fail
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h1E20_1001;
+  localparam logic [31:0] ID_VALUE = 32'h2E20_1001;
 
   localparam logic [3:0] IR_IDCODE  = 4'b0001;
   localparam logic [3:0] IR_MBIST   = 4'b1000;

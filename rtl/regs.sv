@@ -42,13 +42,14 @@ module regs
   input  logic                 flush_done,
   input  logic                 refused,
   input  logic                 overflow,
+  input  logic                 saturated,
   input  logic                 cnt_event,
   input  logic                 cnt_drop,
   input  logic                 cnt_update,
   input  logic [15:0]          port_drop_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h1E20_1001;
+  localparam logic [31:0] ID_VALUE = 32'h2E20_1001;
 
   localparam logic [6:0] ADDR_ID            = 7'h00;
   localparam logic [6:0] ADDR_CTRL          = 7'h01;
@@ -73,6 +74,7 @@ module regs
 
   logic        refused_sticky;
   logic        overflow_sticky;
+  logic        saturated_sticky;
   logic [31:0] status_value;
   logic [31:0] bist_result_value;
 
@@ -149,6 +151,7 @@ module regs
     if (!rst_n) begin
       refused_sticky  <= 1'b0;
       overflow_sticky <= 1'b0;
+      saturated_sticky <= 1'b0;
     end else begin
       if (refused | (config_write & config_locked)) begin
         refused_sticky <= 1'b1;
@@ -159,6 +162,11 @@ module regs
         overflow_sticky <= 1'b1;
       end else if (status_write & write_data[9]) begin
         overflow_sticky <= 1'b0;
+      end
+      if (saturated) begin
+        saturated_sticky <= 1'b1;
+      end else if (run_rise | (status_write & write_data[11])) begin
+        saturated_sticky <= 1'b0;
       end
     end
   end
@@ -188,7 +196,8 @@ module regs
 
   // Assemble the status words
   assign status_value = {
-    21'd0,
+    20'd0,
+    saturated_sticky,
     pending,
     overflow_sticky,
     refused_sticky,
