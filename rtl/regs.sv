@@ -178,9 +178,10 @@ module regs
       count_dropped <= '0;
       count_updates <= '0;
     end else if (run_rise) begin
-      count_events  <= '0;
-      count_dropped <= '0;
-      count_updates <= '0;
+      // A count in the rise cycle opens the new frame rather than being lost
+      count_events  <= 32'(cnt_event);
+      count_dropped <= 32'(cnt_drop);
+      count_updates <= 32'(cnt_update);
     end else begin
       if (cnt_event) begin
         count_events <= count_events + 1'b1;
