@@ -380,6 +380,68 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# Size the tree's buffers to their loads
+# The builder characterizes and places only its root cell, so every leaf is a 16x buffer. From
+# the deepest level up, each buffer takes the smallest cell that keeps the edges at its loads
+# within the sizing target and adds at most the delay budget to its stage, which bounds the
+# insertion that the smaller cells add. Trunk and forwarded-clock repeaters drive long wires and
+# keep their cell.
+proc stage_timing {inst} {
+  set name [$inst getName]
+  set start [get_property [get_pins "$name/A"] arrival_max_rise]
+  set worst_slew 0.0
+  set worst_arrival $start
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew ne "" && $slew > $worst_slew} {
+        set worst_slew $slew
+      }
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $worst_arrival} {
+      set worst_arrival $arrival
+    }
+  }
+  return [list $worst_slew [expr {$worst_arrival - $start}]]
+}
+set sized_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match clk_split_* $name]} {
+    continue
+  }
+  lappend sized_buffers [list [get_property [get_pins "$name/A"] arrival_max_rise] $inst]
+}
+set size_counts [dict create]
+foreach entry [lsort -real -decreasing -index 0 $sized_buffers] {
+  set inst [lindex $entry 1]
+  set cell [get_cells [$inst getName]]
+  set original [[$inst getMaster] getName]
+  set original_delay [lindex [stage_timing $inst] 1]
+  foreach size $clock_sizes {
+    if {$size eq $original} {
+      break
+    }
+    replace_cell $cell $size
+    lassign [stage_timing $inst] slew delay
+    if {$slew <= $clock_size_slew && $delay - $original_delay <= $clock_size_delay} {
+      break
+    }
+    replace_cell $cell $original
+  }
+  dict incr size_counts [[$inst getMaster] getName]
+}
+puts "cts: tree buffers sized to their loads: $size_counts"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
 # Add early nets beside the trunk's first repeater
 # The SRAM and divider branches that must leave ahead of the whole trunk hang on these, which
 # keeps the pad's own load to the trunk and them.
@@ -490,6 +552,24 @@ foreach register [launching_registers [get_ports $early_output_ports]] {
   set pad_net [[[source_pad [get_name $clock]] findITerm p2c] getNet]
   hang_ahead [list [$register findITerm CLK]] $register $target clk_port_$label [list $pad_net]
 }
+
+# Remove buffers left without a load
+# An early net that no branch needed keeps its repeater and nothing else. Spare cells have no
+# output net and stay.
+set unloaded {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    lappend unloaded [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "cts: [llength $unloaded] unloaded buffers removed: $unloaded"
 
 # Legalize the new buffers
 detailed_placement

@@ -47,6 +47,9 @@ global_placement -timing_driven -keep_resize_below_overflow 0 \
 
 # Stitch the scan chains by placed location
 source flow/scan.tcl
+
+# Share the tie cells among nearby constant pins
+source flow/ties.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -19,6 +19,15 @@ set clock_cluster_diameter 200
 # at the slow corner, with no better skew.
 set clock_buffer_distance 300
 
+# Buffer sizes
+# After the tree is built, its buffers take the smallest of these cells that keeps their loads'
+# edges within the sizing target at the slow corner and adds at most the delay budget to the
+# stage. The target leaves room under the clock pin limit below for routed wires that run longer
+# than their placement estimate. With no budget, the tree's insertion grew by 0.8 ns.
+set clock_sizes {sg13g2_buf_4 sg13g2_buf_8}
+set clock_size_slew 0.12
+set clock_size_delay 0.04
+
 # Clock pin edges
 # A register clock pin slower than this at the slow corner gets a buffer of its own. It keeps
 # the typical corner's 150 ps limit with margin.
