@@ -11,10 +11,9 @@ SIGNOFF_FLAGS ?=
 export DESIGN BUILD_DIR BLOCK_DIR NETLIST THREADS
 export TMPDIR := /tmp
 
-# Release 1.0 was built with every stage up to the antenna stage at 10 threads
-# and the finishing stage at 14. The detailed router's result depends on the
-# thread count, so these counts are pinned: THREADS= on the command line sets
-# the other steps' count and changes no base stage.
+# The detailed router's result depends on the thread count, so the stages'
+# counts are pinned: 10 up to the antenna stage and 14 for the finishing stage.
+# THREADS= on the command line sets the other steps' count and changes no stage.
 override BASE_THREADS   := 10
 override FINISH_THREADS := 14
 
@@ -55,7 +54,7 @@ pdn: floorplan
 # Global placement, repair and legalization
 place: pdn
 	@$(STAMP) --threads $(BASE_THREADS) 4_place $(BUILD_DIR)/4_place.odb -- \
-	  flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/3_pdn.odb -- \
+	  flow/place.tcl flow/scan.tcl flow/ties.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/3_pdn.odb -- \
 	  $(OPENROAD) flow/place.tcl
 
 # Clock tree, then timing repair at one corner and in one mode a session
@@ -174,17 +173,20 @@ own-checks: finish check-finish check-finish-selftest
 	scripts/power_compare.sh
 	scripts/power_compare.sh --selftest
 
-# Every check, then the project's own ones
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Release 1.1's configuration and
-# checks follow in the same run (ECO_SIGNOFF_FLAGS, by default SIGNOFF_FLAGS). The two sign-off
-# runs go one after the other, since side by side they need more than the machine's 47 GB. They
-# keep to lines of their own, without $(MAKE), so that make -n only prints them.
+# Every check, the project's own ones, then the kit's extra DRC rules
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Sign-off leaves the extra rules out of
+# a release run of a design this large, so their own configuration runs its drc check after the
+# main run, never beside it: two sign-off runs side by side need more than the machine's 47 GB.
+# The lines keep to themselves, without $(MAKE) where they start sign-off, so that make -n only
+# prints them.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff.status
-signoff: finish eco eco-synth
+EXTRA_SIGNOFF  := signoff/$(DESIGN)_extra.toml
+EXTRA_OUT      := build/signoff/$(DESIGN)-extra
+EXTRA_THREADS  ?= 4
+signoff: finish
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks || echo 1 > $(SIGNOFF_STATUS)
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
-	$(MAKE) eco-own-checks || echo 1 > $(SIGNOFF_STATUS)
+	signoff run $(EXTRA_SIGNOFF) -j $(EXTRA_THREADS) --only drc --out $(EXTRA_OUT) || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(test "$$(cat $(SIGNOFF_STATUS))" = 0 && echo 0 || echo 1)
 
 clean:

@@ -403,3 +403,72 @@ raised. Status names the run that settles each, or says that it is open.
      - They are derived again from the new run.
      - Floorplan check, scan shift simulation, sign-off ``size``
      - See runs/closure.rst
+
+Release 2.0 area and power recovery
+===================================
+
+Release 2.0 lays out every layer again with release 1.1's function, to take
+out the area and power that serve no function in release 1.1's finished
+database (architecture, section Release 2.0). The plan was read against the
+requirements, and the findings below were raised. Status names the run that
+settles each, or says that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 28 15 14
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+     - Status
+   * - A1
+     - About 1,290 of release 1.1's 5,600 tie cells hold the SRAMs' constant
+       pins (``A_BM``, ``A_BIST_BM``, ``A_DLY``), so sharing only the
+       flip-flops' reset ties leaves about 2,000 against the limit of 1,000.
+     - medium
+     - Every tie net is shared after global placement, the SRAM pin edges
+       included, at most 8 pins a cell within 150 um (half perimeter). The
+       limit counts the spare clusters' ties.
+     - The finish check's tie count by net kind
+     - Open. On release 1.0's placed database the sharing gives 667 cells
+       for 4,976 constant pins, plus 177 spare-cluster ties.
+   * - A2
+     - Release 1.1's power cannot be measured again at the new head, and the
+       existing power comparison reads the synthesized netlist without clock
+       tree or wires.
+     - high
+     - A power script reads the final netlist with sign-off's extracted
+       parasitics and the sustained workload's activity. It runs once on
+       release 1.1's signed-off database, and that figure is committed with
+       the checksums of what it read.
+     - The baseline record of release 1.1's power, and the 2.0 power run
+     - Open
+   * - A3
+     - Sign-off leaves the kit's extra DRC rules out of a release run of a
+       design of over 10,000 cells.
+     - high
+     - ``signoff/ezhou_hist_extra.toml`` runs ``--only drc`` with the extra
+       rules after the release run, never beside it, and ``make signoff``
+       fails on any counted marker.
+     - That run, in the release 2.0 record
+     - Open
+   * - A4
+     - Release 2.0 moves area and power by far more than the record's 2%, so
+       a first release run fails the record check.
+     - medium
+     - The release session builds, runs ``--record`` and commits the record,
+       then makes the release run from a clean checkout.
+     - The release record
+     - Open
+   * - A5
+     - Releases 1.1 and 2.0 read the same ID and IDCODE with different scan
+       chains, so a tester that selects patterns by IDCODE loads the wrong
+       ones.
+     - medium
+     - The ID stays, since the function is release 1.1's. The integration
+       notes say that a part's revision comes from its marking and its scan
+       patterns from its own build's chain report.
+     - Ezhou-HIST integration notes, section Release 2.0
+     - Done

@@ -303,17 +303,17 @@ the top metals are those of release 1.0.
      - ``SATURATED``, W1C, reset 0 (Ezhou-HIST interface, section Saturation
        flag)
 
-Software tells the revisions apart by the version field of ``ID`` or of the
-IDCODE. The bench cases of the readout review (a second readout and BIST
+Software tells release 1.0 from release 1.1 by the version field of ``ID``
+or of the IDCODE. The bench cases of the readout review (a second readout and BIST
 during a long stall on the last word, an event in the last tail cycle to
 every lane of every bank, and each reset during a send with ``ro_ready`` low)
 pass on release 1.0's RTL, so release 1.0 has no erratum from them.
 
-One difference from the interface text cannot be seen at the pins. An event
-counted in exactly the core cycle in which a ``CTRL`` write raises ``RUN`` is
-lost from the new frame's counters, where the interface counts it in the new
-frame. Since an SPI write has no fixed cycle against the core, this looks at
-the pins like a rise one cycle later.
+One difference from the interface text cannot be seen at the pins. In
+releases 1.0 and 1.1 an event counted in exactly the core cycle in which a
+``CTRL`` write raises ``RUN`` is lost from the new frame's counters, where the
+interface counts it in the new frame. Since an SPI write has no fixed cycle
+against the core, this looks at the pins like a rise one cycle later.
 
 The change uses 62 of release 1.0's 590 spare cells and alters the masks of
 Metal1 to Metal5 and Via1 to Via4. Active, poly, contact, the top metals and
@@ -323,12 +323,35 @@ Metal1 to Metal5 is redone. The eleven new registers (the ten bank flags and
 a scan test neither loads nor observes them. The 16 scan chains and their
 lengths are those of release 1.0.
 
-You build release 1.1 from the same tree. ``make eco`` writes its database
-and GDS into ``build/eco`` (``7_eco.odb``, ``7_eco.gds``, ``7_eco.v``), and
-``make eco-views`` writes its hand-off views into ``build/eco/views`` with the
-same file names as release 1.0's. ``make eco-pad-map`` checks that the pad map
-equals release 1.0's, ``make eco-ir-report`` writes the IR report, and ``make
-eco-gls`` runs the timed gate-level runs with the release 1.1 testbench.
+You build release 1.1 from its release commit ``0c63d36``, where ``make
+signoff`` rebuilds release 1.0's database and the change, and ``make eco``
+writes the change's database and GDS into ``build/eco`` (``7_eco.odb``,
+``7_eco.gds``, ``7_eco.v``). At that commit ``make eco-views``, ``make
+eco-pad-map``, ``make eco-ir-report`` and ``make eco-gls`` give its hand-off
+views, pad map check, IR report and timed gate-level runs.
+
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of every layer with release 1.1's function. Pads,
+pin sides, pad map, outline, macro placement, clocks, modes and the register
+map are those of release 1.1, and so are ``ID`` and the JTAG IDCODE
+(0x2E201001). A 1.1 part and a 2.0 part therefore read the same ``ID`` and
+IDCODE, and you tell them apart by the part's marking.
+
+The scan chains are stitched again by placement, and the eleven flags of
+``STATUS.SATURATED`` are scan flops on the 16 chains. Chain lengths and order
+differ from release 1.1's, so scan patterns must come from the chain report of
+the build that made the part (``build/ezhou_hist/reports/scan_chains.txt``),
+never from another release's, and a tester that selects its patterns by
+IDCODE must select them by marking instead.
+
+One difference from release 1.1 lies inside the register block. An event,
+drop or update counted in exactly the core cycle in which a ``CTRL`` write
+raises ``RUN`` now counts in the new frame, as the interface states, where
+release 1.1 lost it. Since an SPI write has no fixed cycle against the core,
+the pins show no difference between the two.
 
 
 Hand-off views

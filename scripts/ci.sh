@@ -31,11 +31,6 @@ step() {
 step function signoff run "$config" -j "$threads" --out build/signoff/ci_function \
   --only lock,design,bench,coverage,mutants
 
-# Release 1.1 function: the bench on the patched copy of the sources
-# Coverage and mutants of the copy are left to the full sign-off run, which keeps CI near its time.
-step eco_function sh -c "make eco-src && signoff run signoff/ezhou_hist_eco.toml -j $threads \
-  --out build/signoff/ci_eco_function --only lock,design,bench"
-
 # Flow through global placement, with its own checks
 step flow make flow-ci THREADS="$threads"
 

@@ -1,12 +1,13 @@
-# Ezhou-HIST release 1.0 with the kit's extra DRC rules
+# Ezhou-HIST with the kit's extra DRC rules
 # A configuration of its own name, so that its folder under build/signoff is its own. Run its drc
-# check alone, for example: signoff run signoff/ezhou_hist_extra.toml --only drc --out build/signoff/extra_drc
+# check alone, after the main run, as make signoff does:
+# signoff run signoff/ezhou_hist_extra.toml --only drc --out build/signoff/ezhou_hist-extra
 
 name = "ezhou_hist-extra"
 include = ["signoff/ezhou_hist.limits.toml", "signoff/ezhou_hist.common.toml"]
 design = "design.json"
 
-# The extra rules ran for over two and a half hours on a placed trial GDS
+# The extra rules ran for 86 minutes on release 1.0's GDS
 patience = 6
 
 [files]

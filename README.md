@@ -18,6 +18,15 @@ ring. Decap and fill are left out of the picture.
 
 ## Status
 
+**In progress at the head: release 2.0**, a new layout of every layer with
+release 1.1's function, which recovers standard-cell area and power (tie
+cells shared among nearby constant pins, clock buffers sized to their loads,
+unloaded and causeless buffers and diodes removed), with a flow in which
+every route after the first whole-die detailed route routes only the nets
+that it changes, and a fill that passes the kit's extra DRC rules. Release
+2.0 is not built or signed off yet; its targets and open items are listed
+under Release 2.0 below.
+
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
 release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
 0x2E201001. Its release run was `make eco-signoff THREADS=14
@@ -38,15 +47,22 @@ rebuild, with the project's own checks and their self-tests:
 
     SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-In that make, release 1.1's run went side by side with release 1.0's at 7
-threads each, and the kernel's out-of-memory killer stopped it (its sign-off
-process held 14 GB of the machine's 47). `make signoff` now runs the two one
-after the other. One `make signoff THREADS=14 SIGNOFF_FLAGS=--release` from a
-clean checkout of `440f84d` (a documentation commit after the release commit,
-with every stage up to date by its stamps) then passed both configurations and
-the project's own checks on both, with the two verdict lines above, in about
-100 minutes. runs/release_1_0.rst gives release 1.0's first release run,
+One `make signoff THREADS=14 SIGNOFF_FLAGS=--release` from a clean checkout
+of `440f84d` (a documentation commit after release 1.1's release commit, with
+every stage up to date by its stamps) passed both configurations and the
+project's own checks on both, with the two verdict lines above, in about 100
+minutes. runs/release_1_0.rst gives release 1.0's first release run,
 runs/rebuild_1_0.rst its rebuild, and runs/eco_1_1.rst release 1.1.
+
+### Building the earlier releases
+
+Each release is built from its own commit, with `build/` empty or a link to
+an empty folder:
+
+| Release | Commit | Command |
+|---|---|---|
+| 1.0 | `e8f8584` | `make route-eco THREADS=10`, then `make signoff THREADS=14`, which builds the finishing stage at 14 threads and runs sign-off (the commit pins no thread count) |
+| 1.1 | `0c63d36` | `make signoff THREADS=14` (release 1.0's stages at their pinned counts, the ECO, and both sign-off runs one after the other) |
 
 ## Targets and measured results, release 1.0
 
