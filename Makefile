@@ -172,6 +172,7 @@ own-checks: finish check-finish check-finish-selftest
 	scripts/scan_shift.sh --selftest
 	scripts/power_compare.sh
 	scripts/power_compare.sh --selftest
+	$(MAKE) fill-selftest
 
 # Every check, the project's own ones, then the kit's extra DRC rules
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Sign-off leaves the extra rules out of

@@ -42,11 +42,14 @@ design_copy = result.create_cell(top)
 design_copy.copy_tree(design)
 empty = sorted(cell.name for cell in result.each_cell()
                if cell.is_empty() and not re.match(r"RM_IHPSG13_1P_BITKIT_", cell.name))
+# KLayout ends with status 0 when sys.exit is given a message, so the message is printed first.
 if empty:
-    sys.exit(f"gds: cells without layout: {', '.join(empty[:10])}")
+    print(f"gds: cells without layout: {', '.join(empty[:10])}", file=sys.stderr, flush=True)
+    sys.exit(1)
 orphans = [cell.name for cell in result.top_cells() if cell.name != top]
 if orphans:
-    sys.exit(f"gds: cells outside the design: {', '.join(orphans[:10])}")
+    print(f"gds: cells outside the design: {', '.join(orphans[:10])}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 # Add the seal ring's shapes to the top cell
 # The ring goes in as shapes, not as a cell, so that the layout holds exactly the database's cells.
