@@ -323,6 +323,8 @@ set_cts_config -skip_nets [$divided_net getName]
 puts "cts: forwarded clock over [llength $forward_points] repeaters to [$forward_pad getName]"
 
 # Build the trees
+# The builder's dummy loads balance a branch with a buffer or inverter that drives nothing, so
+# they are left out: every clock cell then has a load.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
@@ -330,6 +332,7 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
+  -dont_use_dummy_load \
   -apply_ndr none
 $divided_buffer setPlacementStatus PLACED
 
