@@ -165,7 +165,7 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # The project's own checks on the finished design
-own-checks: finish check-finish check-finish-selftest
+own-checks: finish check-finish check-finish-selftest check-finish-selftest-items
 	scripts/fourstate.sh
 	scripts/fourstate.sh --selftest
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb

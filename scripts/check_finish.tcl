@@ -3,6 +3,7 @@
 set build_dir $::env(BUILD_DIR)
 set block_dir $::env(BLOCK_DIR)
 source $block_dir/setup.tcl
+source scripts/cell_kinds.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 
 # Targets of the plan
@@ -19,6 +20,8 @@ set spare_kinds {
   mux  {^sg13g2_mux}
   flop {^sg13g2_s?dfr}
 }
+set tie_limit 1000
+set tie_fanout_limit 8
 
 puts "check_finish: reading $database"
 read_lef $tech_lef
@@ -46,7 +49,6 @@ proc um {value} {
 }
 
 # Sort the instances
-# Spare cells and their tie cells are named spare_CLUSTER_INDEX and spare_CLUSTER_tie_INDEX.
 set cell_area 0.0
 set macro_area 0.0
 set logic_count 0
@@ -73,9 +75,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $kind]
-  if {[regexp {^spare_\d+_tie_\d+$} [$inst getName]]} {
+  if {[regexp $spare_tie_pattern [$inst getName]]} {
     lappend spare_ties $inst
-  } elseif {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+  } elseif {[regexp $spare_pattern [$inst getName]]} {
     lappend spares $inst
   } elseif {$type ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
     incr logic_count
@@ -302,6 +304,49 @@ result [expr {[llength $decap_gaps] == 0}] decap_coverage \
     $decap_sites [llength $decap_gaps] $decap_min_sites \
     [expr {[llength $decap_gaps] ? ", first: [join [lrange $decap_gaps 0 2] {; }]" : ""}]]
 result [expr {$empty_sites == 0}] row_fill "$empty_sites row sites without an instance"
+
+# Print the instances or pins behind a failed item, one a line
+proc list_offenders {lines} {
+  foreach line $lines {
+    puts "  $line"
+  }
+}
+
+# Tie cells: count, pins per net and constant pins left on the rail
+# The count takes every tie cell, the spare clusters' included.
+puts "check_finish: surveying the tie cells"
+set tie_kinds [dict create]
+set crowded {}
+set spare_tie_count 0
+set ties [survey_ties $block]
+foreach entry $ties {
+  lassign $entry inst spare kind loads
+  dict incr tie_kinds $kind
+  incr spare_tie_count $spare
+  if {$loads > $tie_fanout_limit} {
+    lappend crowded "[$inst getName] holds $loads pins ($kind)"
+  }
+}
+set kind_list [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $tie_kinds] {string cat "$count $kind"}]
+result [expr {[llength $ties] <= $tie_limit}] tie_count \
+  [format "%d tie cells, %d of them in spare clusters, limit %d; by the pins they hold: %s" \
+    [llength $ties] $spare_tie_count $tie_limit [join $kind_list {, }]]
+result [expr {[llength $crowded] == 0}] tie_fanout \
+  "[llength $crowded] tie cells hold more than $tie_fanout_limit pins"
+list_offenders $crowded
+set on_rail [rail_pins $block]
+result [expr {[llength $on_rail] == 0}] tie_rail \
+  "[llength $on_rail] constant pins of logic cells or SRAMs on a supply or undriven net"
+list_offenders [lmap entry $on_rail {
+  lassign $entry iterm where
+  string cat "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $where"
+}]
+
+# Buffers and inverters that drive nothing
+set unloaded [unloaded_drivers $block]
+result [expr {[llength $unloaded] == 0}] unloaded \
+  "[llength $unloaded] buffers and inverters drive nothing, spare cells aside"
+list_offenders [lmap inst $unloaded {string cat "[$inst getName] ([[$inst getMaster] getName])"}]
 
 if {$failures > 0} {
   puts "check_finish: $failures checks failed"

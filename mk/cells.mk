@@ -1,0 +1,75 @@
+# Cell kinds, clock tree figures and the finish check's damaged copies
+
+CELLS_DB      ?= $(BUILD_DIR)/6_final.odb
+CELLS_STAGES  ?= $(foreach stage,4_place 5_1_cts_tree 5_2_cts_slow 5_3_cts_fast 5_4_cts_shift_fast \
+  5_5_cts_shift_slow 5_cts 6_1_global_route 6_route 6_2_1_slow_func 6_2_2_fast_func 6_2_3_fast_shift \
+  6_2_timing_eco 6_3_antenna_eco,$(BUILD_DIR)/$(stage).odb)
+CELLS_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+CELLS_REPORT  ?= $(BUILD_DIR)/reports/cell_kinds.txt
+
+CLOCK_DB      ?= $(BUILD_DIR)/6_final.odb
+CLOCK_CORNER  ?= slow
+CLOCK_SPEF    ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+CLOCK_REPORT  ?= $(BUILD_DIR)/reports/clock_tree_$(CLOCK_CORNER).txt
+
+FINISH_DB       ?= $(BUILD_DIR)/6_final.odb
+FINISH_SELFTEST ?= $(BUILD_DIR)/selftest
+FINISH_ITEMS    := spare_coverage unloaded tie_fanout tie_rail tie_count
+
+.PHONY: cell-kinds clock-tree-report check-finish-selftest-items
+
+# Standard cells by kind, with the stage that added each tool cell and sign-off's cell area
+# CELLS_SIGNOFF= leaves the area comparison out, CELLS_STAGES= the stages.
+cell-kinds: finish
+	@mkdir -p $(dir $(CELLS_REPORT))
+	CELLS_DB=$(CELLS_DB) CELLS_STAGES='$(CELLS_STAGES)' $(if $(CELLS_SIGNOFF),SIGNOFF_REPORT=$(CELLS_SIGNOFF)) \
+	  $(OPENROAD) scripts/cell_counts.tcl 2>&1 | tee $(CELLS_REPORT); exit $${PIPESTATUS[0]}
+
+# Insertion delay, skew, SRAM clock lead and early output registers at one corner
+# The parasitics are those of a sign-off run, which must have reached its parasitics step.
+clock-tree-report: finish
+	@test -f $(CLOCK_SPEF) || { echo "clock-tree-report: no parasitics $(CLOCK_SPEF); sign-off's parasitics step must run first"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) \
+	  $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(CLOCK_REPORT); exit $${PIPESTATUS[0]}
+
+# Every item of the finish check must fail on a copy of the database with its own damage
+# The copies and what each item must print come from scripts/break_finish.tcl.
+check-finish-selftest-items: finish
+	@rm -f $(FINISH_SELFTEST)/expected.txt
+	BREAK_DB=$(FINISH_DB) BREAK_DIR=$(FINISH_SELFTEST) $(OPENROAD) scripts/break_finish.tcl
+	@for item in $(FINISH_ITEMS); do \
+	  grep -q "	$$item	" $(FINISH_SELFTEST)/expected.txt || \
+	    { echo "check-finish-selftest-items: FAILED, no damaged copy for $$item"; exit 1; }; \
+	done
+	@status=0; \
+	while IFS=$$'\t' read -r copy item text; do \
+	  log=$${copy%.odb}.txt; \
+	  echo "check-finish-selftest-items: checking $$copy"; \
+	  if CHECK_DB=$$copy $(OPENROAD) scripts/check_finish.tcl > $$log 2>&1; then \
+	    echo "check-finish-selftest-items: FAILED, the check passed $$copy"; status=1; \
+	  elif grep -q "^FAIL $$item:" $$log && grep -qF -- "$$text" $$log; then \
+	    grep "^FAIL $$item:" $$log | cut -c1-160; \
+	  else \
+	    tail -n 5 $$log; \
+	    echo "check-finish-selftest-items: FAILED, $$item did not fail with '$$text' on $$copy"; status=1; \
+	  fi; \
+	done < $(FINISH_SELFTEST)/expected.txt; \
+	if [ $$status = 0 ]; then \
+	  echo "check-finish-selftest-items: passed, each item failed on its own damaged copy"; \
+	fi; \
+	exit $$status
+
+# The same reports on release 1.1's database, with the base's stages and the ECO's sign-off run
+ECO_CELLS = CELLS_DB=$(ECO_BUILD)/7_eco.odb CELLS_STAGES='$(CELLS_STAGES) $(BUILD_DIR)/6_final.odb' \
+  CELLS_SIGNOFF=$(ECO_SIGNOFF_DIR)/report.json CELLS_REPORT=$(ECO_BUILD)/reports/cell_kinds.txt
+ECO_CLOCK = CLOCK_DB=$(ECO_BUILD)/7_eco.odb CLOCK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+  CLOCK_REPORT=$(ECO_BUILD)/reports/clock_tree_slow.txt
+
+.PHONY: eco-cell-kinds eco-clock-tree-report
+
+eco-cell-kinds: eco
+	$(MAKE) $(ECO_HANDOFF) cell-kinds $(ECO_CELLS)
+
+eco-clock-tree-report: eco
+	$(MAKE) $(ECO_HANDOFF) clock-tree-report $(ECO_CLOCK)
