@@ -173,6 +173,8 @@ own-checks: finish check-finish check-finish-selftest check-finish-selftest-item
 	scripts/power_compare.sh
 	scripts/power_compare.sh --selftest
 	$(MAKE) fill-selftest
+	$(MAKE) power-final
+	$(MAKE) power-final-selftest
 
 # Every check, the project's own ones, then the kit's extra DRC rules
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Sign-off leaves the extra rules out of

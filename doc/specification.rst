@@ -867,6 +867,13 @@ self-test that breaks a copy of its input and must then fail.
      - The power of the ``workload`` and ``bist`` windows (see
        `Power and IR`_), and that BIST is the heavier load
      - The two windows swap labels
+   * - ``scripts/power_final.sh``
+     - The power of the ``workload`` window on the final netlist with
+       sign-off's typical parasitics, by group (clock network, registers,
+       combinational, physical-only cells, macros, pads), with the core
+       figure without macros and pads at most 85% of release 1.1's
+       19.410 mW
+     - A swapped netlist, a wrong scope and truncated parasitics
    * - ``scripts/scan_shift.sh``
      - A shift simulation through every chain of the stitched netlist
      - One chain has two flops swapped and another is cut, and exactly those
@@ -878,8 +885,12 @@ self-test that breaks a copy of its input and must then fail.
      - One macro abuts its neighbour and one chain is cut
    * - ``scripts/check_finish.tcl``
      - The finished design against utilization, spare-cell share and reach,
-       and decap
-     - One spare cluster is removed
+       decap, at most 1,000 tie cells (spare clusters' included), at most 8
+       pins a tie net, no constant pin on a rail, and no buffer or inverter
+       without a load (spare cells aside)
+     - One spare cluster is removed, and in separate copies a buffer without
+       a load is added, a tie net gets 9 pins, a ``RESET_B`` moves to the
+       rail and tie cells are added past the limit
 
 ``make ci`` is the continuous integration run on every landing. It runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL,
@@ -887,13 +898,13 @@ then the flow through global placement, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, with the floorplan check and its self-test. It then runs
 ``signoff run --early`` on the placed database, the scan shift simulation on
-that database and the four-state check. Between the RTL check and the flow,
-``make eco-src`` patches a copy of the sources for release 1.1, and
-``signoff run --only lock,design,bench`` checks that copy with the release 1.1
-configuration, without coverage or mutants.
+that database and the four-state check.
 
 ``make signoff`` rebuilds everything from a clean checkout to GDS, runs the
-command, and then every script above with its self-test. The design is signed
-off when one such run gives SIGNOFF PASS and those scripts pass. Release 1.0
+command, then every script above with its self-test, and then the kit's extra
+DRC rules in a sign-off run of their own (``signoff/ezhou_hist_extra.toml``,
+``--only drc``), since a release run of a design of this size leaves them out.
+The design is signed off when the main run gives SIGNOFF PASS and those
+scripts and the extra-rules run pass. Release 1.0
 was signed off so, with routing, fill, GDS, DRC, LVS, static IR and every
 script run on the finished ten-bank design (runs/release_1_0.rst).

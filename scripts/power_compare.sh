@@ -14,32 +14,12 @@ for arg in "$@"; do
 done
 
 out=${POWER_DIR:-build/power}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+tag=power_compare
+source_root=.
 scope=power_harness/bench/dut
 period_ns=11.111
 mkdir -p "$out"
-start=$SECONDS
-
-fail() {
-  echo "power_compare: FAIL: $*"
-  exit 1
-}
-
-step() {
-  echo "power_compare: [$((SECONDS - start)) s] $*"
-}
-
-# Give 0 when the first file exists and is newer than every other one
-fresh() {
-  local target=$1
-  shift
-  [ -s "$target" ] || return 1
-  local source
-  for source in "$@"; do
-    [ "$target" -nt "$source" ] || return 1
-  done
-  return 0
-}
+source scripts/power_bench.sh
 
 # Check the inputs and tools
 [ -f "$netlist" ] || fail "netlist $netlist not found"
@@ -48,131 +28,24 @@ for tool in verilator sta perl; do
 done
 step "netlist $netlist, output in $out"
 
-# Derive two-state cell models from the kit's
-# Verilator leaves the timing checks' delayed nets undriven, so each is tied to its pin here,
-# and the flip-flop primitives that tests/power replaces get instance names.
-cells=$out/sg13g2_stdcell_2state.v
-perl -pe '
-  if (/^\s*wire\s+delayed_/) { s/delayed_(\w+)/delayed_$1 = $1/g }
-  s/^(\s*)(ihp_dff_r|ihp_dff_sr_1)\s*\(/$1 . $2 . " i_" . $2 . "_" . (++$n) . " ("/e
-' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$cells.new" || fail "cell model conversion"
-if cmp -s "$cells.new" "$cells"; then
-  rm "$cells.new"
-else
-  mv "$cells.new" "$cells"
-fi
+# Build the bench on the netlist
+write_cell_models
+bench_sources
+build_bench 2
 
-# Build the bench on the netlist with VCD tracing
-# Gate optimization is off because, with tracing, it stops Verilator 5.046 with an internal error
-# in V3Localize on this netlist.
-sources=(
-  tests/power/power_harness.sv
-  tb/ezhou_hist_tb.sv
-  rtl/ezhou_pkg.sv
-  "$netlist"
-  "$cells"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  tests/power/sg13g2_udp_models.v
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  tests/power/sg13g2_io_pads.v
-  tests/power/sram_access_count.sv
-)
-simulator=$out/obj/Vpower_harness
-if fresh "$simulator" "${sources[@]}"; then
-  step "bench build is up to date"
-else
-  step "building the bench on the netlist with Verilator $(verilator --version | cut -d' ' -f2)"
-  rm -rf "$out/obj"
-  if ! verilator --binary --timing --timescale 1ns/1ps --trace-vcd -fno-gate \
-      -Wno-fatal -Wno-lint -Wno-style -j 2 --build-jobs 2 \
-      -DFUNCTIONAL -D_udp_def_ihp_dff_r_ -D_udp_def_ihp_dff_sr_1 \
-      --top-module power_harness --Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1; then
-    grep '%Error' "$out/build.log" | head -n 5
-    fail "Verilator build, see $out/build.log"
-  fi
-  step "build done"
-fi
-
-# Start one test in the background and note its process in jobs_started
-jobs_started=()
-simulate() {
-  local log=$1
-  local test=$2
-  shift 2
-  timeout 1800 "$simulator" "+test=$test" "$@" "+period_ns=$period_ns" > "$log" 2>&1 &
-  jobs_started+=("$!:$test")
-}
-
-# Wait for the started tests, requiring a clean exit and one line in each log
-finish_all() {
-  local suffix=$1
-  local need=$2
-  local entry status test log
-  for entry in "${jobs_started[@]}"; do
-    wait "${entry%%:*}"
-    status=$?
-    test=${entry#*:}
-    log=$out/$test.$suffix.part
-    if [ "$status" -ne 0 ] || ! grep -q "$need" "$log"; then
-      grep -e 'BENCH FAIL' -e '%Error' "$log" | head -n 3
-      fail "+test=$test ended with exit $status without '$need', see $log (124 is the time-out)"
-    fi
-    mv "$log" "$out/$test.$suffix.log"
-  done
-  jobs_started=()
-}
-
-# Find the windows from full runs without a dump
-for test in workload bist; do
-  if ! fresh "$out/$test.window.log" "$simulator"; then
-    step "running +test=$test to find its window"
-    simulate "$out/$test.window.part" "$test"
-  fi
-done
-finish_all window '^BENCH PASS'
-
-workload_from=$(sed -n 's/^WINDOW steady_from_ns //p' "$out/workload.window.log")
-workload_to=$(sed -n 's/^WINDOW last_offer_ns //p' "$out/workload.window.log")
-bist_from=$(sed -n 's/^FIGURE bist_start_ns //p' "$out/bist.window.log")
-bist_to=$(sed -n 's/^FIGURE bist_end_ns //p' "$out/bist.window.log")
-for value in "$workload_from" "$workload_to" "$bist_from" "$bist_to"; do
-  [ -n "$value" ] || fail "a window bound is missing from the runs' output"
-done
+# Find the windows and dump them
+find_windows workload bist
+window_of workload
+workload_from=$window_from
+workload_to=$window_to
+window_of bist
+bist_from=$window_from
+bist_to=$window_to
 step "workload window $workload_from to $workload_to ns (offer 256 to the last offer)"
 step "bist window $bist_from to $bist_to ns (FIGURE bist_start_ns to bist_end_ns)"
 awk -v a="$workload_from" -v b="$workload_to" -v c="$bist_from" -v d="$bist_to" \
   'BEGIN { exit !(b - a > 1000 && d - c > 1000) }' || fail "a window is shorter than 1 us"
-
-# Dump each window, the harness stopping the run at its end
-for test in workload bist; do
-  if [ "$test" = workload ]; then
-    from=$workload_from
-    to=$workload_to
-  else
-    from=$bist_from
-    to=$bist_to
-  fi
-  if fresh "$out/$test.vcd" "$out/$test.window.log"; then
-    step "$test dump is up to date"
-    continue
-  fi
-  step "running +test=$test with a dump from $from to $to ns"
-  rm -f "$out/$test.vcd"
-  simulate "$out/$test.dump.part" "$test" "+dump_file=$out/$test.vcd" "+dump_from_ns=$from" "+dump_to_ns=$to"
-done
-finish_all dump '^WINDOW dump ends'
-for test in workload bist; do
-  [ -s "$out/$test.vcd" ] || fail "no dump $out/$test.vcd"
-  edges=$(grep -c '^SRAM_EDGES ' "$out/$test.dump.log")
-  [ "$edges" -gt 0 ] || fail "no SRAM clock counts in $out/$test.dump.log"
-  step "$test dump $(du -h "$out/$test.vcd" | cut -f1), $((edges / 2)) SRAM clock counters"
-
-  # Drop the real-valued changes from the dump
-  # Verilator also dumps the harness's real time stamps, and OpenSTA's VCD reader stops on a real
-  # value change (Error: stoll). The design has no real signal.
-  sed -i '/^r[^ ]* /d' "$out/$test.vcd"
-done
+dump_windows "workload $workload_from $workload_to" "bist $bist_from $bist_to"
 
 # Power of each window from typical Liberty, in OpenSTA
 analyses=()
@@ -203,38 +76,9 @@ for test in workload bist; do
     }' "$out/$test.power.log"
 done
 
-# Take each SRAM clock pin's energy per rising edge from the typical Liberty, indexed by {MEN, WEN, REN}
-sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
+# Take each SRAM clock pin's energy per rising edge
 energies=$out/sram_clock_energy.txt
-for pin in A_CLK A_BIST_CLK; do
-  awk -v pin="$pin" '
-    $0 ~ "pin\\(" pin "\\)" { inside = 1; next }
-    inside && /^[ \t]*pin\(/ { inside = 0 }
-    inside && /when[ \t]*:/ {
-      condition = $0
-      sub(/.*when[ \t]*:[ \t]*"/, "", condition)
-      sub(/".*/, "", condition)
-      gsub(/[ \t]/, "", condition)
-      rise = 0
-    }
-    inside && /rise_power/ { rise = 1 }
-    inside && rise && /values/ {
-      energy = $0
-      sub(/.*values[ \t]*\([ \t]*"?/, "", energy)
-      sub(/[" \t]*\).*/, "", energy)
-      code = 0
-      count = split(condition, terms, "&")
-      for (i = 1; i <= count; i++) {
-        if (terms[i] ~ /^!/) continue
-        if (terms[i] ~ /MEN$/) code += 4
-        else if (terms[i] ~ /WEN$/) code += 2
-        else if (terms[i] ~ /REN$/) code += 1
-      }
-      print pin, code, energy
-      rise = 0
-    }' "$sram_lib"
-done > "$energies"
-[ "$(wc -l < "$energies")" -eq 16 ] || fail "expected 8 clock conditions per SRAM clock pin in $sram_lib"
+write_sram_energies "$energies"
 
 # Compare the totals, with the labels swapped in the self-test.
 # OpenSTA weighs the SRAM clock's conditions by each enable's duty alone, which undercounts
