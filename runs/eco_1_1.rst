@@ -857,8 +857,8 @@ out every fill polygon of a redone layer that takes part in a pair under
   fill space        Metal5 67/22: 2 pairs under 0.42 um, 4 polygons taken out (10.0 um2), 0 pairs left
 
 The base fill script stays as it is, since it is part of the frozen base. The
-kit's extra rules have not run on the ECO's GDS, so the fix is shown by the
-script's own space check alone.
+kit's extra rules later passed on the ECO's GDS with no counted marker
+(section Extra DRC rules).
 
 Worst paths through the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1002,7 +1002,7 @@ Release 1.0's figures are those of its release run on the rebuild (commit
      - 0, pass
    * - Fill pairs under the filler space (extra rules)
      - 117
-     - 0 by ``eco/fill_layers.py``'s check; the extra rules have not run
+     - 0 (extra-rules run, section Extra DRC rules)
    * - Power, BIST workload, typical
      - 130.72 mW
      - 130.74 mW
@@ -1090,3 +1090,22 @@ the one named above. The targets must run again on a newer one, and
 report is of another database. The hand-off of the base itself has no IR
 report yet, because release 1.0's sign-off report of the rebuild, which holds
 its power table, does not exist.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran once on release 1.1's GDS, the one that its release
+runs read (SHA-256 ``8ffb04032eb1...``, database ``74d554dcdffc...``), alone on
+the machine, from ``signoff/ezhou_hist_eco_extra.toml`` at commit ``a5ef297``::
+
+  signoff run signoff/ezhou_hist_eco_extra.toml -j 4 --only drc --out build/signoff/eco_extra_drc
+  PASS  drc          3 of 3 items passed, 5184 s
+  figures: drc_violations=0
+
+The run took 1 h 26 min of wall time and 15.4 GB at its peak. Sign-off ran 863
+KLayout rules and density, found every shape of the database in the GDS, and
+noted 914 markers inside the kit's black boxes where a bond pad meets its I/O
+cell (Pad.fR on Metal2 to TopMetal2), which it does not count and the design
+cannot change. Release 1.0's 117 filler-space markers are gone, so release
+1.1 has no erratum from the extra rules.
+

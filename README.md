@@ -232,14 +232,10 @@ it uses (black) on release 1.0's die.
 | Timed gate-level runs with the patched bench | every sample matches | 8 of 8 runs match at slow and fast | `make eco-gls`, runs/gls.rst |
 | Hand-off views read back | pass | 69 of 69 items | `make eco-check-views`, runs/views.rst |
 | Pad map | as release 1.0 | equal | `make eco-pad-map` |
-| DRC, the kit's extra rules | no marker outside the kit's cells | not run on release 1.1's GDS; the fill's own space check leaves 0 pairs under 0.42 um | - |
+| DRC, the kit's extra rules | no marker outside the kit's cells | 0 counted markers (914 Pad.fR inside the kit's pad cells noted, not counted), 5,184 s | extra-rules run on release 1.1's GDS, runs/eco_1_1.rst, section Extra DRC rules |
 
 Open:
 
-- The kit's extra rules have not run on release 1.1's GDS, so the mended
-  fill is shown only by `eco/fill_layers.py`'s own space check (0 pairs
-  under 0.42 um left). `signoff/ezhou_hist_eco_extra.toml` holds the run's
-  configuration.
 - Via3 to Metal5 change because eight base nets are routed whole (two lose a
   pin to the ID and IDCODE rewires, five found no clean anchor for a branch,
   one crosses a spare pin). A branch that reaches a wire rather than a pin, and
