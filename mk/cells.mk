@@ -59,17 +59,3 @@ check-finish-selftest-items: finish
 	  echo "check-finish-selftest-items: passed, each item failed on its own damaged copy"; \
 	fi; \
 	exit $$status
-
-# The same reports on release 1.1's database, with the base's stages and the ECO's sign-off run
-ECO_CELLS = CELLS_DB=$(ECO_BUILD)/7_eco.odb CELLS_STAGES='$(CELLS_STAGES) $(BUILD_DIR)/6_final.odb' \
-  CELLS_SIGNOFF=$(ECO_SIGNOFF_DIR)/report.json CELLS_REPORT=$(ECO_BUILD)/reports/cell_kinds.txt
-ECO_CLOCK = CLOCK_DB=$(ECO_BUILD)/7_eco.odb CLOCK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
-  CLOCK_REPORT=$(ECO_BUILD)/reports/clock_tree_slow.txt
-
-.PHONY: eco-cell-kinds eco-clock-tree-report
-
-eco-cell-kinds: eco
-	$(MAKE) $(ECO_HANDOFF) cell-kinds $(ECO_CELLS)
-
-eco-clock-tree-report: eco
-	$(MAKE) $(ECO_HANDOFF) clock-tree-report $(ECO_CLOCK)

@@ -29,7 +29,8 @@ Inputs
 The stage databases of the release 1.0 build in ``build/ezhou_hist`` (placement
 to ``6_final.odb``) were read only to find the stage that added each cell.
 
-You can repeat the run from the project's root. ``-o eco`` keeps make from
+The reports were made at commit ``58b6897``, whose make targets still build
+release 1.1's change, from the project's root. ``-o eco`` keeps make from
 rebuilding the release:
 
 .. code-block:: sh

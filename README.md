@@ -152,7 +152,7 @@ Open:
   antenna stage, 14 for the finishing stage) and each stage's stamp records
   (runs/rebuild_1_0.rst). The released databases are no longer held, so the
   rebuild is the reference of release 1.1 (`eco/base.sha256`, checked by
-  `make check-base`). A second rebuild from an empty folder, to show that the
+  `make check-base` at `0c63d36`). A second rebuild from an empty folder, to show that the
   checksums repeat, has not been made, and the router tile that stalls in the
   finishing stage is placed only as a likelihood.
 - The kit's extra DRC rules stay out of both release configurations. Run once
@@ -168,10 +168,13 @@ Open:
   `RUN` is lost from the new frame's counters, where the interface counts it
   in the new frame. At the pins this cannot be told from a rise one cycle
   later, since an SPI write has no fixed cycle against the core, so no bench
-  case can fail on it (runs/eco_1_1.rst, section Bench).
+  case can fail on it (runs/eco_1_1.rst, section Bench). Release 1.1 keeps
+  it, and the head's RTL counts such an event in the new frame.
 - Known weaknesses: one tie cell per flip-flop without a reset; OpenSTA's SRAM
   power comes from a typical-only model; the spare flip-flops keep `RESET_B`
-  tied low; the die holds one unloaded clock buffer (`clk_early_0_0`); the
+  tied low; the die holds the clock tree builder's 151 dummy loads, buffers
+  and inverters that drive nothing (an earlier text named `clk_early_0_0`,
+  which drives the divider's early branch, runs/baseline_1_1.rst); the
   finishing stage's diode code repeats the antenna stage's; and the finishing
   stage stops after three repair passes, each a detailed route of the whole
   die, so a design that needed a fourth would leave its last pins to
@@ -181,10 +184,12 @@ Open:
 
 Release 1.1 adds `STATUS.SATURATED` (bit 11, W1C), set when an update of
 histogramming clamps a counter, and raises the ID and IDCODE to 0x2E201001
-(version field 2). It is a metal-only ECO on release 1.0's spare cells. The
-frozen RTL and base scripts stay as they are, `eco/rtl.patch`, `eco/tb.patch`
-and `eco/tests.patch` are applied to a copy under `build/eco/src`, and `make
-eco` changes the finished base database in `build/eco`. Its sign-off
+(version field 2). It is a metal-only ECO on release 1.0's spare cells. At its
+release commit `0c63d36`, the frozen RTL and base scripts stay as they are,
+`eco/rtl.patch`, `eco/tb.patch` and `eco/tests.patch` are applied to a copy
+under `build/eco/src`, and `make eco` changes the finished base database in
+`build/eco`. The head has folded the patches into `rtl/`, `tb/` and `tests/`,
+and the ECO's scripts are no longer in it. Its sign-off
 configuration, `signoff/ezhou_hist_eco.toml`, includes the same locked
 limits, a `[frozen]` table (base layers, ports, pins, pin order, outline,
 clock tree, TopMetal1 and TopMetal2 with their vias) and goals of no cell
@@ -254,33 +259,24 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (bench, coverage, mutants), release 1.1's bench on the patched copy, the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation and the four-state reset check |
-| `make place` | Synthesis, floorplan, power grid, scan replacement, global placement and scan stitching |
-| `make cts`, `make route` | Clock tree with the spare cells and repair at one corner and mode a session; routing with repair on the global routes |
+| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (lock, bench, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation and the four-state reset check |
+| `make place` | Synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and shared tie cells |
+| `make cts`, `make route` | Clock tree with the spare cells, buffers sized to their loads, and repair at one corner and mode a session; routing with repair on the global routes |
 | `make timing-eco`, `make route-eco`, `make finish` | Repair on the extracted routes, the antenna ECO, and the finishing passes (drivers still over a limit on the extraction, diodes), fill, seal ring and GDS |
-| `make signoff` | Every stage from a clean checkout to GDS and the ECO, then release 1.0's and release 1.1's full sign-off runs, one after the other, each followed by the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Every stage from a clean checkout to GDS, the full sign-off run, the project's own checks with their self-tests, then the kit's extra DRC rules in a run of their own (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make power-final` | The workload's power on the final netlist with sign-off's typical parasitics, against release 1.1's baseline |
+| `make cell-kinds`, `make clock-tree-report` | Standard cells by kind, and the clock tree's insertion, skew and leads at one corner |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC per mode) and their read-back check |
 | `make pad-map`, `make ir-report`, `make gls` | The pad map, the IR report at 1.25 times the BIST load, and timed gate-level runs of BIST, JTAG and readout (outside CI) |
 | `make model` | The bank-loop model check (outside CI) |
 | `make lane-report` | Placement of each bank's lane selection against its capture registers |
-| `make base-reference`, `make check-base` | Checksums of the finished base's DEF, netlist and time-stamp-free GDS, and their comparison with `eco/base.sha256` |
-| `make eco-src`, `make eco-synth` | Release 1.1's patched RTL, bench and four-state harness under `build/eco/src`, and the synthesis of the patched RTL that equivalence compares with |
-| `make eco` | Release 1.1's metal-only ECO on the finished base: the netlist change on the spare cells, the touched nets routed with every other wire held, GDS with fill redone on the changed layers |
-| `make eco-signoff` | Sign-off of `signoff/ezhou_hist_eco.toml` and the own checks on the ECO database; `make signoff` runs it after release 1.0's |
-| `make eco-paths` | Worst setup and hold through the ECO's spare cells and along the flag's hop, at the slow and fast corners, on the ECO sign-off run's parasitics |
-| `make eco-views`, `make eco-check-views`, `make eco-pad-map`, `make eco-ir-report`, `make eco-gls`, `make eco-lane-report` | Release 1.0's hand-off targets run on the ECO database, with the patched bench for the gate-level runs |
+| `make base-reference` | Checksums of the finished design's DEF, netlist and time-stamp-free GDS |
 
 `build/` holds every result and may be a link to a cache folder. Every stage
 reruns only when the content of its inputs changes, or when it was built at
 another thread count than the one the Makefile pins for it, so one `make
-signoff` rebuilds every result from the committed files.
-
-Release 1.0 stays buildable at the head of the tree: its RTL, flow scripts,
-block files and constraints are unchanged, so `make finish` and `signoff run
-signoff/ezhou_hist.toml` build and judge release 1.0 at the thread counts
-that built it. The release commit `e8f8584` pins no thread count, so a build
-there needs `THREADS=10` up to the antenna stage and `THREADS=14` for the
-finishing stage.
+signoff` rebuilds every result from the committed files. Releases 1.0 and 1.1
+are built from their own commits (section Building the earlier releases).
 
 ## Layout
 
@@ -294,8 +290,7 @@ finishing stage.
 | `flow/` | The Tcl flow, one script per stage |
 | `blocks/ezhou_hist/` | The block's setup, floorplan, clock and wire-parasitic settings |
 | `scripts/` | The project's own checks, hand-off views, pad map, IR report and gate-level runs |
-| `mk/` | Make targets of the hand-off views, pad map, IR report, gate-level runs, lane report, base reference and release 1.1 |
-| `eco/` | Release 1.1: RTL, bench and harness patches, the ECO scripts and the design description of the patched copy |
-| `signoff/` | Sign-off configurations of release 1.0 and 1.1, their shared settings, locked limits and the pending list |
+| `mk/` | Make targets of the hand-off views, pad map, IR report, gate-level runs, lane report, power, cell kinds, fill self-test and reference checksums |
+| `signoff/` | Sign-off configurations (main run and the extra DRC rules), their shared settings and the locked limits; the open-item list is `tb/pending` beside the locked bench |
 | `doc/` | Specification, interface, design review, integration notes, pad map |
 | `runs/` | Run table, run records, layout pictures, report excerpts |
