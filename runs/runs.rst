@@ -239,3 +239,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 593,225
      - 52.6%
      - Release 1.1 ECO, section Sign-off
+   * - 2.0 trial
+     - f0ce123
+     - route (timing repair running)
+     - -0.040
+     - -0.040
+     - -0.032
+     - 0
+     - 0 (router)
+     - -
+     - 52% (placement)
+     - Release 2.0, section Trial build

@@ -180,6 +180,39 @@ Open:
   die, so a design that needed a fourth would leave its last pins to
   sign-off.
 
+## Release 2.0
+
+Release 2.0 lays out every layer again with release 1.1's function, register
+map, ID and IDCODE, pads, pad map, outline, macro placement, clocks and
+modes. Its RTL is release 1.0's with release 1.1's patch folded in, plus one
+change in the register block: an event, drop or update counted in the cycle in
+which `RUN` rises now counts in the new frame, as the interface states. The
+bench is release 1.1's, locked, and the flow recovers what release 1.1 spends
+without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
+
+| Where | Release 1.1 | Release 2.0 flow |
+|---|---|---|
+| Tie cells | 5,153 (37,398 um2), one per constant pin, 177 of them in spare clusters | shared after global placement by at most 8 pins within 150 um (`flow/ties.tcl`) |
+| Clock buffers | 1,217 `sg13g2_buf_16`, 55,203 um2 | sized to their loads, `buf_4` or `buf_8` within a 0.12 ns edge and 0.04 ns a stage (`flow/cts.tcl`) |
+| Unloaded clock drivers | 151 dummy loads of the tree builder | the tree is built without dummy loads; early repeaters without a load are removed |
+| Antenna diodes | 907, 805 of them placed on the global routes | open: a diode whose net keeps to the rule without it is to go |
+| Fill | 117 filler-space markers in release 1.0's fill, mended after the fact in 1.1 | fixed in the fill step (runs/fill_2_0.rst) |
+
+| Target | Specification or plan | Release 1.1 | Release 2.0 | Run |
+|---|---|---|---|---|
+| Bench runs on RTL, locked bench | all pass | 17 of 17 | 17 of 17 | `make ci` at the head |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | 99.1% / 95.9% | `make ci` at the head |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% (30 of 30, 20 of 20) | `make ci` at the head |
+| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | not yet measured | - |
+| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 677 on the placed trial plus 177 spare ties | trial build, runs/release_2_0.rst |
+| Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | not yet measured | `make power-final`, runs/power_1_1.rst |
+| Every target of the specification | as release 1.1 | met | not yet measured | - |
+| DRC, the kit's extra rules | no counted marker | 0 | not yet run | - |
+
+Release 2.0 is not built to GDS or signed off at this commit. A trial build of
+the head's flow is placed, has its clock tree and is being routed
+(runs/release_2_0.rst, section Trial build).
+
 ## Release 1.1
 
 Release 1.1 adds `STATUS.SATURATED` (bit 11, W1C), set when an update of
