@@ -127,4 +127,63 @@ follow at ``f0ce123``, with the same stage scripts.
 The tree stage's worst setup path in the trial is the readout's lane
 selection into ``slot_data``, a data path with 1.3 to 1.9 ns edges, 0.13 ns of
 clock skew between its ends. The timing repair stage on the extracted routes
-follows.
+took it from -0.669 ns to +0.175 ns by resizing 3 cells.
+
+The later stages still ran the whole-die router in every pass: timing repair
+1,296 s (196 new and 3 resized cells, 350 nets), the antenna stage 3,135 s
+(three rounds of 28, 7 and 4 nets, each 900 to 1,300 s) and the finishing stage
+3,378 s at 14 threads. The finished trial database was then read by the
+finish check and by a sign-off run of four checks alone::
+
+  signoff run signoff/ezhou_hist.toml --only parasitics,slack,power,electrical -j 6 --out build/signoff/trial_timing
+  PASS  parasitics   3 of 3 items passed, 93 s
+  PASS  electrical   28 of 28 items passed, 93 s
+  PASS  slack        60 of 60 items passed, 94 s
+  PASS  power        5 of 5 items passed, 129 s
+  figures: power_mw=126.07 period_ns=11.111 setup_slack_ns=0.45796 hold_slack_ns=0.043858
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Finished figure
+     - Release 1.1
+     - Trial
+   * - Standard-cell area (finish check)
+     - 593,225 um2
+     - 530,469 um2
+   * - Tie cells, spare clusters' included
+     - 5,153
+     - 818 (141 spare)
+   * - Clock-tree cells
+     - 1,217 buffers, 55,203 um2
+     - 1,224 cells, 27,784 um2
+   * - Repair cells
+     - 4,015, 37,164 um2
+     - 4,052, 37,730 um2
+   * - Antenna diodes
+     - 907
+     - 768
+   * - Unloaded drivers
+     - 151
+     - 0
+   * - Spare cells, reach
+     - 590 in 59 clusters, 240 um
+     - 470 in 47 clusters (1.82%), 259 um
+   * - Utilization
+     - 52.6%
+     - 52.0%
+   * - Setup / hold, extracted, worst of every mode and corner
+     - +0.876 / +0.037 ns
+     - +0.458 / +0.044 ns
+   * - Power, BIST workload, typical (sign-off)
+     - 130.7 mW
+     - 126.1 mW
+
+What was not run on the trial: the full sign-off run (bench on the netlist,
+equivalence, crossings, routing, antennas, IR, DRC, LVS and the rest), the
+kit's extra rules, ``make power-final`` (which needs the sign-off run's
+typical parasitics at its default path), the scan shift and four-state
+checks, and the hand-off targets. The repair cells are not yet read for causes
+that no report gives, and the diodes placed on the global routes are not yet
+pruned. The trial is not a release.

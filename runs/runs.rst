@@ -241,12 +241,12 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - Release 1.1 ECO, section Sign-off
    * - 2.0 trial
      - f0ce123
-     - route (timing repair running)
-     - -0.040
-     - -0.040
-     - -0.032
+     - finished GDS; sign-off parasitics, slack, electrical, power only
+     - +0.458
+     - 0
+     - +0.044
      - 0
      - 0 (router)
-     - -
-     - 52% (placement)
+     - 530,469
+     - 52.0%
      - Release 2.0, section Trial build

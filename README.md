@@ -203,15 +203,21 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Bench runs on RTL, locked bench | all pass | 17 of 17 | 17 of 17 | `make ci` at the head |
 | Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | 99.1% / 95.9% | `make ci` at the head |
 | Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% (30 of 30, 20 of 20) | `make ci` at the head |
-| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | not yet measured | - |
-| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 677 on the placed trial plus 177 spare ties | trial build, runs/release_2_0.rst |
+| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | 530,469 um2 on the finished trial (finish check) | trial build, runs/release_2_0.rst |
+| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 818 on the finished trial (141 spare) | trial build, runs/release_2_0.rst |
 | Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | not yet measured | `make power-final`, runs/power_1_1.rst |
-| Every target of the specification | as release 1.1 | met | not yet measured | - |
+| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.458 / +0.044 ns on the trial (sign-off's slack check alone) | trial build |
+| Every other target of the specification | as release 1.1 | met | not yet measured | - |
 | DRC, the kit's extra rules | no counted marker | 0 | not yet run | - |
 
-Release 2.0 is not built to GDS or signed off at this commit. A trial build of
-the head's flow is placed, has its clock tree and is being routed
-(runs/release_2_0.rst, section Trial build).
+Release 2.0 is not signed off at this commit. A trial build of the head's
+flow reached a finished GDS at `f0ce123` and passed the finish check and
+sign-off's parasitics, slack, electrical and power checks run alone; the full
+sign-off run, the extra rules, the workload power and the hand-off have not run
+on it (runs/release_2_0.rst, section Trial build). Still open for 2.0: later
+routes limited to their changed nets (the trial's later stages took 7,809 s
+with the whole-die router), pruning diodes without a cause, the from-empty
+`make signoff` within 6 hours, the record and release runs.
 
 ## Release 1.1
 
