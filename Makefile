@@ -24,13 +24,15 @@ KLAYOUT  := klayout
 RTL        := rtl/files.f $(sort $(wildcard rtl/*.sv rtl/*.svh))
 SDC        := constraints/func.sdc constraints/common.tcl
 FLOW_SETUP := flow/common.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/rc.tcl
+# Antenna diodes and the routing of changed nets alone, with every other wire held
+REROUTE    := flow/diodes.tcl flow/reroute.tcl flow/reroute_round.tcl
 
 # The floorplan reads the synthesized netlist unless another is named
 SYNTH_NEEDED := $(if $(filter $(BUILD_DIR)/1_synth.v,$(NETLIST)),synth)
 
 .PHONY: all synth floorplan pdn place cts route timing-eco route-eco finish flow-ci ci \
         check-floorplan check-floorplan-selftest check-finish check-finish-selftest \
-        own-checks picture picture-final model bench signoff early clean
+        own-checks picture picture-final model bench signoff early clean reroute-selftest
 
 all: finish
 
@@ -71,16 +73,21 @@ cts: place
 	    && CTS_CORNER=slow CTS_MODE=func CTS_FROM=5_5_cts_shift_slow CTS_TO=5_cts $(OPENROAD) flow/cts_repair.tcl'
 
 # Global route and repair, antennas, decap and detailed route
+# The antenna round after the first detailed route is a step of its own, so that a change to it
+# starts from the routed database.
 route: cts
-	@$(STAMP) --threads $(BASE_THREADS) 6_route $(BUILD_DIR)/6_route.odb -- \
+	@$(STAMP) --threads $(BASE_THREADS) 6_1_detailed_route $(BUILD_DIR)/6_1_detailed_route.odb -- \
 	  flow/route.tcl flow/decap.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/5_cts.odb -- \
 	  $(OPENROAD) flow/route.tcl
+	@$(STAMP) --threads $(BASE_THREADS) 6_route $(BUILD_DIR)/6_route.odb -- \
+	  flow/route_antenna.tcl $(REROUTE) $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_1_detailed_route.odb -- \
+	  $(OPENROAD) flow/route_antenna.tcl
 
 # Timing repair on the extracted routes, at one corner and in one mode a session
 # The last session routes every net that the sessions changed.
 timing-eco: route
 	@$(STAMP) --threads $(BASE_THREADS) 6_2_timing_eco $(BUILD_DIR)/6_2_timing_eco.odb -- \
-	  flow/timing_eco.tcl flow/decap.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
+	  flow/timing_eco.tcl flow/decap.tcl flow/reroute.tcl flow/reroute_round.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_SETUP) $(SDC) \
 	  constraints/bist.sdc constraints/shift.sdc $(BUILD_DIR)/6_route.odb -- \
 	  $(SHELL) -c 'ECO_CORNER=slow ECO_MODE=func ECO_FROM=6_route ECO_TO=6_2_1_slow_func $(OPENROAD) flow/timing_eco.tcl \
 	    && ECO_CORNER=fast ECO_MODE=func ECO_FROM=6_2_1_slow_func ECO_TO=6_2_2_fast_func $(OPENROAD) flow/timing_eco.tcl \
@@ -90,13 +97,13 @@ timing-eco: route
 # Diodes beside the gates that still break the antenna rules, and their nets routed again
 route-eco: timing-eco
 	@$(STAMP) --threads $(BASE_THREADS) 6_3_antenna_eco $(BUILD_DIR)/6_3_antenna_eco.odb -- \
-	  flow/antenna_eco.tcl $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_2_timing_eco.odb -- \
+	  flow/antenna_eco.tcl $(REROUTE) $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_2_timing_eco.odb -- \
 	  $(OPENROAD) flow/antenna_eco.tcl
 
 # Fill cells, seal ring, GDS and metal fill
 finish: route-eco
 	@$(STAMP) --threads $(FINISH_THREADS) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
-	  flow/finish.tcl flow/decap.tcl flow/diodes.tcl flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
+	  flow/finish.tcl flow/decap.tcl $(REROUTE) flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Finished design against the utilization, spare cell and decap targets
@@ -117,6 +124,12 @@ check-finish-selftest: finish
 	  tail -n 5 $(BUILD_DIR)/reports/check_finish_selftest.txt; \
 	  echo "check-finish-selftest: FAILED, the check did not report the coverage"; exit 1; \
 	fi
+
+# The checks of the changed-net routing must pass on a routed database and fail on each fault
+# that the self-test puts into its copy in memory
+reroute-selftest: route
+	REROUTE_SELFTEST_DB=$(BUILD_DIR)/6_route.odb $(OPENROAD) flow/reroute_selftest.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/reports/reroute_selftest.txt; exit $${PIPESTATUS[0]}
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place
@@ -165,7 +178,7 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # The project's own checks on the finished design
-own-checks: finish check-finish check-finish-selftest check-finish-selftest-items
+own-checks: finish check-finish check-finish-selftest check-finish-selftest-items reroute-selftest
 	scripts/fourstate.sh
 	scripts/fourstate.sh --selftest
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb

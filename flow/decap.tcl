@@ -33,6 +33,7 @@ proc place_decap {} {
   # Walk each row's gaps on the site grid
   set decap_count 0
   set decap_sites 0
+  set name_index 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     set y [$row_box yMin]
@@ -62,7 +63,10 @@ proc place_decap {} {
           }
         }
         foreach master [concat [lrepeat $best_large $decap_large] [lrepeat $best_small $decap_small]] {
-          set decap [odb::dbInst_create $block $master "DECAP_$decap_count"]
+          while {[$block findInst "DECAP_$name_index"] ne "NULL"} {
+            incr name_index
+          }
+          set decap [odb::dbInst_create $block $master "DECAP_$name_index"]
           $decap setOrient [$row getOrient]
           $decap setLocation $x $y
           $decap setPlacementStatus PLACED

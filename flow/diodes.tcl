@@ -1,25 +1,11 @@
 # Antenna diodes on a routed database
 
-# Put a diode beside each gate that an antenna report shows over the rules
-# A pin's entry ends in VIOLATED on the layer whose ratio is over the limit. The diode takes the
-# place of the nearest decap cell, in the gate's own row unless the rows next to it hold one 20 um
-# closer, and a smaller decap cell fills what the diode leaves where it fits. The diodes are named
-# PREFIX_N. Returns the nets that the diodes join, which must be routed again.
-proc add_diodes {antenna_report prefix} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set small_decap [[ord::get_db] findMaster sg13g2_decap_4]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source flow/reroute.tcl
 
-  # Collect the decap cells by row
-  set decaps [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      dict lappend decaps [[$inst getBBox] yMin] $inst
-    }
-  }
-
-  # List the gates that break the rules
+# List the gates that an antenna report shows over the rules
+# A pin's entry ends in VIOLATED on the layer whose ratio is over the limit. Each gate is given
+# once, as its net and pin.
+proc antenna_gates {antenna_report} {
   set stream [open $antenna_report]
   set gates {}
   set net_name ""
@@ -36,11 +22,34 @@ proc add_diodes {antenna_report prefix} {
     }
   }
   close $stream
+  return $gates
+}
+
+# Put a diode beside each gate that an antenna report shows over the rules
+# The diode takes the place of the nearest decap cell, in the gate's own row unless the rows next
+# to it hold one 20 um closer, and a smaller decap cell fills what the diode leaves where it fits.
+# The diodes are named PREFIX_N. Returns the map of each diode's pin to its gate's pin, from which
+# the diode's branch is routed.
+proc add_diodes {antenna_report prefix} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set small_decap [[ord::get_db] findMaster sg13g2_decap_4]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Collect the decap cells by row
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      dict lappend decaps [[$inst getBBox] yMin] $inst
+    }
+  }
+
+  set gates [antenna_gates $antenna_report]
   if {[llength $gates] == 0} {
     utl::error FLW 90 "no violating gate found in $antenna_report"
   }
 
-  set touched_nets {}
+  set anchors [dict create]
   set name_index 0
   foreach gate $gates {
     lassign $gate net_name pin_name
@@ -117,10 +126,55 @@ proc add_diodes {antenna_report prefix} {
       [$diode getName] $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
       [expr {abs(($x + [$diode_master getWidth] / 2) - $gate_x) / 1000.0}] \
       [expr {$y == $gate_y ? "" : ", one row off"}]]
-    if {[lsearch -exact $touched_nets $net] < 0} {
-      lappend touched_nets $net
-    }
+    dict set anchors [$diode getName]/A $pin_name
   }
   global_connect
-  return $touched_nets
+  return $anchors
+}
+
+# Repair the antenna rules on the routed wires in rounds
+# Each round puts a diode beside every gate over the rules and routes a branch from the diode to
+# that gate, with every other wire held, so the diode joins the gate's own wire on the lowest
+# layer. A gate that a diode does not bring under the rule gets another in the next round. The
+# reports are named after the label, and the result is the count of nets over the rules before
+# the first round, the rounds, the diodes added, the routing time and the nets left.
+proc repair_routed_antennas {label prefix rounds} {
+  global report_dir
+  set first [check_antennas -report_file $report_dir/${label}_antennas_before.rpt]
+  set violating $first
+  set diodes 0
+  set seconds 0
+  set round 0
+  while {$violating > 0 && $round < $rounds} {
+    incr round
+    set antenna_report $report_dir/${label}_antennas_round$round.rpt
+    check_antennas -report_file $antenna_report
+    puts "diodes: $label round $round, $violating nets break the antenna rules"
+
+    # Place the diodes and route their branches
+    set snapshot [reroute_snapshot]
+    set anchors [add_diodes $antenna_report $prefix]
+    check_placement -verbose
+    incr diodes [dict size $anchors]
+    set start [clock seconds]
+    reroute_nets [reroute_changes $snapshot $anchors] ${label}_antenna$round
+    incr seconds [expr {[clock seconds] - $start}]
+    set violating [check_antennas]
+  }
+  return [list $first $round $diodes $seconds $violating]
+}
+
+# Diodes by net
+proc diodes_by_net {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL"} {
+        dict lappend nets [$net getName] $inst
+      }
+    }
+  }
+  return $nets
 }

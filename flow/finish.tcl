@@ -145,35 +145,7 @@ proc extract_current {name} {
   file delete $finish_dir/$name.odb
 }
 
-# Route the given nets again
-# The touched nets' wires are destroyed inside an incremental global route, and the detailed
-# router then joins them again. Any router violation left stops the stage.
-proc route_again {nets label} {
-  global report_dir
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  set start [clock seconds]
-  set drc_report $report_dir/6_final_route_drc_$label.rpt
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter 64 \
-    -verbose 1
-  set stream [open $drc_report]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  puts "finish: $label, [llength $nets] nets routed again in [expr {[clock seconds] - $start}] s"
-  if {$drc_count > 0} {
-    utl::error FLW 80 "finish: $drc_count router violations after the $label"
-  }
-}
-
 # Strengthen the drivers and legalize them
-# Returns the nets to route again.
 proc apply_repairs {pass} {
   global repairs block report_dir strong_buffer
   set held {}
@@ -185,7 +157,6 @@ proc apply_repairs {pass} {
       lappend held $inst
     }
   }
-  set touched {}
   set dbu [$block getDbUnitsPerMicron]
   set repair_stream [open $report_dir/6_final_drivers_pass$pass.rpt w]
   puts $repair_stream "Drivers strengthened in pass $pass of the finishing stage: instance, change, and the pin that called for it"
@@ -234,20 +205,9 @@ proc apply_repairs {pass} {
       }
       set change "[$master getName] kept, [$buffer getName] ($strong_buffer) after it for [llength $loads] loads"
       $buffer setPlacementStatus PLACED
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm getNet] ne "NULL" && [lsearch -exact $touched [$iterm getNet]] < 0} {
-          lappend touched [$iterm getNet]
-        }
-      }
     }
     puts "finish: [$inst getName] $change ($pin_name, $reason)"
     puts $repair_stream "[$inst getName]  $change  ($pin_name, $reason)"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
-        lappend touched $net
-      }
-    }
   }
   close $repair_stream
   global_connect
@@ -257,15 +217,14 @@ proc apply_repairs {pass} {
   }
   check_placement -verbose
   place_decap
-  return $touched
 }
 
 # Repair in passes
 # Pass 1 strengthens the drivers over a limit on the antenna stage's routes, and the small buffers
 # into gates over the antenna rules. Each later pass extracts the new routes, strengthens the
 # drivers that they put over a limit, and puts a diode beside each gate still over the antenna
-# rules, since routing nets again can break the rules anew. Every pass ends with one detailed
-# route of the nets it touched.
+# rules, since routing nets again can break the rules anew. Every pass ends with a route of the
+# nets that it changed, with every other wire held.
 set pass 0
 set antenna_nets 0
 while {$pass < $repair_passes} {
@@ -277,39 +236,31 @@ while {$pass < $repair_passes} {
   set antenna_report $report_dir/6_final_antennas_pass$pass.rpt
   set antenna_nets [check_antennas -report_file $antenna_report]
   if {$pass == 1 && $antenna_nets > 0} {
-    set stream [open $antenna_report]
-    set pin_name ""
-    foreach line [split [read $stream] "\n"] {
-      if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-        set pin_name $name
-      } elseif {[string match "*VIOLATED*" $line]} {
-        set inst [[$block findITerm $pin_name] getInst]
-        if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && ![dict exists $repairs $inst]} {
-          dict set repairs $inst [list $pin_name "antenna"]
-        }
+    foreach gate [antenna_gates $antenna_report] {
+      lassign $gate net_name pin_name
+      set inst [[$block findITerm $pin_name] getInst]
+      if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]] && ![dict exists $repairs $inst]} {
+        dict set repairs $inst [list $pin_name "antenna"]
       }
     }
-    close $stream
     set antenna_nets 0
   }
   puts "finish: pass $pass, [dict size $repairs] drivers to strengthen, $antenna_nets nets over the antenna rules"
   if {[dict size $repairs] == 0 && $antenna_nets == 0} {
     break
   }
-  global_route -start_incremental
-  set touched {}
+  set snapshot [reroute_snapshot]
   if {[dict size $repairs] > 0} {
-    set touched [apply_repairs $pass]
+    apply_repairs $pass
   }
+  set anchors {}
   if {$antenna_nets > 0} {
-    foreach net [add_diodes $antenna_report FINISH_ANTENNA] {
-      if {[lsearch -exact $touched $net] < 0} {
-        lappend touched $net
-      }
-    }
+    set anchors [add_diodes $antenna_report FINISH_ANTENNA]
     check_placement -verbose
   }
-  route_again $touched pass$pass
+  set routed [reroute_nets [reroute_changes $snapshot $anchors] 6_final_pass$pass]
+  puts "finish: pass$pass, [llength [dict get $routed whole]] nets and [dict get $routed branches] branches\
+    routed again in [dict get $routed seconds] s, method [dict get $routed method]"
 }
 
 # Report what the last pass left

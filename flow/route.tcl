@@ -45,6 +45,9 @@ if {$overflow eq ""} {
 if {$overflow > 0} {
   utl::error FLW 52 "global route overflows by $overflow"
 }
+set stream [open $report_dir/6_1_global_route_overflow.txt w]
+puts $stream $overflow
+close $stream
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -71,14 +74,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 puts "route: repair on the global routes in [expr {[clock seconds] - $start}] s"
 
-# Repair antennas on the global routes
-# Diodes alone are used, since the detailed routes need not follow a jumper of the global ones.
-# The repair places its diodes legally and updates the global routes itself.
-set antenna_cell sg13g2_antennanp
-set start [clock seconds]
-repair_antennas $antenna_cell -diode_only -iterations 5 -ratio_margin 30
-check_placement -verbose
-puts "route: antenna repair in [expr {[clock seconds] - $start}] s"
+# Antennas are repaired on the detailed routes alone
+# The global routes' estimate is not the wire that the rule reads: on one build, a repair of the
+# global routes with a 30% margin placed 696 diodes, of which 550 were not needed by their nets'
+# detailed routes, and 133 nets broke the rules on the detailed routes with every diode taken
+# off. Each diode is placed beside a gate that the routed wires put over the rule, and only its
+# branch is routed (the routing stage's antenna step, flow/route_antenna.tcl).
 
 # Fill the row gaps with decap
 source flow/decap.tcl
@@ -93,59 +94,12 @@ detailed_route \
   -verbose 1
 puts "route: detailed route in [expr {[clock seconds] - $start}] s"
 
-# Repair the antennas left on the routed wires
-# The diodes need free sites beside their gates, so the decap is taken out for the repair and
-# put back ahead of the next detailed route. The router then starts again from the guides, which
-# takes as long as the first detailed route, so one round is run at most.
-set round 0
-while {[set antenna_nets [check_antennas]] > 0 && $round < 1} {
-  incr round
-  puts "route: $antenna_nets nets break the antenna rules after detailed route, repair round $round"
-  set start [clock seconds]
-  remove_fillers
-  repair_antennas $antenna_cell -diode_only -iterations 1 -ratio_margin 30
-  check_placement -verbose
-  place_decap
-  detailed_route \
-    -output_drc $report_dir/6_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  puts "route: antenna repair round $round in [expr {[clock seconds] - $start}] s"
-}
-
-# Summarize the routing
-# Each marker in the router's report starts with its violation type.
-set stream [open $report_dir/6_route_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-set antenna_nets [check_antennas -report_file $report_dir/6_antennas.rpt]
-utl::teeStringBegin
-report_wire_length -detailed_route -summary
-set wire_log [utl::teeStringEnd]
-set wire_length 0.0
-foreach {match layer length} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)um} $wire_log] {
-  set wire_length [expr {$wire_length + $length}]
-}
-set antenna_diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-    incr antenna_diodes
-  }
-}
-set summary [open $report_dir/6_route_summary.rpt w]
-puts $summary "global route overflow       $overflow"
-puts $summary "router violations           $drc_count"
-puts $summary "antenna violations (nets)   $antenna_nets"
-puts $summary "antenna diodes              $antenna_diodes"
-puts $summary [format "signal wire length          %.0f um" $wire_length]
-puts $summary $wire_log
-close $summary
-
 # Report timing on the global routes
+# The global routes are in this session alone, so the report is written before the antenna stage.
 estimate_parasitics -global_routing
 set timing_report $report_dir/6_route_timing.rpt
 report_worst_slack -max -digits 3 > $timing_report
 report_worst_slack -min -digits 3 >> $timing_report
 report_tns -digits 3 >> $timing_report
 
-save_stage 6_route
+save_stage 6_1_detailed_route

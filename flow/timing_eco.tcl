@@ -3,6 +3,7 @@
 source flow/common.tcl
 source $block_dir/clock.tcl
 source flow/decap.tcl
+source flow/reroute.tcl
 
 # Extract a routed database as sign-off does, in a session of its own
 # The extractor rewrites the wires that it reads, which the detailed router then rejects as
@@ -62,32 +63,13 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer \
   -clock $clock_min_layer-$clock_max_layer
 
 # Note the routed database's cells and nets
-# Detailed routing takes about 25 minutes here however few nets change, so the sessions only
-# place their cells, and the last one routes every net that differs from the routed database.
+# The sessions only place their cells, and the last one routes every net that differs from the
+# routed database, with every other wire held.
 set routed_spef $eco_dir/routed
-set routed_list $eco_dir/routed_cells.tcl
+set routed_snapshot $eco_dir/routed_snapshot.txt
 if {$::env(ECO_FROM) eq "6_route"} {
   extract_routed $build_dir/6_route.odb $routed_spef
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      set names {}
-      foreach iterm [$net getITerms] {
-        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-      dict set pins [$net getName] [lsort $names]
-    }
-  }
-  set stream [open $routed_list w]
-  puts $stream [list set routed_cells $cells]
-  puts $stream [list set routed_pins $pins]
-  close $stream
+  reroute_write_snapshot [reroute_snapshot] $routed_snapshot
 }
 
 # Time the extracted routes
@@ -202,8 +184,8 @@ puts "timing_eco: $changed new or resized cells in $tag"
 
 # Route what differs from the routed database, in the last session
 if {[info exists ::env(ECO_ROUTE)]} {
-  source $routed_list
-  set touched [dict create]
+  set snapshot [reroute_read_snapshot $routed_snapshot]
+  set routed_cells [dict get $snapshot cells]
   set new_cells 0
   set resized_cells 0
   set moved_cells 0
@@ -214,65 +196,37 @@ if {[info exists ::env(ECO_ROUTE)]} {
     }
     if {![dict exists $routed_cells $name]} {
       incr new_cells
-    } else {
-      lassign [dict get $routed_cells $name] master location orient
-      if {$master ne [[$inst getMaster] getName]} {
-        incr resized_cells
-      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        incr moved_cells
-      } else {
-        continue
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} {
       continue
     }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    if {![dict exists $routed_pins [$net getName]] || [dict get $routed_pins [$net getName]] ne [lsort $names]} {
-      dict set touched [$net getName] $net
+    lassign [dict get $routed_cells $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized_cells
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved_cells
     }
   }
-  puts "timing_eco: $new_cells new, $resized_cells resized and $moved_cells moved cells, [dict size $touched] nets to route again"
 
-  # Put the decap back and route the touched nets
+  # Put the decap back and route the changed nets
   place_decap
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   global_route -end_incremental
-  set start [clock seconds]
-  detailed_route \
-    -output_drc $report_dir/6_2_timing_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  puts "timing_eco: detailed route in [expr {[clock seconds] - $start}] s"
-  set stream [open $report_dir/6_2_timing_eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  if {$drc_count > 0} {
-    utl::error FLW 70 "timing_eco: $drc_count router violations after the repair"
-  }
+  set changes [reroute_changes $snapshot]
+  puts "timing_eco: $new_cells new, $resized_cells resized and $moved_cells moved cells,\
+    [llength [dict get $changes whole]] nets to route again, [llength [dict get $changes branches]] branches"
+  set routed [reroute_nets $changes 6_2_timing_eco]
+
+  # Note the routing
+  # The routing stops on any marker that it leaves on a routed net, so none is left.
   set stream [open $report a]
   puts $stream "== routed"
   puts $stream "new cells                $new_cells"
   puts $stream "resized cells            $resized_cells"
   puts $stream "moved cells              $moved_cells"
-  puts $stream "nets routed again        [dict size $touched]"
-  puts $stream "router violations        $drc_count"
+  puts $stream "nets routed again        [llength [dict get $routed whole]]"
+  puts $stream "branches routed          [dict get $routed branches]"
+  puts $stream "routing method           [dict get $routed method]"
+  puts $stream "routing rounds           [dict get $routed rounds]"
+  puts $stream "routing time             [dict get $routed seconds] s"
+  puts $stream "router violations        0"
   close $stream
 } else {
   global_route -end_incremental

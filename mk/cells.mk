@@ -2,10 +2,13 @@
 
 CELLS_DB      ?= $(BUILD_DIR)/6_final.odb
 CELLS_STAGES  ?= $(foreach stage,4_place 5_1_cts_tree 5_2_cts_slow 5_3_cts_fast 5_4_cts_shift_fast \
-  5_5_cts_shift_slow 5_cts 6_1_global_route 6_route 6_2_1_slow_func 6_2_2_fast_func 6_2_3_fast_shift \
+  5_5_cts_shift_slow 5_cts 6_1_global_route 6_1_detailed_route 6_route 6_2_1_slow_func 6_2_2_fast_func 6_2_3_fast_shift \
   6_2_timing_eco 6_3_antenna_eco,$(BUILD_DIR)/$(stage).odb)
 CELLS_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
 CELLS_REPORT  ?= $(BUILD_DIR)/reports/cell_kinds.txt
+
+DIODES_DB     ?= $(BUILD_DIR)/6_final.odb
+DIODES_REPORT ?= $(BUILD_DIR)/reports/diode_causes.txt
 
 CLOCK_DB      ?= $(BUILD_DIR)/6_final.odb
 CLOCK_CORNER  ?= slow
@@ -16,7 +19,7 @@ FINISH_DB       ?= $(BUILD_DIR)/6_final.odb
 FINISH_SELFTEST ?= $(BUILD_DIR)/selftest
 FINISH_ITEMS    := spare_coverage unloaded tie_fanout tie_rail tie_count
 
-.PHONY: cell-kinds clock-tree-report check-finish-selftest-items
+.PHONY: cell-kinds clock-tree-report check-finish-selftest-items diode-causes
 
 # Standard cells by kind, with the stage that added each tool cell and sign-off's cell area
 # CELLS_SIGNOFF= leaves the area comparison out, CELLS_STAGES= the stages.
@@ -24,6 +27,13 @@ cell-kinds: finish
 	@mkdir -p $(dir $(CELLS_REPORT))
 	CELLS_DB=$(CELLS_DB) CELLS_STAGES='$(CELLS_STAGES)' $(if $(CELLS_SIGNOFF),SIGNOFF_REPORT=$(CELLS_SIGNOFF)) \
 	  $(OPENROAD) scripts/cell_counts.tcl 2>&1 | tee $(CELLS_REPORT); exit $${PIPESTATUS[0]}
+
+# Antenna diodes with the gate pins that break the rules without each, and those that no gate needs
+# It fails on a database whose nets break the rules with every diode on.
+diode-causes: finish
+	@mkdir -p $(dir $(DIODES_REPORT))
+	DIODES_DB=$(DIODES_DB) $(OPENROAD) scripts/diode_causes.tcl 2>&1 | grep -v '^\[INFO ANT-000' \
+	  | tee $(DIODES_REPORT); exit $${PIPESTATUS[0]}
 
 # Insertion delay, skew, SRAM clock lead and early output registers at one corner
 # The parasitics are those of a sign-off run, which must have reached its parasitics step.

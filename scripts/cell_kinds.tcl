@@ -60,6 +60,7 @@ set clock_origins {
 set diode_stages {
   {^ANTENNA_ECO_}     "antenna stage"
   {^FINISH_ANTENNA_}  "finishing stage"
+  {^ANTENNA_ROUTE_}   "routing stage, after the detailed route"
   {^ANTENNA_\d+$}     "routing stage"
 }
 
