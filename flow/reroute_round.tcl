@@ -21,8 +21,11 @@ set parents [reroute_split_branches [reroute_read_lines $work/branches.txt] \
 set names [concat $whole [dict keys $parents]]
 
 # Lay the global routes with every other wire in place
+# The timing-driven cost crashed the global router once its held copy overflowed (signal 11 in
+# CalculatePartialSlack), and the few nets here need no timing weight. Overflow is left to the
+# detailed router, whose markers decide the next round.
 set held [reroute_hold_all $names]
-global_route -verbose
+global_route -critical_nets_percentage 0 -allow_congestion -verbose
 foreach {net wire} $held {
   reroute_release_net $net $wire
 }
