@@ -1232,6 +1232,12 @@ proc reroute_nets {changes label} {
   set iterations $reroute_iterations
   set round 0
   set method held
+
+  # A branch that markers name in two rounds has its base net routed whole
+  # Markers against a macro's own pin shapes stay with the branch whatever its anchor: on one
+  # build, a branch to an SRAM data pin kept one marker through four rounds, and the die's router
+  # then took 16 minutes for that net alone.
+  set named_rounds [dict create]
   while {[llength $whole] > 0 || [llength $entries] > 0} {
 
     # Route what the rounds leave with the die's detailed route
@@ -1294,6 +1300,8 @@ proc reroute_nets {changes label} {
       if {[dict exists $again $branch] || [lsearch -exact $failed_branches $branch] >= 0} {
         if {[lsearch -exact $failed_branches $branch] >= 0} {
           lappend failed $key
+        } else {
+          dict incr named_rounds $key
         }
         continue
       }
@@ -1318,7 +1326,8 @@ proc reroute_nets {changes label} {
       if {[dict exists $done $key]} {
         continue
       }
-      if {[llength [lsearch -all -exact $failed $key]] >= $reroute_anchor_tries} {
+      if {[llength [lsearch -all -exact $failed $key]] >= $reroute_anchor_tries
+          || ([dict exists $named_rounds $key] && [dict get $named_rounds $key] >= 2)} {
         if {[lsearch -exact $next_whole $name] < 0} {
           lappend next_whole $name
         }
