@@ -1380,9 +1380,18 @@ proc reroute_die {names label} {
   puts "reroute: $label, [llength $names] nets routed again by the die's detailed route"
   global_route -start_incremental
   foreach name $names {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+
+    # Connect the pins again so that the global router sees the net
+    # It only routes nets that change after its start, and a net made before that, such as a new
+    # buffer's output, was otherwise left without a route: 16 of them in the first finishing pass.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   global_route -end_incremental
