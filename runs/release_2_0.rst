@@ -187,3 +187,143 @@ typical parasitics at its default path), the scan shift and four-state
 checks, and the hand-off targets. The repair cells are not yet read for causes
 that no report gives, and the diodes placed on the global routes are not yet
 pruned. The trial is not a release.
+
+Changed-net routing build
+-------------------------
+
+This build ran from an empty folder at the pinned thread counts, with the
+routing of changed nets (``flow/reroute.tcl``). Synthesis to the routing
+stage ran at commit ``0530dfc``. The antenna stage's first attempt there
+crashed the global router in a scratch copy, and the stage and the finishing
+stage then ran by hand through ``flow/stamp.sh``, the antenna stage at commit
+``d566a64`` and the finishing stage at ``1008dca``, with the fixes below. The stamps of the routing and timing repair stages
+therefore hold ``0530dfc``'s routing scripts, and ``make`` at a later commit
+runs them again. This build is a measurement, not the release build.
+
+Stage times at the pinned thread counts, from ``logs/runtimes.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Time
+     - Commit of its scripts
+   * - Synthesis, floorplan, grid
+     - 22 s
+     - ``0530dfc``
+   * - Placement, tree
+     - 183 s, 107 s
+     - ``0530dfc``
+   * - First detailed route (``6_1_detailed_route``)
+     - 1,257 s
+     - ``0530dfc``
+   * - Routing stage's antenna step (``6_route``)
+     - 3,162 s
+     - ``0530dfc``
+   * - Timing repair
+     - 1,242 s
+     - ``0530dfc``
+   * - Antenna stage
+     - 2,411 s
+     - ``d566a64``
+   * - Finishing stage
+     - not complete at this record
+     - ``1008dca``
+
+The routing, timing repair and antenna stages took 8,072 s, against the
+trial's 6,806 s for the same stages with the whole-die router, because the
+antenna steps placed 531 diodes in six rounds (377 and 154), where the
+trial's global route placed 696 at once, and 38 nets stayed over the rules. Sign-off, the workload power and the own checks have not
+run on this build.
+
+Diodes on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's routing stage placed 696 diodes on the global routes with a 30%
+margin. On its detailed routes, 550 of them could be taken off with every
+net still inside the antenna rules, and with every diode off 133 nets broke
+the rules::
+
+  diodes: dbg, 550 of 696 diodes not needed by their nets' wires
+  NODIODE without any diode: 133
+
+Removing the 550 would have meant routing their 150 nets again. A held-wire
+round of those 150 nets covered 9,725 bins of 20 um (3.9 mm2), took 6
+minutes for each router iteration and still had 1,208 markers after the
+third, where the die's first detailed route takes 20 minutes. The global
+route's diode repair was therefore taken out, and the routing stage places
+diodes only where the detailed routes break the rules, in a step of its own
+(``flow/route_antenna.tcl``).
+
+Routing of changed nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each round writes the database, and a scratch session keeps only the cells
+and wires near the changed nets, holds every other wire as special wiring,
+routes the changed nets and the diodes' branches, and hands back the wiring
+of every net that no marker names. After the last round, every held wire must
+still have its entries and checksum, and every routed net must join all of
+its pins. More than 50 whole nets, or markers left after 6 rounds, go to the
+die's own detailed route instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - Changed
+     - Rounds and method
+     - Time
+   * - Routing stage, antenna round 1
+     - 182 nets over the rules, 272 diodes
+     - 6 held rounds, then the die's router for 1 net
+     - 1,985 s (553 s of it for that 1 net)
+   * - Routing stage, antenna rounds 2 and 3
+     - 55 and 50 diodes
+     - 3 and 3 held rounds
+     - 503 s, 586 s
+   * - Timing repair, last session
+     - 127 new and 4 resized cells, 263 nets
+     - the die's router (over 50 nets)
+     - 1,134 s
+   * - Antenna stage, round 1 (at ``d566a64``)
+     - 57 nets over the rules, 76 diodes
+     - 4 held rounds
+     - 796 s
+
+The held rounds left every held wire as it was (26,513 of 26,513 in the
+antenna stage's first round). The die's router for one net took 553 s and
+moved the wires of 176 other nets.
+
+Two faults of the first runs were fixed at their cause:
+
+- In the antenna stage's second round at ``0530dfc``, the global router of
+  the scratch copy stopped with signal 11 in ``CalculatePartialSlack`` after
+  its copy overflowed. The scratch copy's global route now runs without the
+  timing-driven cost and leaves overflow to the detailed router
+  (``dd1ce6c``).
+- A branch to an SRAM data pin kept one marker, against the SRAM's own pin
+  shape, through four rounds without failing its anchor, so the die's router
+  took it: 553 s in the routing stage and 964 s in the antenna stage's first
+  attempt. A branch that markers name in two rounds now has its base net
+  routed whole in a held round (``d566a64``). In the antenna stage's first
+  round this took 796 s where the first attempt had taken 1,809 s.
+- The finishing stage's first pass at ``d566a64`` strengthened 79 drivers
+  and gave its 135 nets to the die's router, and the pin check stopped the
+  stage on 16 new buffer outputs left without a wire. The die's incremental
+  global route only routes nets changed after its start, and these were made
+  before it. Their pins are now connected again inside it (``1008dca``), and
+  the finishing stage ran again from the antenna stage's database.
+
+More diodes do not mend the rest. After the routing stage's three rounds
+(377 diodes), 41 nets still broke the rules, and the antenna stage's first and
+second rounds both left 38. A diode protects its gate only where its branch
+joins the gate's wire on the layer over the rule or below. Every rule broken
+here is Metal2's cumulative ratio, and a diode beside its gate in the same row
+is joined along the row on Metal3, whose preferred direction is horizontal.
+Net ``_02719_`` (1.25 mm from ``_20988_`` to ``_20990_/A``, ratio 1,031
+against 200) has three diodes within 6 um of its gate, and all three reach
+the gate's Metal2 through Metal3. This is open: a diode is to stand in the
+next row at its gate's x, so that its branch is a straight Metal2 wire, and
+branch rounds are to route on Metal2 alone.

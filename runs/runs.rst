@@ -250,3 +250,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 530,469
      - 52.0%
      - Release 2.0, section Trial build
+   * - 2.0 changed-net routing
+     - 0530dfc to 1008dca
+     - antenna stage, 38 nets over the antenna rules; finishing stage not complete at this record
+     - -0.989 (routing stage, extracted, before timing repair)
+     - -
+     - +0.133 (shift, slow, after timing repair)
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - Release 2.0, section Changed-net routing build

@@ -21,11 +21,14 @@ ring. Decap and fill are left out of the picture.
 **In progress at the head: release 2.0**, a new layout of every layer with
 release 1.1's function, which recovers standard-cell area and power (tie
 cells shared among nearby constant pins, clock buffers sized to their loads,
-unloaded and causeless buffers and diodes removed), with a flow in which
-every route after the first whole-die detailed route routes only the nets
-that it changes, and a fill that passes the kit's extra DRC rules. Release
-2.0 is not built or signed off yet; its targets and open items are listed
-under Release 2.0 below.
+unloaded drivers removed, antenna diodes placed only where the detailed
+routes need them), with a flow in which every route after the first
+whole-die detailed route routes only the nets that it changes, with every
+other wire held, and a fill that passes the kit's extra DRC rules. Release
+2.0 is not signed off: antenna diodes beside their gates do not yet mend 38
+nets, the from-empty `make signoff` has not run to its end, and there is no
+record or release run. Its targets and open items are listed under
+Release 2.0 below.
 
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
 release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
@@ -195,7 +198,7 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Tie cells | 5,153 (37,398 um2), one per constant pin, 177 of them in spare clusters | shared after global placement by at most 8 pins within 150 um (`flow/ties.tcl`) |
 | Clock buffers | 1,217 `sg13g2_buf_16`, 55,203 um2 | sized to their loads, `buf_4` or `buf_8` within a 0.12 ns edge and 0.04 ns a stage (`flow/cts.tcl`) |
 | Unloaded clock drivers | 151 dummy loads of the tree builder | the tree is built without dummy loads; early repeaters without a load are removed |
-| Antenna diodes | 907, 805 of them placed on the global routes | open: a diode whose net keeps to the rule without it is to go |
+| Antenna diodes | 907, 805 of them placed on the global routes | placed only beside gates that the detailed routes put over the rules; on one build, 550 of the global route's 696 diodes had no cause (runs/release_2_0.rst) |
 | Fill | 117 filler-space markers in release 1.0's fill, mended after the fact in 1.1 | fixed in the fill step (runs/fill_2_0.rst) |
 
 | Target | Specification or plan | Release 1.1 | Release 2.0 | Run |
@@ -212,12 +215,23 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 
 Release 2.0 is not signed off at this commit. A trial build of the head's
 flow reached a finished GDS at `f0ce123` and passed the finish check and
-sign-off's parasitics, slack, electrical and power checks run alone; the full
-sign-off run, the extra rules, the workload power and the hand-off have not run
-on it (runs/release_2_0.rst, section Trial build). Still open for 2.0: later
-routes limited to their changed nets (the trial's later stages took 7,809 s
-with the whole-die router), pruning diodes without a cause, the from-empty
-`make signoff` within 6 hours, the record and release runs.
+sign-off's parasitics, slack, electrical and power checks run alone
+(runs/release_2_0.rst, section Trial build). A second build from an empty
+folder ran the routing of changed nets (commits `0530dfc` to `d566a64`,
+section Changed-net routing build): the held rounds route branches and nets
+with every other wire unchanged, but one diode beside its gate, joined along
+the row on Metal3, leaves 38 nets over Metal2's antenna rule, and the routing
+and antenna stages took 3,162 s and 2,411 s.
+
+Still open for 2.0, in order:
+
+- Diodes in the next row at their gate's x with branches on Metal2 alone, so
+  that the antenna stage converges; then the from-empty `make signoff` within
+  6 hours, with its stage times recorded.
+- The workload power (`make power-final`), the clock tree report and the cell
+  kinds on a finished 2.0 database, against release 1.1's.
+- The record run and its commit, the release run from a clean checkout, the
+  extra rules, and the hand-off on the 2.0 database.
 
 ## Release 1.1
 
