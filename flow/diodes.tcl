@@ -26,15 +26,17 @@ proc antenna_gates {antenna_report} {
 }
 
 # Put a diode beside each gate that an antenna report shows over the rules
-# The diode takes the place of the nearest decap cell, in the gate's own row unless the rows next
-# to it hold one 20 um closer, and a smaller decap cell fills what the diode leaves where it fits.
-# The diodes are named PREFIX_N. Returns the map of each diode's pin to its gate's pin, from which
-# the diode's branch is routed.
+# The diode takes the place of a decap cell near the gate, and smaller decap cells fill what it
+# leaves where they fit. The diodes are named PREFIX_N. Returns the map of each diode's pin to its
+# gate's pin, from which the diode's branch is routed.
 proc add_diodes {antenna_report prefix} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set small_decap [[ord::get_db] findMaster sg13g2_decap_4]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set diode_pin [[$diode_master findMTerm A] getBBox]
+  set diode_pin_x [expr {([$diode_pin xMin] + [$diode_pin xMax]) / 2}]
 
   # Collect the decap cells by row
   set decaps [dict create]
@@ -58,39 +60,38 @@ proc add_diodes {antenna_report prefix} {
     if {$net eq "NULL" || $iterm eq "NULL"} {
       utl::error FLW 91 "$net_name or $pin_name is not in the database"
     }
-    set gate_box [[$iterm getInst] getBBox]
-    set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
-    set gate_y [$gate_box yMin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set gate_y [[[$iterm getInst] getBBox] yMin]
+    set in_rows [expr {![[[$iterm getInst] getMaster] isBlock]}]
 
-    # Find the nearest decap cell
-    # An SRAM input stands outside the rows, so its diode takes the decap cell nearest to the pin.
+    # Find the decap cell with a diode site under the pin
+    # The rules broken here are Metal2's, and a diode protects its gate only where its branch
+    # joins the gate's Metal2. Metal2 runs upright, so the diode goes in the next row up or down at
+    # the pin's x, where the branch is one straight Metal2 wire. A diode in the gate's own row is
+    # joined along the row on Metal3 and protects nothing, so that row counts 20 um further off.
+    # An SRAM input stands outside the rows, so its diode takes the row nearest to the pin.
     set best ""
     set best_distance 0
-    set in_rows [expr {![[[$iterm getInst] getMaster] isBlock]}]
-    if {!$in_rows} {
-      lassign [$iterm getAvgXY] found gate_x pin_y
-      dict for {row_y row_decaps} $decaps {
-        foreach decap $row_decaps {
-          set box [$decap getBBox]
-          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs($row_y - $pin_y)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best $decap
-            set best_distance $distance
-          }
+    set best_x 0
+    dict for {row_y row_decaps} $decaps {
+      if {$in_rows} {
+        if {abs($row_y - $gate_y) > $row_height} {
+          continue
         }
+        set penalty [expr {$row_y == $gate_y ? 20000 : 0}]
+      } else {
+        set penalty [expr {abs($row_y + $row_height / 2 - $pin_y)}]
       }
-    }
-    foreach row_y [list $gate_y [expr {$gate_y - $row_height}] [expr {$gate_y + $row_height}]] {
-      if {!$in_rows || ![dict exists $decaps $row_y]} {
-        continue
-      }
-      set penalty [expr {$row_y == $gate_y ? 0 : 20000}]
-      foreach decap [dict get $decaps $row_y] {
+      foreach decap $row_decaps {
         set box [$decap getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + $penalty}]
+        set x [expr {$pin_x - $diode_pin_x}]
+        set x [expr {max([$box xMin], min([$box xMax] - [$diode_master getWidth], $x))}]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
+        set distance [expr {abs($x + $diode_pin_x - $pin_x) + $penalty}]
         if {$best eq "" || $distance < $best_distance} {
           set best $decap
           set best_distance $distance
+          set best_x $x
         }
       }
     }
@@ -98,16 +99,15 @@ proc add_diodes {antenna_report prefix} {
       utl::error FLW 92 "no decap cell near $pin_name"
     }
 
-    # Swap it for the diode and what decap still fits
+    # Swap it for the diode and what decap still fits on either side
     set box [$best getBBox]
-    set x [$box xMin]
+    set x $best_x
     set y [$box yMin]
-    set width [$box getDX]
     set orient [$best getOrient]
     dict set decaps $y [lsearch -all -inline -not -exact [dict get $decaps $y] $best]
     odb::dbInst_destroy $best
     while {[$block findInst ${prefix}_$name_index] ne "NULL"
-           || [$block findInst DECAP_${prefix}_$name_index] ne "NULL"} {
+           || [$block findInst DECAP_${prefix}_${name_index}_0] ne "NULL"} {
       incr name_index
     }
     set diode [odb::dbInst_create $block $diode_master ${prefix}_$name_index]
@@ -115,17 +115,22 @@ proc add_diodes {antenna_report prefix} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    if {$width - [$diode_master getWidth] >= [$small_decap getWidth]} {
-      set decap [odb::dbInst_create $block $small_decap DECAP_${prefix}_$name_index]
-      $decap setOrient $orient
-      $decap setLocation [expr {$x + [$diode_master getWidth]}] $y
-      $decap setPlacementStatus PLACED
-      dict lappend decaps $y $decap
+    set fill_index 0
+    foreach {start end} [list [$box xMin] $x [expr {$x + [$diode_master getWidth]}] [$box xMax]] {
+      while {$end - $start >= [$small_decap getWidth]} {
+        set decap [odb::dbInst_create $block $small_decap DECAP_${prefix}_${name_index}_$fill_index]
+        $decap setOrient $orient
+        $decap setLocation $start $y
+        $decap setPlacementStatus PLACED
+        dict lappend decaps $y $decap
+        incr fill_index
+        incr start [$small_decap getWidth]
+      }
     }
-    puts [format "diodes: %s for %s at (%.2f, %.2f) um, %.1f um from the gate%s" \
+    puts [format "diodes: %s for %s at (%.2f, %.2f) um, %.1f um from the pin in x%s" \
       [$diode getName] $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-      [expr {abs(($x + [$diode_master getWidth] / 2) - $gate_x) / 1000.0}] \
-      [expr {$y == $gate_y ? "" : ", one row off"}]]
+      [expr {abs($x + $diode_pin_x - $pin_x) / 1000.0}] \
+      [expr {$in_rows && $y == $gate_y ? ", in the gate's row" : ""}]]
     dict set anchors [$diode getName]/A $pin_name
   }
   global_connect

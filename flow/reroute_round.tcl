@@ -7,14 +7,22 @@ set round $::env(REROUTE_ROUND)
 load_stage $work/start.odb
 set block [ord::get_db_block]
 source flow/reroute.tcl
-set_routing_layers -signal $signal_min_layer-$signal_max_layer \
-  -clock $clock_min_layer-$clock_max_layer
+
+# Route a round of branches alone on Metal1 and Metal2
+# A diode's branch must join its gate's wire on Metal2, the layer whose rule it mends.
+set whole [reroute_read_lines $work/whole.txt]
+if {[llength $whole] == 0} {
+  set_routing_layers -signal Metal1-$signal_min_layer \
+    -clock $clock_min_layer-$clock_max_layer
+} else {
+  set_routing_layers -signal $signal_min_layer-$signal_max_layer \
+    -clock $clock_min_layer-$clock_max_layer
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Split the branches off their nets
-set whole [reroute_read_lines $work/whole.txt]
 set cells [reroute_read_lines $work/cells.txt]
 set parents [reroute_split_branches [reroute_read_lines $work/branches.txt] \
   [reroute_read_lines $work/failed.txt] $whole $work/round$round.split]
@@ -26,6 +34,22 @@ set names [concat $whole [dict keys $parents]]
 # detailed router, whose markers decide the next round.
 set held [reroute_hold_all $names]
 global_route -critical_nets_percentage 0 -allow_congestion -verbose
+
+# Bring the branches' pin access guides down to Metal2
+# The global router adds a guide on the layer above each pin for its access, which the detailed
+# router refuses outside its layers.
+if {[llength $whole] == 0} {
+  set top [[ord::get_db_tech] findLayer $signal_min_layer]
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+        odb::dbGuide_create $net $top $top [$guide getBox] false
+        odb::dbGuide_destroy $guide
+      }
+    }
+  }
+}
 foreach {net wire} $held {
   reroute_release_net $net $wire
 }
