@@ -225,9 +225,10 @@ and antenna stages took 3,162 s and 2,411 s.
 
 Still open for 2.0, in order:
 
-- Diodes in the next row at their gate's x with branches on Metal2 alone, so
-  that the antenna stage converges; then the from-empty `make signoff` within
-  6 hours, with its stage times recorded.
+- The antenna stage must converge. Since commit `127da62` a diode stands in
+  the next row at its gate pin's x and a round of branches routes on Metal1
+  and Metal2 alone, which no full build has measured yet. Then the from-empty
+  `make signoff` within 6 hours, with its stage times recorded.
 - The workload power (`make power-final`), the clock tree report and the cell
   kinds on a finished 2.0 database, against release 1.1's.
 - The record run and its commit, the release run from a clean checkout, the
