@@ -25,7 +25,7 @@ RTL        := rtl/files.f $(sort $(wildcard rtl/*.sv rtl/*.svh))
 SDC        := constraints/func.sdc constraints/common.tcl
 FLOW_SETUP := flow/common.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/rc.tcl
 # Antenna diodes and the routing of changed nets alone, with every other wire held
-REROUTE    := flow/diodes.tcl flow/reroute.tcl flow/reroute_round.tcl
+REROUTE    := flow/diodes.tcl flow/diode_trim.tcl flow/reroute.tcl flow/reroute_round.tcl
 
 # The floorplan reads the synthesized netlist unless another is named
 SYNTH_NEEDED := $(if $(filter $(BUILD_DIR)/1_synth.v,$(NETLIST)),synth)

@@ -74,12 +74,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 puts "route: repair on the global routes in [expr {[clock seconds] - $start}] s"
 
-# Antennas are repaired on the detailed routes alone
-# The global routes' estimate is not the wire that the rule reads: on one build, a repair of the
-# global routes with a 30% margin placed 696 diodes, of which 550 were not needed by their nets'
-# detailed routes, and 133 nets broke the rules on the detailed routes with every diode taken
-# off. Each diode is placed beside a gate that the routed wires put over the rule, and only its
-# branch is routed (the routing stage's antenna step, flow/route_antenna.tcl).
+# Repair antennas on the global routes
+# Diodes alone are used, since the detailed routes need not follow a jumper of the global ones.
+# The repair places its diodes legally and updates the global routes itself. Most of them turn
+# out to have no cause on the detailed routes, and the antenna step trims those off again.
+set antenna_cell sg13g2_antennanp
+set start [clock seconds]
+repair_antennas $antenna_cell -diode_only -iterations 5 -ratio_margin 30
+check_placement -verbose
+puts "route: antenna repair in [expr {[clock seconds] - $start}] s"
 
 # Fill the row gaps with decap
 source flow/decap.tcl

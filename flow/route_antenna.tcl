@@ -20,7 +20,16 @@ if {![string is integer -strict $overflow]} {
 }
 
 source flow/decap.tcl
-source flow/diodes.tcl
+source flow/diode_trim.tcl
+
+# Trim the diodes that the detailed routes do not need
+# On one build, 550 of the global route's 696 diodes had no cause on the detailed routes. Each
+# goes with only the wire that led to its pin, so nothing is routed again, and decap fills the
+# gaps that they leave.
+lassign [trim_unneeded_diodes $report_dir/6_route_diodes_trimmed.rpt] diodes_read diodes_trimmed \
+  trimmed_nets
+place_decap
+puts "route: $diodes_trimmed of $diodes_read diodes trimmed from $trimmed_nets nets"
 
 # Repair the antennas left on the routed wires
 # Each round puts a diode beside each gate over the rules and routes only the diodes' branches,
@@ -54,6 +63,7 @@ puts $summary "global route overflow       $overflow"
 puts $summary "router violations           $drc_count"
 puts $summary "antenna violations (nets)   $antenna_nets"
 puts $summary "antenna diodes              $antenna_diodes"
+puts $summary "diodes trimmed, no cause    $diodes_trimmed of $diodes_read, from $trimmed_nets nets"
 puts $summary "diodes added after routing  $antenna_added in $antenna_rounds rounds"
 puts $summary [format "signal wire length          %.0f um" $wire_length]
 puts $summary $wire_log

@@ -327,3 +327,41 @@ against 200) has three diodes within 6 um of its gate, and all three reach
 the gate's Metal2 through Metal3. This is open: a diode is to stand in the
 next row at its gate's x, so that its branch is a straight Metal2 wire, and
 branch rounds are to route on Metal2 alone.
+
+Diode trim
+~~~~~~~~~~
+
+A diode without a cause can also go without routing its net again. The
+trim (``flow/diode_trim.tcl``) takes each diode's pin off its net and keeps
+the diode only where the net then breaks the rules or its other pins come
+apart. Otherwise it removes the wire shapes that ended at the diode, up to the
+first junction or pin, puts back any whose removal would leave metal under its
+layer's minimum area, writes the wire again and reads it back against the old
+one less those shapes. On the trial's detailed route (696 diodes from the
+global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Trimmed
+   * - Diodes removed, nets changed
+     - 526 of 696, 142 nets, in 9 to 12 s
+   * - Shapes removed
+     - 830 vias, 361 segments, 238 patches
+   * - Nets over the antenna rules
+     - 9 before, 9 after
+   * - Nets with a pin apart
+     - 0
+   * - Router DRC (``drt::check_drc``) over the whole trimmed die
+     - 1 marker, the same Min Width marker as before the trim
+
+The trim stops the flow when a net comes apart or breaks the rules. A test
+script outside the repository showed it stopping on three faults put into
+its helpers: one extra segment taken off (a pin apart), one failed antenna
+check hidden (a net over the rules), and a shape id swapped (the wire read
+back wrong). With the trim, the global route's diode repair is back,
+and the routing stage's antenna step trims the diodes without a cause before
+it places new ones. No full build has run with it yet.
+

@@ -227,7 +227,10 @@ Still open for 2.0, in order:
 
 - The antenna stage must converge. Since commit `127da62` a diode stands in
   the next row at its gate pin's x and a round of branches routes on Metal1
-  and Metal2 alone, which no full build has measured yet. Then the from-empty
+  and Metal2 alone, and the global route's diodes are back, with those that
+  the detailed routes do not need trimmed off without routing (526 of 696 on
+  the trial's route, runs/release_2_0.rst, section Diode trim). No full build
+  has measured either yet. Then the from-empty
   `make signoff` within 6 hours, with its stage times recorded.
 - The workload power (`make power-final`), the clock tree report and the cell
   kinds on a finished 2.0 database, against release 1.1's.
