@@ -198,7 +198,7 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Tie cells | 5,153 (37,398 um2), one per constant pin, 177 of them in spare clusters | shared after global placement by at most 8 pins within 150 um (`flow/ties.tcl`) |
 | Clock buffers | 1,217 `sg13g2_buf_16`, 55,203 um2 | sized to their loads, `buf_4` or `buf_8` within a 0.12 ns edge and 0.04 ns a stage (`flow/cts.tcl`) |
 | Unloaded clock drivers | 151 dummy loads of the tree builder | the tree is built without dummy loads; early repeaters without a load are removed |
-| Antenna diodes | 907, 805 of them placed on the global routes | placed only beside gates that the detailed routes put over the rules; on one build, 550 of the global route's 696 diodes had no cause (runs/release_2_0.rst) |
+| Antenna diodes | 907, 805 of them placed on the global routes | placed on the global routes, then those that the detailed routes do not need are trimmed off without routing (526 of 696 on the trial's route), and new ones go in the next row at their gate's x (runs/release_2_0.rst) |
 | Fill | 117 filler-space markers in release 1.0's fill, mended after the fact in 1.1 | fixed in the fill step (runs/fill_2_0.rst) |
 
 | Target | Specification or plan | Release 1.1 | Release 2.0 | Run |
