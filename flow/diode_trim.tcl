@@ -1,6 +1,6 @@
 # Trimming of unneeded antenna diodes
 
-source flow/diodes.tcl
+source flow/reroute.tcl
 
 # Shapes of a wire, each as its shape id, kind, description and boxes on routing layers
 # A patch also carries the layer, wire type, point and offsets that encode it again.

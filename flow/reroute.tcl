@@ -201,7 +201,7 @@ proc reroute_changes {snapshot {anchors {}}} {
       set plain {}
       foreach pin $gained {
         if {[dict exists $anchors $pin]} {
-          lappend branches [list $name [list $pin] [list [dict get $anchors $pin]]]
+          lappend branches [list $name [list $pin] [dict get $anchors $pin]]
         } else {
           lappend plain $pin
         }
@@ -801,6 +801,12 @@ proc reroute_split_branches {entries failed whole path} {
         lappend named [list pin $pin $iterm $distance]
       } else {
         lappend others [list pin $pin $iterm $distance]
+      }
+    }
+    # A box that the anchors name comes first
+    foreach entry $preferred {
+      if {[lindex $entry 0] eq "box"} {
+        set named [linsert $named 0 [list wire island [lrange $entry 1 end] 0]]
       }
     }
     set candidates [concat $named [lsort -integer -index 3 [lsort -index 1 $others]]]

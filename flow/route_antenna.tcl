@@ -20,7 +20,7 @@ if {![string is integer -strict $overflow]} {
 }
 
 source flow/decap.tcl
-source flow/diode_trim.tcl
+source flow/diodes.tcl
 
 # Trim the diodes that the detailed routes do not need
 # On one build, 550 of the global route's 696 diodes had no cause on the detailed routes. Each
