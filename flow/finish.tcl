@@ -258,7 +258,33 @@ while {$pass < $repair_passes} {
     set anchors [add_diodes $antenna_report FINISH_ANTENNA]
     check_placement -verbose
   }
-  set routed [reroute_nets [reroute_changes $snapshot $anchors] 6_final_pass$pass]
+  set changes [reroute_changes $snapshot $anchors]
+
+  # Route the nets that this pass made in held rounds of their own
+  # The die's router takes the changes past the whole-net limit, and its incremental global route
+  # gives no guide to a net made before it starts: in one build, the first pass's 14 new buffer
+  # outputs were left without a wire. The held rounds route new nets like any other.
+  set old_nets [dict get $snapshot nets]
+  set new_whole {}
+  set old_whole {}
+  foreach name [dict get $changes whole] {
+    if {[dict exists $old_nets $name]} {
+      lappend old_whole $name
+    } else {
+      lappend new_whole $name
+    }
+  }
+  if {[llength $old_whole] > $reroute_whole_limit && [llength $new_whole] > 0} {
+    dict set changes whole $old_whole
+    set routed [reroute_nets $changes 6_final_pass$pass]
+    set routed_new [reroute_nets [dict create whole $new_whole branches {} \
+      cells [dict get $changes cells] open {}] 6_final_pass${pass}_new]
+    dict set routed whole [concat [dict get $routed whole] [dict get $routed_new whole]]
+    dict set routed seconds [expr {[dict get $routed seconds] + [dict get $routed_new seconds]}]
+    dict set routed method "[dict get $routed method], new nets [dict get $routed_new method]"
+  } else {
+    set routed [reroute_nets $changes 6_final_pass$pass]
+  }
   puts "finish: pass$pass, [llength [dict get $routed whole]] nets and [dict get $routed branches] branches\
     routed again in [dict get $routed seconds] s, method [dict get $routed method]"
 }
