@@ -365,3 +365,46 @@ back wrong). With the trim, the global route's diode repair is back,
 and the routing stage's antenna step trims the diodes without a cause before
 it places new ones. No full build has run with it yet.
 
+Diodes under the Metal2 island
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``a6fd210`` the routing stage's antenna step trimmed 526 of the global
+route's 696 diodes and left 9 nets over the rules, and its three rounds took
+them to 2 and then 1. The one left, ``u_core.gen_bank[6].u_bank.u_queue.push_data[10]``,
+runs 347 um on Metal2 straight into the scan input ``SCD`` of
+``u_ev_frontend.gen_drop_gray_sync[15].u_sync.stage1_reg`` (cumulative ratio
+314 against 200). Its three diodes took the nearest decap cells in the rows
+beside the pin, 7 to 10 um off in x, and were joined through Metal3, so its
+Metal2 island never saw them.
+
+Since ``6a0801e`` a diode goes under the gate's own Metal2 island: the
+island is what joins the gate pin through Metal1, Via1 and Metal2 (and the
+layers up to the one over the rule, minimum-area patches left out), and the
+diode takes the decap cell whose pin comes nearest to any of the island's
+Metal2 shapes, an offset across the rows counting four times over. Its
+branch is anchored at that point of the island and routed on Metal1 and
+Metal2. The scan net's diode now stands 258 um below the pin, 0.5 um from
+the long wire. From the same first detailed route (the same database at 4
+threads, outside the build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routing stage's antenna step
+     - Diode beside the pin (``a6fd210``)
+     - Diode under the island (``6a0801e``)
+   * - Nets over the rules, by round
+     - 9, 2, 1, 1 left
+     - 9, 0
+   * - Diodes added, rounds
+     - 13 in 3
+     - 10 in 1
+   * - Routing time of the rounds
+     - 588 s
+     - 291 s
+
+The first test of the island anchor stopped on the pin check (``FLW 314``):
+one anchor stood on a minimum-area patch, which the wire's paths do not join,
+so the branch met metal but not the net. Patches are now left out of the
+island.
