@@ -434,10 +434,50 @@ proc reroute_hold_net {net {region {}}} {
   odb::delete_dbWirePathShape $path_shape
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $iterator
+
+  # The wire's paths leave out its minimum-area patches, which are metal all the same: on one
+  # build a held round routed a new net over a held net's patch, and LVS found the short.
+  foreach patch [reroute_wire_patches $wire] {
+    lassign $patch layer_name x1 y1 x2 y2
+    if {$region ne {} && ![reroute_meets $region $x1 $y1 $x2 $y2]} {
+      continue
+    }
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+  }
   $wire detach
   $net clearGuides
   $net setSpecial
   return $wire
+}
+
+# Minimum-area patches of a wire, each as its layer and box
+# A patch is a rectangle given by offsets from the wire's last point.
+proc reroute_wire_patches {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  odb::dbWireDecoder_begin $decoder $wire
+  set patches {}
+  set last {}
+  while {[set opcode [odb::dbWireDecoder_next $decoder]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set last [odb::dbWireDecoder_getPoint $decoder]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set last [lrange [odb::dbWireDecoder_getPoint_ext $decoder] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      # The decoder returns the offsets by reference, so they are read from the wire
+      set id [odb::dbWireDecoder_getJunctionId $decoder]
+      set offsets {}
+      for {set i 0} {$i < 4} {incr i} {
+        lappend offsets [odb::dbWire_getData $wire [expr {$id + $i}]]
+      }
+      lassign $last x y
+      lassign $offsets x1 y1 x2 y2
+      lappend patches [list [[odb::dbWireDecoder_getLayer $decoder] getName] \
+        [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+        [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $patches
 }
 
 # Give a held net its own wire back
