@@ -167,9 +167,11 @@ picture: place
 	  -rd def=$(BUILD_DIR)/4_place.def -rd image=runs/placed.png
 
 # Layout picture of the finished design
+# runs/final.png is release 1.0's, kept for its record.
+FINAL_PICTURE ?= runs/final_2_0.png
 picture-final: finish
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture.py \
-	  -rd def=$(BUILD_DIR)/6_final.def -rd image=runs/final.png -rd width=1400
+	  -rd def=$(BUILD_DIR)/6_final.def -rd image=$(FINAL_PICTURE) -rd width=1400
 
 model:
 	model/run_model.sh
