@@ -697,8 +697,8 @@ proc reroute_empty_outside {region names} {
 
 # Cut a wire back to its shapes that meet the region
 # Each shape that stays becomes a path of its own: a via at its point, any other shape as a patch
-# on its centre, which keeps its metal exactly. Returns -1 for a wire left whole, else the count
-# of shapes kept.
+# on its centre, which keeps its metal exactly, and so does each minimum-area patch that meets
+# the region. Returns -1 for a wire left whole, else the count of shapes kept.
 proc reroute_cut_wire {net region} {
   set wire [$net getWire]
   set kept {}
@@ -732,6 +732,16 @@ proc reroute_cut_wire {net region} {
   odb::delete_dbWirePathItr $iterator
   if {$dropped == 0} {
     return -1
+  }
+
+  # Keep the minimum-area patches too, which the paths leave out: a patch dropped here let a
+  # held round route a new net over it, and LVS found the short
+  set tech [ord::get_db_tech]
+  foreach patch [reroute_wire_patches $wire] {
+    lassign $patch layer_name x1 y1 x2 y2
+    if {[reroute_meets $region $x1 $y1 $x2 $y2]} {
+      lappend kept [list rect [$tech findLayer $layer_name] $x1 $y1 $x2 $y2]
+    }
   }
   odb::dbWire_destroy $wire
   if {[llength $kept] == 0} {
