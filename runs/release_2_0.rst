@@ -408,3 +408,48 @@ The first test of the island anchor stopped on the pin check (``FLW 314``):
 one anchor stood on a minimum-area patch, which the wire's paths do not join,
 so the branch met metal but not the net. Patches are now left out of the
 island.
+
+First sign-off of a finished 2.0 build
+--------------------------------------
+
+A build at ``a6fd210`` to ``bc8c6d2`` (the first detailed route at
+``a6fd210``, the later stages at ``6a0801e`` and the finishing stage at
+``bc8c6d2``, each stamp matching its commit's scripts) reached a finished GDS
+with no driver over a limit and no net over the antenna rules, and passed the
+finish check (526,849 um2 of standard cells, 818 tie cells). Its
+``signoff run signoff/ezhou_hist.toml -j 14 --record`` ended::
+
+  SIGNOFF FAIL ezhou_hist (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, rebuilt, levels, faults, record
+
+Every marker lay on a net that the finishing stage's first pass made and
+routed in a held round (``6_final_pass1_new``):
+
+- LVS: ``finish_drive_net_13824`` shorted to ``u_core.gen_bank[0].u_bank.capture[28]``
+  on Metal3 at (939.845, 2367.960) um (also the routing check's Short);
+- routing check and DRC: Metal2 spacing (M2.b) between
+  ``finish_drive_net_13829`` and ``u_core.gen_bank[2].u_bank.capture_clk`` at
+  (2354.46, 2379.07) um, and Metal3 spacing (M3.b) between ``_14228_`` and
+  ``finish_drive_net_13820`` at (3795.67, 2323.52) um.
+
+Each held net's shape at those points is a minimum-area patch (a Metal3 patch
+of ``capture[28]``, a Metal2 patch of ``capture_clk``, a Metal3 patch of
+``_14228_``). The held rounds turned every held wire into special wiring by
+walking its paths, and a wire's paths leave its patches out, so the scratch
+router saw no metal there and reported no marker. Since ``cef1444`` the
+patches of every held wire are held too (52,689 on this die, read in 2 s).
+The figures that this run wrote to ``runs/signoff.csv`` were not committed.
+
+The design was built again from the routing stage at ``cef1444`` (routing
+stage 431 s, one antenna round of 10 diodes; timing repair 1,287 s; antenna
+stage 467 s, one round of 30 diodes; finishing stage 1,819 s), and its
+record run failed on the same three markers at the same points. The scratch
+copy first cuts every held wire that leaves the region back to its shapes
+inside it, and that cut rebuilt each wire from its paths, so the patches of
+a long held wire were gone before the patch holding of ``cef1444`` could see
+them: ``capture[28]`` runs from 685 um to 940 um in x and was cut. Since
+``03f18e4`` the cut keeps every patch that meets the region. A third build
+from the routing stage runs at that commit; its result is not part of this
+record.
+The workload power of this build (``make power-final`` on its netlist and the
+run's typical parasitics) was 15.382 mW without macros and pads, 79.2% of
+release 1.1's 19.410 mW; the rebuilt design is measured again below.

@@ -261,3 +261,25 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - -
      - -
      - Release 2.0, section Changed-net routing build
+   * - 2.0 first sign-off
+     - a6fd210 to bc8c6d2
+     - finished GDS; sign-off with --record: FAIL (routing, drc, lvs: one short and two spacings of one held round)
+     - +0.437
+     - 0
+     - +0.044
+     - 0
+     - 2 (M2.b, M3.b)
+     - 526,849
+     - 52.0%
+     - Release 2.0, section First sign-off of a finished 2.0 build
+   * - 2.0 second sign-off
+     - cef1444
+     - finished GDS; sign-off with --record: FAIL (routing, drc, lvs: the same three markers; cut held wires lost their patches)
+     - +0.437
+     - 0
+     - +0.044
+     - 0
+     - 2 (M2.b, M3.b)
+     - 526,849
+     - 52.0%
+     - Release 2.0, section First sign-off of a finished 2.0 build

@@ -25,10 +25,12 @@ unloaded drivers removed, antenna diodes placed only where the detailed
 routes need them), with a flow in which every route after the first
 whole-die detailed route routes only the nets that it changes, with every
 other wire held, and a fill that passes the kit's extra DRC rules. Release
-2.0 is not signed off: antenna diodes beside their gates do not yet mend 38
-nets, the from-empty `make signoff` has not run to its end, and there is no
-record or release run. Its targets and open items are listed under
-Release 2.0 below.
+2.0 is not signed off: a finished build of the head's flow passed every
+sign-off check but routing, DRC and LVS, which failed on one short and two
+spacings that a held routing round made beside metal that its scratch copy
+had dropped (fixed at `03f18e4`, not yet rebuilt and signed off), and there
+is no release run. Its targets and open items are listed under Release 2.0
+below.
 
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
 release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
@@ -198,7 +200,7 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Tie cells | 5,153 (37,398 um2), one per constant pin, 177 of them in spare clusters | shared after global placement by at most 8 pins within 150 um (`flow/ties.tcl`) |
 | Clock buffers | 1,217 `sg13g2_buf_16`, 55,203 um2 | sized to their loads, `buf_4` or `buf_8` within a 0.12 ns edge and 0.04 ns a stage (`flow/cts.tcl`) |
 | Unloaded clock drivers | 151 dummy loads of the tree builder | the tree is built without dummy loads; early repeaters without a load are removed |
-| Antenna diodes | 907, 805 of them placed on the global routes | placed on the global routes, then those that the detailed routes do not need are trimmed off without routing (526 of 696 on the trial's route), and new ones go in the next row at their gate's x (runs/release_2_0.rst) |
+| Antenna diodes | 907, 805 of them placed on the global routes | placed on the global routes, then those that the detailed routes do not need are trimmed off without routing (526 of 696), and new ones go under their gate's Metal2 island: 211 in the finished build, 0 nets over the rules (runs/release_2_0.rst) |
 | Fill | 117 filler-space markers in release 1.0's fill, mended after the fact in 1.1 | fixed in the fill step (runs/fill_2_0.rst) |
 
 | Target | Specification or plan | Release 1.1 | Release 2.0 | Run |
@@ -206,36 +208,43 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Bench runs on RTL, locked bench | all pass | 17 of 17 | 17 of 17 | `make ci` at the head |
 | Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | 99.1% / 95.9% | `make ci` at the head |
 | Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% (30 of 30, 20 of 20) | `make ci` at the head |
-| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | 530,469 um2 on the finished trial (finish check) | trial build, runs/release_2_0.rst |
-| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 818 on the finished trial (141 spare) | trial build, runs/release_2_0.rst |
-| Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | not yet measured | `make power-final`, runs/power_1_1.rst |
-| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.458 / +0.044 ns on the trial (sign-off's slack check alone) | trial build |
-| Every other target of the specification | as release 1.1 | met | not yet measured | - |
+| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | 526,849 um2 | sign-off record runs at `bc8c6d2` and `cef1444` (failed on routing, DRC, LVS), runs/release_2_0.rst |
+| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 818 (141 spare) | finish check, same builds |
+| Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | 15.382 mW, 79.2% (clock network 6.297 mW) | `make power-final` on the `bc8c6d2` build |
+| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.437 / +0.044 ns | sign-off record runs at `bc8c6d2` and `cef1444` |
+| Routing, DRC, LVS | no marker, pass | 0, 0, pass | 1 short and 2 spacings of one held round (fixed at `03f18e4`, not yet rebuilt) | same runs |
+| Every other target of the specification | as release 1.1 | met | 26 of sign-off's checks pass, bench and mutants included | same runs |
 | DRC, the kit's extra rules | no counted marker | 0 | not yet run | - |
 
-Release 2.0 is not signed off at this commit. A trial build of the head's
-flow reached a finished GDS at `f0ce123` and passed the finish check and
-sign-off's parasitics, slack, electrical and power checks run alone
-(runs/release_2_0.rst, section Trial build). A second build from an empty
-folder ran the routing of changed nets (commits `0530dfc` to `d566a64`,
-section Changed-net routing build): the held rounds route branches and nets
-with every other wire unchanged, but one diode beside its gate, joined along
-the row on Metal3, leaves 38 nets over Metal2's antenna rule, and the routing
-and antenna stages took 3,162 s and 2,411 s.
+Release 2.0 is not signed off at this commit. Since `6a0801e` a diode goes
+under its gate's own Metal2 island and its branch is anchored there, and the
+antennas converge: 9 nets over the rules after the first detailed route and
+24 after timing repair each came to 0 in one round (routing stage 431 s,
+antenna stage 467 s, against 3,162 s and 2,411 s before). Two finished builds
+(`bc8c6d2`, `cef1444`) passed the finish check, the own checks that ran, and
+26 of sign-off's checks, and failed routing, DRC and LVS on three markers of
+the finishing stage's held round for its new buffer outputs: the scratch copy
+had dropped the minimum-area patches of the held wires beside them
+(runs/release_2_0.rst, section First sign-off of a finished 2.0 build).
+
+![Release 2.0 finished layout](runs/final_2_0.png)
+
+The picture is the finished layout of the `cef1444` build, which is not
+signed off (`make picture-final`).
 
 Still open for 2.0, in order:
 
-- The antenna stage must converge. Since commit `127da62` a diode stands in
-  the next row at its gate pin's x and a round of branches routes on Metal1
-  and Metal2 alone, and the global route's diodes are back, with those that
-  the detailed routes do not need trimmed off without routing (526 of 696 on
-  the trial's route, runs/release_2_0.rst, section Diode trim). No full build
-  has measured either yet. Then the from-empty
-  `make signoff` within 6 hours, with its stage times recorded.
-- The workload power (`make power-final`), the clock tree report and the cell
-  kinds on a finished 2.0 database, against release 1.1's.
-- The record run and its commit, the release run from a clean checkout, the
-  extra rules, and the hand-off on the 2.0 database.
+- A build at `03f18e4` or later, whose held rounds keep every patch, and its
+  record run with routing, DRC and LVS passing; then the record's commit.
+- The from-empty `make signoff` within 6 hours, with its stage times
+  recorded. The stages of the `cef1444` build took 5,501 s from synthesis to
+  the finished GDS (synthesis to the tree 312 s, first detailed route 1,185 s,
+  routing stage 431 s, timing repair 1,287 s, antenna stage 467 s, finishing
+  stage 1,819 s at 14 threads), and a sign-off run about 49 minutes.
+- The clock tree report and the cell kinds on the finished 2.0 database
+  against release 1.1's, the workload power on the final build, the extra
+  rules, the release run from a clean checkout, and the hand-off on the 2.0
+  database.
 
 ## Release 1.1
 
