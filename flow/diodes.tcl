@@ -206,7 +206,11 @@ proc add_diodes {antenna_report prefix} {
     }
 
     # Swap it for the diode and what decap still fits on either side
+    # The decap's edges are read before the cell goes, since its box is destroyed with it. One
+    # build, which read them after, left a 4-site gap without decap beside a diode.
     set box [$best getBBox]
+    set box_x1 [$box xMin]
+    set box_x2 [$box xMax]
     set x $best_x
     set y [$box yMin]
     set orient [$best getOrient]
@@ -222,7 +226,7 @@ proc add_diodes {antenna_report prefix} {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     set fill_index 0
-    foreach {start end} [list [$box xMin] $x [expr {$x + [$diode_master getWidth]}] [$box xMax]] {
+    foreach {start end} [list $box_x1 $x [expr {$x + [$diode_master getWidth]}] $box_x2] {
       while {$end - $start >= [$small_decap getWidth]} {
         set decap [odb::dbInst_create $block $small_decap DECAP_${prefix}_${name_index}_$fill_index]
         $decap setOrient $orient
