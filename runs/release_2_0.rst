@@ -447,9 +447,34 @@ copy first cuts every held wire that leaves the region back to its shapes
 inside it, and that cut rebuilt each wire from its paths, so the patches of
 a long held wire were gone before the patch holding of ``cef1444`` could see
 them: ``capture[28]`` runs from 685 um to 940 um in x and was cut. Since
-``03f18e4`` the cut keeps every patch that meets the region. A third build
-from the routing stage runs at that commit; its result is not part of this
-record.
+``03f18e4`` the cut keeps every patch that meets the region.
+
+A third build from the routing stage at ``03f18e4`` took 184 s for the
+routing stage (one round of 10 diodes; its held round 71 s, where the same
+round took 112 s with the patches dropped, since the cut edges no longer
+raise Min Area markers between held wires), 1,034 s for timing repair, 392 s
+for the antenna stage (one round of 32 diodes) and 2,063 s for the finishing
+stage, with no driver over a limit and no net over the antenna rules. Its
+finish check failed one item::
+
+  FAIL decap_coverage: 2658314 decap sites, 1 row gaps of 4 sites or more without decap or a cell, first: 4 sites at (1757.76, 1470.42)
+
+The finishing stage's diode ``FINISH_ANTENNA_2`` took the left 3 sites of a
+7-site decap cell, and the 4 sites to its right got a plain fill cell. The
+diode code read the decap cell's edges from its box after destroying the
+cell; since ``455c37f`` it reads them before. Its record run
+(``signoff run signoff/ezhou_hist.toml -j 14 --record``, 49 minutes) passed,
+routing, DRC and LVS included::
+
+  SIGNOFF PASS ezhou_hist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup slack +0.108 ns, hold slack +0.045 ns, 526,870 um2 of standard
+cells and 126.05 mW on the BIST workload, and its figures are committed in
+``runs/signoff.csv``. This build is not the release: its finish check failed
+as above, and ``455c37f`` changes the diode code that its routing, antenna
+and finishing stages ran, so the next build differs from it. The clock tree
+report, the cell kinds, the workload power, the extra rules and the hand-off
+were not run on it.
 The workload power of this build (``make power-final`` on its netlist and the
 run's typical parasitics) was 15.382 mW without macros and pads, 79.2% of
 release 1.1's 19.410 mW; the rebuilt design is measured again below.

@@ -283,3 +283,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 526,849
      - 52.0%
      - Release 2.0, section First sign-off of a finished 2.0 build
+   * - 2.0 third sign-off
+     - 03f18e4
+     - finished GDS; sign-off with --record: PASS (29 checks); finish check FAIL (one 4-site gap without decap)
+     - +0.108
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 526,870
+     - 52.0%
+     - Release 2.0, section First sign-off of a finished 2.0 build

@@ -25,11 +25,10 @@ unloaded drivers removed, antenna diodes placed only where the detailed
 routes need them), with a flow in which every route after the first
 whole-die detailed route routes only the nets that it changes, with every
 other wire held, and a fill that passes the kit's extra DRC rules. Release
-2.0 is not signed off: a finished build of the head's flow passed every
-sign-off check but routing, DRC and LVS, which failed on one short and two
-spacings that a held routing round made beside metal that its scratch copy
-had dropped (fixed at `03f18e4`, not yet rebuilt and signed off), and there
-is no release run. Its targets and open items are listed under Release 2.0
+2.0 is not released: a build at `03f18e4` passed sign-off's record run
+(`SIGNOFF PASS ezhou_hist: 29 passed`, figures in runs/signoff.csv), but its
+finish check failed on one row gap without decap beside a diode (fixed at
+`455c37f`, not yet rebuilt), and there is no release run. Its targets and open items are listed under Release 2.0
 below.
 
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
@@ -211,9 +210,9 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | 526,849 um2 | sign-off record runs at `bc8c6d2` and `cef1444` (failed on routing, DRC, LVS), runs/release_2_0.rst |
 | Tie cells, spare clusters' included | at most 1,000 | 5,153 | 818 (141 spare) | finish check, same builds |
 | Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | 15.382 mW, 79.2% (clock network 6.297 mW) | `make power-final` on the `bc8c6d2` build |
-| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.437 / +0.044 ns | sign-off record runs at `bc8c6d2` and `cef1444` |
-| Routing, DRC, LVS | no marker, pass | 0, 0, pass | 1 short and 2 spacings of one held round (fixed at `03f18e4`, not yet rebuilt) | same runs |
-| Every other target of the specification | as release 1.1 | met | 26 of sign-off's checks pass, bench and mutants included | same runs |
+| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.108 / +0.045 ns | sign-off record run at `03f18e4` (PASS) |
+| Routing, DRC, LVS | no marker, pass | 0, 0, pass | 0, 0, pass at `03f18e4`; the `bc8c6d2` and `cef1444` builds failed on 1 short and 2 spacings of one held round | same run, runs/release_2_0.rst |
+| Every other target of the specification | as release 1.1 | met | 29 of 29 sign-off checks pass at `03f18e4`; its finish check fails decap coverage (1 gap) | same run |
 | DRC, the kit's extra rules | no counted marker | 0 | not yet run | - |
 
 Release 2.0 is not signed off at this commit. Since `6a0801e` a diode goes
@@ -234,8 +233,9 @@ signed off (`make picture-final`).
 
 Still open for 2.0, in order:
 
-- A build at `03f18e4` or later, whose held rounds keep every patch, and its
-  record run with routing, DRC and LVS passing; then the record's commit.
+- A build at `455c37f` or later with its finish check passing. The record in
+  runs/signoff.csv is the `03f18e4` build's, so a build whose figures move
+  by more than the record's margin needs a new record run and commit.
 - The from-empty `make signoff` within 6 hours, with its stage times
   recorded. The stages of the `cef1444` build took 5,501 s from synthesis to
   the finished GDS (synthesis to the tree 312 s, first detailed route 1,185 s,
