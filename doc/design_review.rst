@@ -432,8 +432,10 @@ settles each, or says that it is open.
        included, at most 8 pins a cell within 150 um (half perimeter). The
        limit counts the spare clusters' ties.
      - The finish check's tie count by net kind
-     - Open. On release 1.0's placed database the sharing gives 667 cells
-       for 4,976 constant pins, plus 177 spare-cluster ties.
+     - Done. The release 2.0 build holds 818 tie cells (677 in the core, 593
+       of them holding 8 pins, and 141 in the spare clusters), none over 8
+       pins and no constant pin on a rail (release 2.0 record, section
+       Release build and release run).
    * - A2
      - Release 1.1's power cannot be measured again at the new head, and the
        existing power comparison reads the synthesized netlist without clock
@@ -444,7 +446,9 @@ settles each, or says that it is open.
        release 1.1's signed-off database, and that figure is committed with
        the checksums of what it read.
      - The baseline record of release 1.1's power, and the 2.0 power run
-     - Open
+     - Done. Release 1.1: 19.410 mW without macros and pads; the release
+       2.0 build: 15.383 mW, 79.3% (``make power-final`` in the release
+       run, with its self-test).
    * - A3
      - Sign-off leaves the kit's extra DRC rules out of a release run of a
        design of over 10,000 cells.
@@ -461,7 +465,9 @@ settles each, or says that it is open.
      - The release session builds, runs ``--record`` and commits the record,
        then makes the release run from a clean checkout.
      - The release record
-     - Open
+     - Done. The ``03f18e4`` build's record run was committed in
+       ``2add613``, and the release run of the from-empty build at
+       ``2add613`` passed the record check (20 of 20 items).
    * - A5
      - Releases 1.1 and 2.0 read the same ID and IDCODE with different scan
        chains, so a tester that selects patterns by IDCODE loads the wrong

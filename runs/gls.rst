@@ -182,6 +182,56 @@ must::
   gls: selftest.slow:   #196 at 21.138 us: expected 0, got 1
   gls: selftest PASS, the slow corner fails at a 4.0 ns core clock
 
+On the release 2.0 build
+------------------------
+
+``make gls THREADS=4`` ran the same eight runs on release 2.0's final
+netlist, with the SDF from the release run's parasitics and the reference
+from the head's bench and RTL, on a copy of the release build (a clean
+checkout of ``2add613``, built from empty). All eight matched in 2,793 s at
+four processes::
+
+  make gls THREADS=4
+  gls: PASS, 8 timed runs match their references
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Samples, all matching
+     - Annotation (s)
+     - Replay (s)
+   * - ``bist``
+     - slow / fast
+     - 88,545
+     - 348 / 404
+     - 1,273 / 1,495
+   * - ``jtag``
+     - slow / fast
+     - 72,385
+     - 334 / 344
+     - 1,221 / 1,330
+   * - ``jtag``, stuck cells in banks 0, 5, 8 and 9
+     - slow / fast
+     - 72,385
+     - 391 / 288
+     - 1,343 / 1,249
+   * - ``readout``, up to the short sweep with 50% stalls
+     - slow / fast
+     - 13,035
+     - 350 / 380
+     - 499 / 533
+
+Each run's annotation ignored 28,633 COND IOPATH entries and 5,094 timing
+check blocks, as Icarus does, and found no instance missing and no parse
+error; 46 INTERCONNECT entries named no net of the netlist and 2 IOPATH
+entries no arc of their cell (40 and 2 in release 1.0's run in section Results below).
+``make gls-selftest`` on the same build passed in 422 s: its slow replay
+at a 4.0 ns core clock differed in 2 of 6 channels, as it must::
+
+  gls: selftest PASS, the slow corner fails at a 4.0 ns core clock
+
 How a run works
 ---------------
 

@@ -478,3 +478,297 @@ were not run on it.
 The workload power of this build (``make power-final`` on its netlist and the
 run's typical parasitics) was 15.382 mW without macros and pads, 79.2% of
 release 1.1's 19.410 mW; the rebuilt design is measured again below.
+
+Release build and release run
+-----------------------------
+
+The release build ran from an empty folder in a clean clone of ``2add613``
+(whose build inputs are those of ``455c37f``) with no ``build/`` link, at the
+pinned thread counts. ``make finish THREADS=14`` built every stage, and
+``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` followed in the same
+checkout with no other command between them, so that the second found every
+stage up to date and went straight to sign-off, the project's own checks and
+the extra rules. Stage times from ``logs/runtimes.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Stage
+     - Time
+     - What it did
+   * - Synthesis, floorplan, grid
+     - 24 s
+     -
+   * - Placement, tree
+     - 233 s, 145 s
+     - same databases as the ``03f18e4`` build, byte for byte
+   * - First detailed route (``6_1_detailed_route``)
+     - 1,267 s
+     - same database as the ``03f18e4`` build
+   * - Routing stage (``6_route``)
+     - 195 s
+     - 526 of 696 global-route diodes trimmed; 9 nets over the rules, 10
+       diodes in one held round of 134 s
+   * - Timing repair
+     - 1,147 s
+     - slow ``func``: one endpoint at -0.671 ns, +0.174 ns after 3 upsizes
+       and 4 pin swaps; 19, 69 and 2 hold cells in fast ``func``, fast and
+       slow ``shift``
+   * - Antenna stage
+     - 422 s
+     - 26 nets over the rules, 32 diodes in one held round of 218 s
+   * - Finishing stage (14 threads)
+     - 2,394 s
+     - pass 1: 57 drivers, 97 nets by the die's router (910 s) and 14 new
+       nets held (505 s); pass 2: 1 driver, 2 nets over the antenna rules
+       (401 s); pass 3: 1 driver, 1 net (89 s); then 0 and 0
+   * - All stages, from empty to the finished GDS
+     - 5,827 s
+     - ``make finish`` wall time 5,827 s
+
+The placement, tree and first detailed route repeated the ``03f18e4``
+build's databases exactly (``4_place.odb``, ``5_cts.odb`` and
+``6_1_detailed_route.odb`` have the same checksums), as the pinned thread
+counts intend. The finishing stage used all three of its passes; the check
+after the third found no driver over a limit and no net over the antenna
+rules.
+
+The release run's sign-off ran from 06:00 to 06:51 (3,057 s at 14 threads)
+and ended::
+
+  signoff run signoff/ezhou_hist.toml -j 14 --release
+  SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed 20 of 20 items against the ``03f18e4`` build's
+record run (``runs/signoff.csv``), with the same figures: setup +0.108 ns,
+hold +0.045 ns, 526,870.9 um2, 126.05 mW, 2.360 m of wire. No new record run
+was made, since the release build repeated the recorded one within the
+record's margin; the record stands as committed in ``2add613``.
+
+The project's own checks in the same make all passed: the finish check
+(below), its self-test and item self-tests, the reroute self-test, the
+four-state check and its self-test, the scan shift of all 16 chains (87 to
+328 flip-flops) and its self-test, and the power comparison and its
+self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finish check item
+     - Release build
+   * - Utilization
+     - 52.0% (526,871 um2 of cells), target 53% +/- 2 points
+   * - Spare cells
+     - 470 in 47 clusters, 1.82% of 25,764 logic instances, every row
+       point within 259 um, none used
+   * - Decap coverage, row fill
+     - 0 gaps of 4 sites or more without decap, 0 empty sites
+   * - Tie cells
+     - 818, 141 of them in spare clusters; none over 8 pins, no constant pin
+       on a rail
+   * - Unloaded buffers and inverters
+     - 0
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 1.1's figures come from its baseline records (Release 1.1 baseline:
+cells by kind and clock tree; Release 1.1 workload power baseline) and its
+release run. Release 2.0's come from the release build: ``make cell-kinds``,
+``make clock-tree-report`` (slow corner, sign-off's parasitics) and ``make
+power-final`` on its ``6_final.odb``, and the release run's sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - Standard cells, area (``cell_area_um2``)
+     - 31,902 cells, 593,225.3 um2
+     - 26,590 cells, 526,870.9 um2 (-11.2%)
+   * - Logic from the netlist
+     - 19,869 cells, 445,380.8 um2
+     - 19,891 cells, 446,395.0 um2
+   * - Clock-tree cells
+     - 1,217 ``buf_16``, 55,203.1 um2
+     - 1,224: 235 ``buf_4``, 941 ``buf_8``, 48 ``buf_16``; 27,783.9 um2
+   * - Clock-tree dummy loads, other unloaded drivers
+     - 151, 0
+     - 0, 0
+   * - Tie cells, spare clusters' included
+     - 5,153 (177 spare), 37,398 um2
+     - 818 (141 spare), 5,937 um2; 593 of the 677 core ties hold 8 pins
+   * - Repair cells
+     - 4,015, 37,164.4 um2
+     - 3,972, 37,142.6 um2
+   * - of which fanout / wire / hold
+     - 3,279 / 388 / 238
+     - 3,193 / 338 / 337
+   * - of which capacitance / slew / finishing / readout delay / scan input / divider loads
+     - 32 / 34 / 14 / 13 / 16 / 1
+     - 27 / 29 / 15 / 16 / 16 / 1
+   * - Antenna diodes
+     - 907, 4,937.0 um2
+     - 215, 1,170.3 um2 (170 kept of the global route's 696, 10 after the
+       first detailed route, 32 in the antenna stage, 3 in the finishing
+       stage)
+   * - Spare clusters
+     - 59 clusters, 767 cells with ties, 11,882.5 um2, every row point within
+       240 um
+     - 47 clusters, 611 cells with ties, 9,465.7 um2, every row point within
+       259 um
+   * - ``clk`` insertion at the slow corner: mean, spread of the register
+       arrivals (early registers aside)
+     - 2.471 ns, 0.719 ns
+     - 3.035 ns, 0.690 ns
+   * - SRAM ``A_CLK`` mean, SRAM clocks inside the 1.00 to 1.15 ns lead
+     - 1.213 ns, 7 of 10
+     - 1.786 ns, 9 of 10 (bank 5 leads by 0.988 ns)
+   * - ``ev_clk`` insertion mean and spread
+     - 1.042 ns, 0.406 ns
+     - 1.170 ns, 0.464 ns
+   * - Slowest register clock edge, slow
+     - 0.067 ns
+     - 0.143 ns (the tree stage buffers a pin at 0.15 ns)
+   * - Workload power, typical: clock network
+     - 10.222 mW
+     - 6.298 mW
+   * - registers / combinational / physical-only cells
+     - 7.457 / 1.437 / 0.294 mW
+     - 7.361 / 1.425 / 0.299 mW
+   * - without macros and pads (target at most 85% of 1.1's)
+     - 19.410 mW
+     - 15.383 mW, 79.3%
+   * - macros / pads / total
+     - 1.737 / 3.387 / 24.533 mW
+     - 1.736 / 3.385 / 20.504 mW
+   * - Sign-off power, BIST run, typical (``power_mw``, ``clock_power_mw``)
+     - 130.735 mW, 11.662 mW
+     - 126.048 mW, 7.126 mW
+   * - Setup / hold, extracted, worst of every mode and corner
+     - +0.876 / +0.037 ns
+     - +0.108 / +0.045 ns
+   * - Wire, vias
+     - 2.42 m, 213,544
+     - 2.36 m, 210,233
+   * - Static IR drop at the BIST load (sign-off)
+     - 1.06% (12.7 mV)
+     - 1.02% (12.3 mV)
+   * - Static IR drop at 1.25 times the BIST load, supply pads only
+     - VDD 15.90 mV (1.32%), VSS 14.30 mV (1.19%) at 159.1 mW
+     - VDD 15.40 mV (1.28%), VSS 13.91 mV (1.16%) at 153.3 mW
+   * - From an empty folder to the finished GDS, at the pinned thread counts
+     - 17,102 s (release 1.0's rebuild), then release 1.1's change
+     - 5,827 s
+
+Setup slack is 0.77 ns below release 1.1's. The worst setup path of the
+release build, at the slow corner in ``func``, is the readout's lane
+selection, from ``u_core.u_readout.send_lane[0]_reg`` to
+``u_core.u_readout.slot_data[11]_reg``: 10.2 ns of data through fanout
+buffers and weak gates on long wires (an ``sg13g2_a22oi_1`` driving 177 fF
+with a 2.27 ns edge, an ``sg13g2_nand3_1`` driving 167 fF). After the first
+detailed route it stood at -0.671 ns on the flow's extraction; timing repair
+resized 3 cells and swapped 4 pins, which brought it to +0.174 ns, past its
+0.05 ns margin, and sign-off reads +0.108 ns. The same path led the trial
+(-0.669 ns to +0.175 ns). The earlier finished builds at ``bc8c6d2`` and
+``cef1444`` read +0.437 ns at sign-off from the same first detailed route;
+why their later held rounds left this path faster was not read. Release
+1.1's worst path was ``ev_afull`` at +0.876 ns; the readout path was not
+its worst, and its figure in release 1.1 was not read.
+
+At the fast corner (``make clock-tree-report`` with ``CLOCK_CORNER=fast`` and
+sign-off's fast parasitics) the mean ``clk`` insertion is 1.216 ns with a
+spread of 0.263 ns (early registers aside), the SRAM clocks lead their
+earliest driving registers by 0.357 to 0.435 ns, and the worst hold slack
+into an SRAM input is +0.125 ns (bank 5, ``A_BIST_ADDR[0]``). The report
+measures the lead against the slow corner's window at both corners, so all
+ten read as outside it at the fast corner; the window is a slow-corner
+figure.
+
+Hand-off on the release build
+-----------------------------
+
+Run in the project's root with ``build/`` holding a copy of the release
+build's folder and its sign-off run, after the release run's sign-off step,
+at the commit of the release build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Target
+     - Result
+     - Time
+   * - ``make views``, ``make check-views``
+     - views written; 69 passed, 0 failed (each mode's SDC with the SPEF
+       against sign-off's slack, the readout arcs within 0.222 ns)
+     - 112 s, 274 s
+   * - ``make check-views-selftest``
+     - passed: the check failed on every damaged view (a missing hold path,
+       a net without parasitics, a readout arc off by 0.5 ns)
+     - 222 s
+   * - ``make ir-report``, ``make ir-report-selftest``
+     - VDD 15.40 mV, VSS 13.91 mV against 24 mV (runs/ir_report_2_0.rst,
+       runs/ir_map_2_0.png); the self-test failed the report at a 0.1%
+       limit and on a missing voltage file
+     - 835 s, 52 s
+   * - ``make pad-map``, ``make pad-map-selftest``
+     - 79 pads, 34 west, 12 north, 23 east, 10 south, 5 VDD and 5 VSS;
+       ``doc/pad_map.rst`` written again equal to the committed one, which is
+       release 1.0's; both moved pads of the self-test made it fail
+     - 6 s, 15 s
+   * - ``make lane-report``
+     - 160 wires from the 10 banks' lane selection to the readout slot
+       register, 64.9 um to 3,461.4 um
+     - 10 s
+   * - ``make power-final``, ``make power-final-selftest``
+     - 15.383 mW, 79.3% of 19.410 mW; the swapped netlist, wrong scope and
+       truncated parasitics each failed
+     - 1,171 s, 206 s
+   * - ``make gls``, ``make gls-selftest``
+     - 8 timed runs (BIST, JTAG, JTAG with stuck cells, readout; slow and
+       fast SDF) match their references (runs/gls.rst, section On the release
+       2.0 build); ``make gls-selftest`` passed: the slow replay failed at a
+       4.0 ns core clock (2 of 6 channels differ)
+     - 2,793 s, 422 s
+   * - ``make diode-causes``
+     - 215 diodes, 149 needed by a gate on their net's wires, 66 whose net
+       passes with that one diode off; 25 of the 32 nets with several diodes
+       break the rules with all of them off
+     - 23 s
+   * - ``make picture-final``
+     - runs/final_2_0.png
+     - 10 s
+
+The lane report's longest wires explain the worst setup path: the lane
+selection of bank 0 sits 3.46 mm from the readout's slot register, and the
+path crosses the die on ``sg13g2_a22oi_1`` and ``sg13g2_nand3_1`` outputs.
+
+What failed or went unchecked
+-----------------------------
+
+- The extra-rules DRC run of the release make was still running when this
+  record was written.
+- No repair buffer was removed. The cell-kind report gives every repair cell
+  a cause by its name (3,972 cells, none unclassified), and no run tried
+  whether any of the 3,193 fanout buffers, which placement adds for the
+  fanout limit of 8, could go.
+- 66 of the 215 diodes have no cause alone: their net passes the antenna
+  rules with that one diode off. Of the 32 nets with several diodes, 25
+  break the rules with all of them off, so the diodes stay as sets; which
+  subset each net needs was not searched.
+- Bank 5's SRAM clock leads its earliest driving register by 0.988 ns at the
+  slow corner, 0.012 ns short of the tree stage's 1.00 ns (release 1.1: three
+  banks short, by up to 0.172 ns). Its hold into the SRAM is +0.490 ns slow
+  and +0.125 ns fast, so the shortfall costs no timing.
+- Why the earlier 2.0 builds read +0.437 ns of setup slack and the release
+  build +0.108 ns on the same path from the same first detailed route was
+  not read.
+- The finishing stage needed all three of its passes; it stops after three,
+  so a fourth would have left its last pins to sign-off.
+- The hand-off ran on a copy of the release build in another folder, not in
+  the release checkout; the stamps of every stage matched there.

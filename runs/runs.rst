@@ -294,3 +294,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 526,870
      - 52.0%
      - Release 2.0, section First sign-off of a finished 2.0 build
+   * - 2.0 release
+     - 2add613 (clean checkout, from empty)
+     - finished GDS in 5,827 s; make signoff with --release: SIGNOFF PASS (30 checks, record included); own checks pass; extra rules running at this record
+     - +0.108
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 526,871
+     - 52.0%
+     - Release 2.0, section Release build and release run

@@ -18,18 +18,22 @@ ring. Decap and fill are left out of the picture.
 
 ## Status
 
-**In progress at the head: release 2.0**, a new layout of every layer with
-release 1.1's function, which recovers standard-cell area and power (tie
-cells shared among nearby constant pins, clock buffers sized to their loads,
-unloaded drivers removed, antenna diodes placed only where the detailed
-routes need them), with a flow in which every route after the first
-whole-die detailed route routes only the nets that it changes, with every
-other wire held, and a fill that passes the kit's extra DRC rules. Release
-2.0 is not released: a build at `03f18e4` passed sign-off's record run
-(`SIGNOFF PASS ezhou_hist: 29 passed`, figures in runs/signoff.csv), but its
-finish check failed on one row gap without decap beside a diode (fixed at
-`455c37f`, not yet rebuilt), and there is no release run. Its targets and open items are listed under Release 2.0
-below.
+**Release 2.0 at the head: release run under way.** Release 2.0 is a new layout of
+every layer with release 1.1's function, which recovers standard-cell area
+and power (tie cells shared among nearby constant pins, clock buffers sized
+to their loads, unloaded drivers removed, antenna diodes placed only where
+the detailed routes need them), with a flow in which every route after the
+first whole-die detailed route routes only the nets that it changes, with
+every other wire held, and a fill that passes the kit's extra DRC rules. Its
+release run was `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a clean
+checkout of `2add613`, right after `make finish THREADS=14` had built every
+stage there from an empty folder (5,827 s). Sign-off's verdict line is
+
+    SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed in the same make (1,933 s). The kit's extra DRC rules, which that make runs last, had not finished at this commit, so release 2.0 is not yet released. Its targets, figures and open items are listed under Release 2.0
+below, and runs/release_2_0.rst (section Release build and release run)
+gives the run.
 
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
 release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
@@ -199,52 +203,73 @@ without function (runs/baseline_1_1.rst, runs/power_1_1.rst):
 | Tie cells | 5,153 (37,398 um2), one per constant pin, 177 of them in spare clusters | shared after global placement by at most 8 pins within 150 um (`flow/ties.tcl`) |
 | Clock buffers | 1,217 `sg13g2_buf_16`, 55,203 um2 | sized to their loads, `buf_4` or `buf_8` within a 0.12 ns edge and 0.04 ns a stage (`flow/cts.tcl`) |
 | Unloaded clock drivers | 151 dummy loads of the tree builder | the tree is built without dummy loads; early repeaters without a load are removed |
-| Antenna diodes | 907, 805 of them placed on the global routes | placed on the global routes, then those that the detailed routes do not need are trimmed off without routing (526 of 696), and new ones go under their gate's Metal2 island: 211 in the finished build, 0 nets over the rules (runs/release_2_0.rst) |
+| Antenna diodes | 907, 805 of them placed on the global routes | placed on the global routes, then those that the detailed routes do not need are trimmed off without routing (526 of 696), and new ones go under their gate's Metal2 island: 215 in the release build, 0 nets over the rules (runs/release_2_0.rst) |
 | Fill | 117 filler-space markers in release 1.0's fill, mended after the fact in 1.1 | fixed in the fill step (runs/fill_2_0.rst) |
+
+The figures of the Release 2.0 column come from the release build (a clean
+checkout of `2add613`, built from empty) and its release run unless a row
+names another run; release 1.1's come from its release run and its baseline
+records.
 
 | Target | Specification or plan | Release 1.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| Bench runs on RTL, locked bench | all pass | 17 of 17 | 17 of 17 | `make ci` at the head |
-| Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | 99.1% / 95.9% | `make ci` at the head |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% (30 of 30, 20 of 20) | `make ci` at the head |
-| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | 526,849 um2 | sign-off record runs at `bc8c6d2` and `cef1444` (failed on routing, DRC, LVS), runs/release_2_0.rst |
-| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 818 (141 spare) | finish check, same builds |
-| Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | 15.382 mW, 79.2% (clock network 6.297 mW) | `make power-final` on the `bc8c6d2` build |
-| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.108 / +0.045 ns | sign-off record run at `03f18e4` (PASS) |
-| Routing, DRC, LVS | no marker, pass | 0, 0, pass | 0, 0, pass at `03f18e4`; the `bc8c6d2` and `cef1444` builds failed on 1 short and 2 spacings of one held round | same run, runs/release_2_0.rst |
-| Every other target of the specification | as release 1.1 | met | 29 of 29 sign-off checks pass at `03f18e4`; its finish check fails decap coverage (1 gap) | same run |
-| DRC, the kit's extra rules | no counted marker | 0 | not yet run | - |
-
-Release 2.0 is not signed off at this commit. Since `6a0801e` a diode goes
-under its gate's own Metal2 island and its branch is anchored there, and the
-antennas converge: 9 nets over the rules after the first detailed route and
-24 after timing repair each came to 0 in one round (routing stage 431 s,
-antenna stage 467 s, against 3,162 s and 2,411 s before). Two finished builds
-(`bc8c6d2`, `cef1444`) passed the finish check, the own checks that ran, and
-26 of sign-off's checks, and failed routing, DRC and LVS on three markers of
-the finishing stage's held round for its new buffer outputs: the scratch copy
-had dropped the minimum-area patches of the held wires beside them
-(runs/release_2_0.rst, section First sign-off of a finished 2.0 build).
+| Bench runs on RTL, locked bench | all pass | 17 of 17 | 17 of 17 | release run (bench) |
+| Event rate, core-side rate, single-bank rate | 50.0 / 1.0 / 2.0 | 50.00 / 1.00 / 2.00 | 50.00 / 1.00 / 2.00 | release run (bench) |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | 99.1% / 95.9% | release run |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% | release run |
+| Equivalence, structure, crossings, corners, parasitics, constraints | pass | pass | pass | release run |
+| Gate-level runs in sign-off | pass | pass | 24 of 24 items | release run (gatesim) |
+| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 593,225 um2 | 526,871 um2 (-11.2%) | release run (goals) |
+| Tie cells, spare clusters' included | at most 1,000 | 5,153 | 818 (141 spare), 593 of the 677 core ties at 8 pins | finish check in the release run; `make cell-kinds` |
+| Clock-tree cells | sized to their loads | 1,217 `buf_16`, 55,203 um2 | 1,224 (235 `buf_4`, 941 `buf_8`, 48 `buf_16`), 27,784 um2 | `make cell-kinds` on the release build |
+| Unloaded buffers and inverters | none, spares aside | 151 | 0 | finish check in the release run |
+| Antenna diodes | only where a route needs one | 907 | 215 (149 needed alone, 66 kept in sets or with no cause alone) | `make cell-kinds`, `make diode-causes` |
+| Workload power without macros and pads, typical | at most 85% of 1.1's (16.50 mW) | 19.410 mW (clock network 10.222 mW) | 15.383 mW, 79.3% (clock network 6.298 mW) | `make power-final` in the release run |
+| Power, BIST workload, typical (sign-off) | BIST the heavier | 130.7 mW | 126.0 mW (clock 7.1 mW) | release run |
+| Setup / hold, extracted, every mode and corner | at least 0 | +0.876 / +0.037 ns | +0.108 / +0.045 ns | release run |
+| Slew, capacitance, fanout; clock skew at port registers | limits | 0 over; 39 of 39 | 0 over; 39 of 39 | release run (electrical, clocks) |
+| Mean `clk` insertion, slow; register spread (early aside) | measured against 1.1 | 2.471 ns; 0.719 ns | 3.035 ns; 0.690 ns | `make clock-tree-report` |
+| SRAM clock lead, slow | the tree stage's window, 1.00 to 1.15 ns ahead of the earliest driving register | 7 of 10 inside | 9 of 10 inside; bank 5 at 0.988 ns (hold into it +0.490 ns) | `make clock-tree-report` |
+| Routing, antennas, DRC (main rules and density), LVS | no marker, pass | 0, 0, 0, pass | 0, 0, 0, pass (25 of 25) | release run |
+| Static IR drop at the BIST load | at most 1.6% | 1.06% | 1.02% (12.3 mV) | release run |
+| Static IR drop at 1.25 times the BIST load, supply pads only | at most 2% (24 mV) per rail | VDD 15.9 mV, VSS 14.3 mV | VDD 15.40 mV (1.28%), VSS 13.91 mV (1.16%) at 153.3 mW | `make ir-report`, runs/ir_report_2_0.rst |
+| Utilization | 53% +/- 2 points | 52.6% | 52.0% | finish check |
+| Spare cells | about 2%, every row point within 300 um | 590, 240 um | 470 in 47 clusters (1.82%), 259 um | finish check |
+| Decap | every row gap of 4 sites or more | 0 gaps | 0 gaps | finish check |
+| Scan shift through every chain; four-state reset check | pass | pass | pass, 16 chains of 87 to 328 flip-flops; pass | release run's own checks |
+| DRC, the kit's extra rules | no counted marker | 0 counted | running at this commit | `signoff/ezhou_hist_extra.toml` in the release run |
+| Timed gate-level BIST, JTAG and readout, slow and fast SDF | every sample matches | 8 of 8 | 8 of 8 runs match (2,793 s at 4 processes) | `make gls` on the release build, runs/gls.rst |
+| Hand-off views read back | pass | 69 of 69 | 69 of 69 (self-test fails on every damaged view) | `make check-views` on the release build |
+| Pad map | as release 1.0 | equal | equal: doc/pad_map.rst written again unchanged; self-test fails on both moved pads | `make pad-map` |
+| From-empty build and sign-off | within 6 hours | - | build 5,827 s, sign-off 3,057 s, own checks 1,933 s; extra rules running | release build |
 
 ![Release 2.0 finished layout](runs/final_2_0.png)
 
-The picture is the finished layout of the `cef1444` build, which is not
-signed off (`make picture-final`).
+The picture is the finished layout of the release build (`make
+picture-final`): the SRAM strips, the logic and the clock tree over the
+rows, and the pad ring, with decap and fill left out.
 
-Still open for 2.0, in order:
+Still open for 2.0:
 
-- A build at `455c37f` or later with its finish check passing. The record in
-  runs/signoff.csv is the `03f18e4` build's, so a build whose figures move
-  by more than the record's margin needs a new record run and commit.
-- The from-empty `make signoff` within 6 hours, with its stage times
-  recorded. The stages of the `cef1444` build took 5,501 s from synthesis to
-  the finished GDS (synthesis to the tree 312 s, first detailed route 1,185 s,
-  routing stage 431 s, timing repair 1,287 s, antenna stage 467 s, finishing
-  stage 1,819 s at 14 threads), and a sign-off run about 49 minutes.
-- The clock tree report and the cell kinds on the finished 2.0 database
-  against release 1.1's, the workload power on the final build, the extra
-  rules, the release run from a clean checkout, and the hand-off on the 2.0
-  database.
+- The extra-rules DRC run of the release make, running at this commit.
+- Repair buffers are listed by cause (runs/release_2_0.rst, section Release
+  2.0 against release 1.1) and none was removed: no report names a repair
+  cell without a cause, and whether any of the 3,193 fanout buffers could go
+  was not tried.
+- 66 of the 215 diodes have no cause alone (their net passes with that one
+  diode off); 25 of the 32 nets with several diodes break the rules with all
+  of them off, so the diodes are kept as sets.
+- The SRAM clock of bank 5 leads its earliest driving register by 0.988 ns,
+  0.012 ns short of the tree stage's window (hold into it +0.490 ns slow,
+  +0.125 ns fast).
+- Setup slack is +0.108 ns where two earlier 2.0 builds from the same first
+  detailed route read +0.437 ns; the worst path is the readout's lane
+  selection across the die, which timing repair stops at its 0.05 ns margin.
+- The finishing stage used all three of its repair passes in the release
+  build; a design that needed a fourth would leave its last pins to
+  sign-off.
+- The die's incremental global route in the finishing stage gives no guide to
+  nets made before it starts; such nets are routed in held rounds instead.
 
 ## Release 1.1
 
