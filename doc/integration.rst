@@ -353,6 +353,16 @@ raises ``RUN`` now counts in the new frame, as the interface states, where
 release 1.1 lost it. Since an SPI write has no fixed cycle against the core,
 the pins show no difference between the two.
 
+Release 2.0's own figures at its pins differ a little from release 1.1's,
+since every layer is laid out again. The readout outputs keep at least
+0.180 ns of hold against ``ro_clk`` at the fast corner with the 5 pF load,
+and every output keeps at least 0.623 ns of setup at the slow corner
+(``ev_afull``, against 0.876 ns in release 1.1). The IR drop at 1.25 times
+the BIST load, fed from the supply pads alone, is 15.40 mV on VDD and
+13.91 mV on VSS against 24 mV. The kit's extra DRC rules found no marker in the design's own layout (914 recommended-rule markers inside the kit's bond pad and I/O cells, where a bond pad meets its cell, are the kit's). The hand-off views of a 2.0
+part come from its own build (``make views``), whose readout arcs and
+timing models differ from release 1.1's.
+
 
 Hand-off views
 ==============

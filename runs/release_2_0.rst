@@ -546,11 +546,50 @@ hold +0.045 ns, 526,870.9 um2, 126.05 mW, 2.360 m of wire. No new record run
 was made, since the release build repeated the recorded one within the
 record's margin; the record stands as committed in ``2add613``.
 
-The project's own checks in the same make all passed: the finish check
-(below), its self-test and item self-tests, the reroute self-test, the
+The project's own checks in the same make all passed in 1,933 s: the finish
+check (below), its self-test and item self-tests, the reroute self-test, the
 four-state check and its self-test, the scan shift of all 16 chains (87 to
-328 flip-flops) and its self-test, and the power comparison and its
-self-test.
+328 flip-flops) and its self-test, the power comparison and its self-test,
+the fill self-test, and ``make power-final`` (15.383 mW, 79.3% of release
+1.1's 19.410 mW) with its self-test. The kit's extra rules then ran in their
+own configuration (``signoff run signoff/ezhou_hist_extra.toml -j 4 --only
+drc``) and passed::
+
+  PASS  drc          3 of 3 items passed, 4381 s
+        note: not counted: 914 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  SIGNOFF PARTIAL ezhou_hist-extra (not signed off): 1 passed; not run: lock, design, ...
+
+The run is PARTIAL because it runs the drc check alone; the 914 notes are
+those of release 1.1's run inside the kit's pad cells. The make ended with
+status 0 after 9,367 s, so the release from an empty folder took 15,194 s
+(4 h 13 min) at the pinned thread counts, inside the 6 hours:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Time
+     - Threads
+   * - ``make finish``, every stage from empty
+     - 5,827 s
+     - 10, the finishing stage 14
+   * - Sign-off, ``--release``
+     - 3,057 s
+     - 14
+   * - Own checks with their self-tests
+     - 1,933 s
+     - 1
+   * - Extra rules, drc alone
+     - 4,381 s
+     - 4
+   * - All
+     - 15,194 s
+     -
+
+Release 2.0 is this run: sign-off PASS with ``--release``, the extra rules
+passing and every project check passing, after one build from an empty
+folder and one ``make signoff`` in a clean checkout of ``2add613``.
 
 .. list-table::
    :header-rows: 1
@@ -751,8 +790,6 @@ path crosses the die on ``sg13g2_a22oi_1`` and ``sg13g2_nand3_1`` outputs.
 What failed or went unchecked
 -----------------------------
 
-- The extra-rules DRC run of the release make was still running when this
-  record was written.
 - No repair buffer was removed. The cell-kind report gives every repair cell
   a cause by its name (3,972 cells, none unclassified), and no run tried
   whether any of the 3,193 fanout buffers, which placement adds for the
@@ -768,6 +805,14 @@ What failed or went unchecked
 - Why the earlier 2.0 builds read +0.437 ns of setup slack and the release
   build +0.108 ns on the same path from the same first detailed route was
   not read.
+- Timing repair changed 240 nets and the finishing stage's first pass 97,
+  over the held rounds' limit of 50 whole nets, so both went to the die's
+  own incremental detailed route, which routes the changed nets but may move
+  other wires (routing one net so in an earlier build moved 176 others). Every other route of the
+  release build (the routing stage's and antenna stage's rounds, the
+  finishing stage's new nets and its second and third passes) ran in held
+  rounds with every other wire unchanged. Held rounds for the two large
+  changes were not tried at this size.
 - The finishing stage needed all three of its passes; it stops after three,
   so a fourth would have left its last pins to sign-off.
 - The hand-off ran on a copy of the release build in another folder, not in

@@ -296,7 +296,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - Release 2.0, section First sign-off of a finished 2.0 build
    * - 2.0 release
      - 2add613 (clean checkout, from empty)
-     - finished GDS in 5,827 s; make signoff with --release: SIGNOFF PASS (30 checks, record included); own checks pass; extra rules running at this record
+     - finished GDS in 5,827 s; make signoff with --release: SIGNOFF PASS (30 checks, record included); own checks pass; extra rules PASS (0 counted, 4,381 s); 15,194 s from empty
      - +0.108
      - 0
      - +0.045

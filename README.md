@@ -18,7 +18,7 @@ ring. Decap and fill are left out of the picture.
 
 ## Status
 
-**Release 2.0 at the head: release run under way.** Release 2.0 is a new layout of
+**Signed off: release 2.0, commit `2add613`.** Release 2.0 is a new layout of
 every layer with release 1.1's function, which recovers standard-cell area
 and power (tie cells shared among nearby constant pins, clock buffers sized
 to their loads, unloaded drivers removed, antenna diodes placed only where
@@ -27,13 +27,22 @@ first whole-die detailed route routes only the nets that it changes, with
 every other wire held, and a fill that passes the kit's extra DRC rules. Its
 release run was `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a clean
 checkout of `2add613`, right after `make finish THREADS=14` had built every
-stage there from an empty folder (5,827 s). Sign-off's verdict line is
+stage there from an empty folder (5,827 s). The make ended with status 0,
+and its two verdict lines are
 
     SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4381 s   (signoff/ezhou_hist_extra.toml, --only drc)
 
-The project's own checks passed in the same make (1,933 s). The kit's extra DRC rules, which that make runs last, had not finished at this commit, so release 2.0 is not yet released. Its targets, figures and open items are listed under Release 2.0
-below, and runs/release_2_0.rst (section Release build and release run)
-gives the run.
+The project's own checks passed in the same make (finish check, four-state
+check, scan shift on every chain, the power comparison and the workload
+power, each with its self-test). From the empty folder to the end of the
+extra rules took 15,194 s (4 h 13 min): build 5,827 s, sign-off 3,057 s, own
+checks 1,933 s, extra rules 4,381 s. The extra-rules run is PARTIAL by
+design, since it runs only its drc check; sign-off noted 914 Pad.fR markers
+inside the kit's bond pad and I/O cells and counted none. The figures in
+this README's Release 2.0 table come from that build and run; its targets,
+figures and open items are listed under Release 2.0 below, and
+runs/release_2_0.rst (section Release build and release run) gives the run.
 
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
 release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
@@ -62,7 +71,7 @@ project's own checks on both, with the two verdict lines above, in about 100
 minutes. runs/release_1_0.rst gives release 1.0's first release run,
 runs/rebuild_1_0.rst its rebuild, and runs/eco_1_1.rst release 1.1.
 
-### Building the earlier releases
+### Building the releases
 
 Each release is built from its own commit, with `build/` empty or a link to
 an empty folder:
@@ -71,6 +80,7 @@ an empty folder:
 |---|---|---|
 | 1.0 | `e8f8584` | `make route-eco THREADS=10`, then `make signoff THREADS=14`, which builds the finishing stage at 14 threads and runs sign-off (the commit pins no thread count) |
 | 1.1 | `0c63d36` | `make signoff THREADS=14` (release 1.0's stages at their pinned counts, the ECO, and both sign-off runs one after the other) |
+| 2.0 | `2add613` | `make signoff THREADS=14 SIGNOFF_FLAGS=--release` (every stage at its pinned count, sign-off, the own checks, then the extra rules; 15,194 s from empty) |
 
 ## Targets and measured results, release 1.0
 
@@ -140,6 +150,10 @@ carry the readout port's arcs and pass their read-back check (69 items), the
 timed gate-level runs include the readout round trip at the slow and fast
 corners (8 of 8 match), and the lane placement report is written (R-RO11,
 R-RO12; runs/views.rst, runs/gls.rst, runs/lane_select.rst).
+Release 2.0 is signed off at `2add613` with its own hand-off on the release
+build: views read back (69 of 69), the pad map equal to release 1.0's, the IR
+report at 1.25 times the BIST load, timed gate-level runs at both corners
+(8 of 8) and the lane report (section Release 2.0 below).
 
 Listed in the sign-off configuration, with their reasons:
 
@@ -237,11 +251,11 @@ records.
 | Spare cells | about 2%, every row point within 300 um | 590, 240 um | 470 in 47 clusters (1.82%), 259 um | finish check |
 | Decap | every row gap of 4 sites or more | 0 gaps | 0 gaps | finish check |
 | Scan shift through every chain; four-state reset check | pass | pass | pass, 16 chains of 87 to 328 flip-flops; pass | release run's own checks |
-| DRC, the kit's extra rules | no counted marker | 0 counted | running at this commit | `signoff/ezhou_hist_extra.toml` in the release run |
+| DRC, the kit's extra rules | no counted marker | 0 counted | 0 counted (914 Pad.fR inside the kit's pad cells noted, not counted), 4,381 s | `signoff/ezhou_hist_extra.toml` in the release run |
 | Timed gate-level BIST, JTAG and readout, slow and fast SDF | every sample matches | 8 of 8 | 8 of 8 runs match (2,793 s at 4 processes) | `make gls` on the release build, runs/gls.rst |
 | Hand-off views read back | pass | 69 of 69 | 69 of 69 (self-test fails on every damaged view) | `make check-views` on the release build |
 | Pad map | as release 1.0 | equal | equal: doc/pad_map.rst written again unchanged; self-test fails on both moved pads | `make pad-map` |
-| From-empty build and sign-off | within 6 hours | - | build 5,827 s, sign-off 3,057 s, own checks 1,933 s; extra rules running | release build |
+| From-empty build and sign-off | within 6 hours | - | 15,194 s: build 5,827 s, sign-off 3,057 s, own checks 1,933 s, extra rules 4,381 s | release build |
 
 ![Release 2.0 finished layout](runs/final_2_0.png)
 
@@ -249,9 +263,8 @@ The picture is the finished layout of the release build (`make
 picture-final`): the SRAM strips, the logic and the clock tree over the
 rows, and the pad ring, with decap and fill left out.
 
-Still open for 2.0:
+Still open for 2.0 (none of these fails a check of the release):
 
-- The extra-rules DRC run of the release make, running at this commit.
 - Repair buffers are listed by cause (runs/release_2_0.rst, section Release
   2.0 against release 1.1) and none was removed: no report names a repair
   cell without a cause, and whether any of the 3,193 fanout buffers could go
@@ -268,6 +281,14 @@ Still open for 2.0:
 - The finishing stage used all three of its repair passes in the release
   build; a design that needed a fourth would leave its last pins to
   sign-off.
+- Timing repair changed 240 nets and the finishing stage's first pass 97,
+  over the held rounds' limit of 50 whole nets, so both went to the die's
+  own incremental detailed route, which routes the changed nets but may move
+  other wires (routing one net so in an earlier build moved 176 others). Every other route of the
+  release build (the routing stage's and antenna stage's rounds, the
+  finishing stage's new nets and its second and third passes) ran in held
+  rounds with every other wire unchanged. Held rounds for the two large
+  changes were not tried at this size.
 - The die's incremental global route in the finishing stage gives no guide to
   nets made before it starts; such nets are routed in held rounds instead.
 
@@ -367,7 +388,7 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 reruns only when the content of its inputs changes, or when it was built at
 another thread count than the one the Makefile pins for it, so one `make
 signoff` rebuilds every result from the committed files. Releases 1.0 and 1.1
-are built from their own commits (section Building the earlier releases).
+are built from their own commits (section Building the releases).
 
 ## Layout
 
