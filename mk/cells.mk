@@ -9,6 +9,8 @@ CELLS_REPORT  ?= $(BUILD_DIR)/reports/cell_kinds.txt
 
 DIODES_DB     ?= $(BUILD_DIR)/6_final.odb
 DIODES_REPORT ?= $(BUILD_DIR)/reports/diode_causes.txt
+FANOUT_DB     ?= $(BUILD_DIR)/6_final.odb
+FANOUT_REPORT ?= $(BUILD_DIR)/reports/fanout_causes.txt
 
 CLOCK_DB      ?= $(BUILD_DIR)/6_final.odb
 CLOCK_CORNER  ?= slow
@@ -19,7 +21,7 @@ FINISH_DB       ?= $(BUILD_DIR)/6_final.odb
 FINISH_SELFTEST ?= $(BUILD_DIR)/selftest
 FINISH_ITEMS    := spare_coverage unloaded tie_fanout tie_rail tie_count
 
-.PHONY: cell-kinds clock-tree-report check-finish-selftest-items diode-causes
+.PHONY: cell-kinds clock-tree-report check-finish-selftest-items diode-causes fanout-causes
 
 # Standard cells by kind, with the stage that added each tool cell and sign-off's cell area
 # CELLS_SIGNOFF= leaves the area comparison out, CELLS_STAGES= the stages.
@@ -34,6 +36,12 @@ diode-causes: finish
 	@mkdir -p $(dir $(DIODES_REPORT))
 	DIODES_DB=$(DIODES_DB) $(OPENROAD) scripts/diode_causes.tcl 2>&1 | grep -v '^\[INFO ANT-000' \
 	  | tee $(DIODES_REPORT); exit $${PIPESTATUS[0]}
+
+# Fanout buffers whose driver would stay within the fanout limit if each alone were taken out
+# FANOUT_DB= names another database; one without fanout buffers stops it with FLW 402.
+fanout-causes: finish
+	@mkdir -p $(dir $(FANOUT_REPORT))
+	FANOUT_DB=$(FANOUT_DB) $(OPENROAD) scripts/fanout_causes.tcl 2>&1 | tee $(FANOUT_REPORT); exit $${PIPESTATUS[0]}
 
 # Insertion delay, skew, SRAM clock lead and early output registers at one corner
 # The parasitics are those of a sign-off run, which must have reached its parasitics step.

@@ -266,9 +266,11 @@ rows, and the pad ring, with decap and fill left out.
 Still open for 2.0 (none of these fails a check of the release):
 
 - Repair buffers are listed by cause (runs/release_2_0.rst, section Release
-  2.0 against release 1.1) and none was removed: no report names a repair
-  cell without a cause, and whether any of the 3,193 fanout buffers could go
-  was not tried.
+  2.0 against release 1.1) and none was removed. Every repair cell has a
+  cause by its name, but `make fanout-causes` on the release database finds
+  782 of the 3,193 fanout buffers whose driver would stay within the fanout
+  limit of 8 if that one buffer alone were taken out; their slew, capacitance
+  and timing without them were not judged, and none was taken out.
 - 66 of the 215 diodes have no cause alone (their net passes with that one
   diode off); 25 of the 32 nets with several diodes break the rules with all
   of them off, so the diodes are kept as sets.
@@ -377,7 +379,7 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make timing-eco`, `make route-eco`, `make finish` | Repair on the extracted routes, the antenna ECO, and the finishing passes (drivers still over a limit on the extraction, diodes), fill, seal ring and GDS |
 | `make signoff` | Every stage from a clean checkout to GDS, the full sign-off run, the project's own checks with their self-tests, then the kit's extra DRC rules in a run of their own (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make power-final` | The workload's power on the final netlist with sign-off's typical parasitics, against release 1.1's baseline |
-| `make cell-kinds`, `make clock-tree-report` | Standard cells by kind, and the clock tree's insertion, skew and leads at one corner |
+| `make cell-kinds`, `make clock-tree-report`, `make diode-causes`, `make fanout-causes` | Standard cells by kind, the clock tree's insertion, skew and leads at one corner, and the diodes and fanout buffers whose cause holds each alone |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC per mode) and their read-back check |
 | `make pad-map`, `make ir-report`, `make gls` | The pad map, the IR report at 1.25 times the BIST load, and timed gate-level runs of BIST, JTAG and readout (outside CI) |
 | `make model` | The bank-loop model check (outside CI) |
