@@ -22,9 +22,12 @@ ring. Decap and fill are left out of the picture.
 every layer with release 1.1's function, which recovers standard-cell area
 and power (tie cells shared among nearby constant pins, clock buffers sized
 to their loads, unloaded drivers removed, antenna diodes placed only where
-the detailed routes need them), with a flow in which every route after the
-first whole-die detailed route routes only the nets that it changes, with
-every other wire held, and a fill that passes the kit's extra DRC rules. Its
+the detailed routes need them), with a flow in which the routes after the
+first whole-die detailed route route only the nets that they change (in
+held rounds, with every other wire held, wherever a round changes 50 nets or
+fewer; timing repair and the finishing stage's first pass change more and
+use the die's incremental route), and a fill that passes the kit's extra DRC
+rules. Its
 release run was `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a clean
 checkout of `2add613`, right after `make finish THREADS=14` had built every
 stage there from an empty folder (5,827 s). The make ended with status 0,
