@@ -9,12 +9,14 @@ cleared and sent out on a 16-bit valid/ready port on the east edge with a
 forwarded 45 MHz clock. Configuration is over SPI, memory test through MBIST
 and a JTAG TAP. The die is one flat level, `ezhou_hist`, in a 79-pad ring.
 
-![Finished layout](runs/final.png)
+![Finished layout of release 2.0](runs/final_2_0.png)
 
-The picture is the finished layout of release 1.0: two strips of five SRAMs
-under their Metal5 straps, the logic at the SRAM pin edges and in the
-channel, the clock trunk and spare clusters over the rows, and the 79-pad
-ring. Decap and fill are left out of the picture.
+The picture is the finished layout of release 2.0, the design that the head
+builds, drawn from its release build by `make picture-final`: two strips of
+five SRAMs under their Metal5 straps, the bank logic at the SRAM pin edges,
+the dispatcher, readout and control in the channel, the clock tree and the
+spare clusters over the rows, and the 79-pad ring. Decap and fill are left
+out of the picture. Release 1.0's layout is runs/final.png.
 
 ## Status
 
@@ -260,11 +262,7 @@ records.
 | Pad map | as release 1.0 | equal | equal: doc/pad_map.rst written again unchanged; self-test fails on both moved pads | `make pad-map` |
 | From-empty build and sign-off | within 6 hours | - | 15,194 s: build 5,827 s, sign-off 3,057 s, own checks 1,933 s, extra rules 4,381 s | release build |
 
-![Release 2.0 finished layout](runs/final_2_0.png)
-
-The picture is the finished layout of the release build (`make
-picture-final`): the SRAM strips, the logic and the clock tree over the
-rows, and the pad ring, with decap and fill left out.
+The layout at the top of this page is the release build's.
 
 Still open for 2.0 (none of these fails a check of the release):
 
