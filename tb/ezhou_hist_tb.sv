@@ -58,7 +58,6 @@ module ezhou_hist_tb;
 
   // Board timing
   localparam real EV_PERIOD_NS = 20.0;
-  localparam real EV_FAST_PERIOD_NS = 10.0;
   localparam real TCK_PERIOD_NS = 100.0;
   localparam real SPI_LOW_NS = 45.0;
   localparam real SPI_HIGH_NS = 55.0;
@@ -179,6 +178,20 @@ module ezhou_hist_tb;
       if (ev_clk || !ev_clock_stopped) ev_clk = ~ev_clk;
     end
   end
+
+  // Event clock against the core
+  // A sender that must outrun the core runs at 0.9 of the core's time per update, one cycle across banks or two
+  // into one bank, so that it keeps the same lead at any core period. The tail case runs its event clock at 1.8
+  // core cycles, so that the last tail event and the end of the tail reach the core equally far apart at any core
+  // period.
+  localparam real EV_FAST_RATIO = 0.9;
+  localparam int SPREAD_CYCLES_PER_UPDATE = 1;
+  localparam int BANK_CYCLES_PER_UPDATE = 2;
+  localparam real TAIL_EV_CYCLES = 1.8;
+
+  function automatic void outrun_core(input int cycles_per_update);
+    ev_period_ns = EV_FAST_RATIO * real'(cycles_per_update) * clk_period_ns;
+  endfunction
 
   // Switch the event clock between its own oscillator and the core clock, through a low phase of 30 ns
   task automatic lock_event_clock(input bit locked);
@@ -608,6 +621,24 @@ module ezhou_hist_tb;
     ro_valid_before = 1'b0;
     ro_ready_before = 1'b0;
   end
+
+  // Wait for the counter that ro_ready holds back, then check that the port keeps it for hold_cycles
+  // The interface bounds no gap between transfers, so the wait follows ro_valid, read in the low phase of ro_clk,
+  // and its limit only stops a hang.
+  task automatic wait_port_holds(input string what, input int hold_cycles);
+    localparam int OFFER_LIMIT = 64;
+    int cycles;
+    cycles = 0;
+    @(negedge ro_clk);
+    while (ro_valid !== 1'b1) begin
+      if (cycles == OFFER_LIMIT)
+        fail($sformatf("ro_valid stays low for %0d ro_clk cycles before the %s", OFFER_LIMIT, what));
+      @(negedge ro_clk);
+      cycles++;
+    end
+    repeat (hold_cycles) @(posedge ro_clk);
+    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail($sformatf("the port does not hold the %s", what));
+  endtask
 
   // ---------------------------------------------------------------------
   // SPI master, mode 0, 10 MHz with 45% low time
@@ -1132,11 +1163,11 @@ module ezhou_hist_tb;
     localparam int EVENTS = 12000;
     longint events;
     longint cycles;
-    ev_period_ns = EV_FAST_PERIOD_NS;
+    outrun_core(SPREAD_CYCLES_PER_UPDATE);
     configure_spread();
     start_frame();
     check_afull_level();
-    note("event clock at 10 ns, FIFO backlogged");
+    note($sformatf("event clock at %0.3f ns, FIFO backlogged", ev_period_ns));
     for (int i = 0; i < EVENTS; i++) send_queue.push_back(spread_event());
     sender_reset_log();
     send_enable = 1'b1;
@@ -1206,9 +1237,10 @@ module ezhou_hist_tb;
     repeat (3) send_queue.push_back({1'b1, down_event[25:0]});
     send_queue.push_back(up_event);
 
-    // Run the frame
+    // Run the frame faster than bank 0 takes updates
+    outrun_core(BANK_CYCLES_PER_UPDATE);
     start_frame();
-    note($sformatf("sending %0d events to bank 0", send_queue.size()));
+    note($sformatf("sending %0d events to bank 0, event clock at %0.3f ns", send_queue.size(), ev_period_ns));
     sender_reset_log();
     send_enable = 1'b1;
     wait_sender_empty(4000.0);
@@ -1218,6 +1250,7 @@ module ezhou_hist_tb;
     figure("bank_cycles_per_update", real'(cycles) / real'(events));
     void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
     send_enable = 1'b0;
+    ev_period_ns = EV_PERIOD_NS;
     if (model_count(0) != 32765 || model_count(NUM_BANKS) != -32765)
       fail("the saturation sequence does not reach the limits in the model");
     readout("saturated frame readout", 30, 0);
@@ -1337,15 +1370,17 @@ module ezhou_hist_tb;
     spi_expect(REG_CTRL, CTRL_RUN, "CTRL after refused requests");
     note("configuration and owner requests refused while RUN is set");
 
-    // Overflow the FIFO with a sender that ignores ev_afull, in one bank
+    // Overflow the FIFO with a sender that ignores ev_afull, in one bank and faster than it takes updates
     use_reset_configuration();
     model_start_frame();
     for (int i = 0; i < 1200; i++) send_queue.push_back(draw_event(0, CAPACITY, 0, 0, 1, 100));
     sender_reset_log();
+    outrun_core(BANK_CYCLES_PER_UPDATE);
     send_ignore_afull = 1'b1;
     send_enable = 1'b1;
     wait_sender_empty(200.0);
     send_enable = 1'b0;
+    ev_period_ns = EV_PERIOD_NS;
     spi_read(REG_STATUS, value);
     if (!value[ST_OVERFLOW]) fail($sformatf("STATUS 0x%08h after a sender ignored ev_afull, OVERFLOW is clear", value));
     spi_write(REG_STATUS, 32'h0000_0200);
@@ -1474,8 +1509,7 @@ module ezhou_hist_tb;
   task automatic request_during_stall(input string where, input bit jtag);
     logic [31:0] status;
     logic [MBIST_BITS-1:0] captured;
-    repeat (4) @(posedge ro_clk);
-    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail($sformatf("the port does not hold the %s", where));
+    wait_port_holds(where, 4);
     read_status(status);
     if (!status[ST_READOUT_BUSY] || status[ST_PENDING] || status[ST_REFUSED] || status[ST_PORT_OPEN])
       fail($sformatf("STATUS 0x%08h while the port holds the %s", status, where));
@@ -1785,6 +1819,7 @@ module ezhou_hist_tb;
   endtask
 
   task automatic test_frame_tail();
+    ev_period_ns = TAIL_EV_CYCLES * clk_period_ns;
     configure_spread();
     tail_frame("frame with the tail", -1);
     tail_frame("frame with the event clock stopped in the tail", 2);
@@ -1917,8 +1952,7 @@ module ezhou_hist_tb;
     ro_stall_at = held;
     spi_write(REG_CTRL, CTRL_READOUT);
     wait (ro_received.size() == held);
-    repeat (6) @(posedge ro_clk);
-    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail("the port does not hold a counter with ro_ready low");
+    wait_port_holds($sformatf("counter %0d with ro_ready low", held), 6);
     note($sformatf("rst_n while the port holds counter %0d with ro_ready low", held));
     rst_n = 1'b0;
     check_in_reset("stalled send");
@@ -2010,17 +2044,20 @@ module ezhou_hist_tb;
     spi_read(REG_CNT_PORT_DROP, port_drop_before);
 
     // Backlog the FIFO with one bank, then set EV_RESET
+    outrun_core(BANK_CYCLES_PER_UPDATE);
     start_frame();
     sender_reset_log();
     for (int i = 0; i < 3000; i++) send_queue.push_back(single_view_event(0, 0, 70));
     send_enable = 1'b1;
     wait_ev_edges(1200);
+    if (rise_edge.size() == 0) fail("ev_afull never rose, the FIFO is not backlogged");
     note("EV_RESET in mid-traffic with the FIFO backlogged");
     spi_write(REG_CTRL, CTRL_RUN | CTRL_EV_RESET);
     wait_ev_edges(12);
     if (ev_afull !== 1'b1) fail("ev_afull is low while EV_RESET is set");
     send_enable = 1'b0;
     send_queue.delete();
+    ev_period_ns = EV_PERIOD_NS;
     sent_before = sent_log.size();
     wait_status(32'h0000_0080, 32'h0000_0080, 100.0, "waiting for FLUSH_DONE");
 
@@ -2088,8 +2125,7 @@ module ezhou_hist_tb;
     ro_stall_at = held;
     spi_write(REG_CTRL, CTRL_READOUT);
     wait (ro_received.size() == held);
-    repeat (6) @(posedge ro_clk);
-    if (ro_valid !== 1'b1 || ro_ready !== 1'b0) fail("the port does not hold a counter with ro_ready low");
+    wait_port_holds($sformatf("counter %0d with ro_ready low", held), 6);
     note($sformatf("RUN and EV_RESET while the port holds counter %0d with ro_ready low", held));
     spi_write(REG_CTRL, CTRL_RUN | CTRL_EV_RESET);
     wait_status(32'h0000_0080, 32'h0000_0080, 50.0, "waiting for FLUSH_DONE during the readout");
@@ -2270,6 +2306,7 @@ module ezhou_hist_tb;
   // Run: bist
 
   task automatic test_bist();
+    localparam int BIST_CUT_CYCLES = 3600;
     logic [31:0] status;
     realtime bist_start;
     realtime bist_end;
@@ -2348,7 +2385,7 @@ module ezhou_hist_tb;
 
     // Pulse rst_n in the middle of a BIST run
     spi_write(REG_CTRL, CTRL_BIST);
-    #(40000.0);
+    repeat (BIST_CUT_CYCLES) @(negedge clk);
     read_status(status);
     if (!status[ST_BIST_BUSY] || ev_afull !== 1'b1) fail($sformatf("STATUS 0x%08h during BIST, or ev_afull low", status));
     note("rst_n pulse in mid-BIST");
@@ -2671,7 +2708,7 @@ module ezhou_hist_tb;
     note($sformatf("bin 0 takes prompt events %07h, bin 1 delayed events %07h", up_event, down_event));
 
     // Drive those bins to their limits without a clamp
-    ev_period_ns = EV_FAST_PERIOD_NS;
+    outrun_core(SPREAD_CYCLES_PER_UPDATE);
     start_frame();
     expect_saturated(1'b0, "first frame");
     for (int step = 0; step < 32768; step++) begin
