@@ -305,3 +305,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 526,871
      - 52.0%
      - Release 2.0, section Release build and release run
+   * - 2.0 at 10 ns
+     - 2add613 release build, report at 05e05e8
+     - release 2.0's finished database timed with ``clk`` at 10.0 ns (``make period-report``; sign-off's slack check on a copy agrees)
+     - -1.003
+     - -2.164
+     - +0.072 (func, bist)
+     - -
+     - -
+     - 526,871
+     - 52.0%
+     - Release 2.0 timed at 10 ns

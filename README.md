@@ -385,6 +385,7 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make pad-map`, `make ir-report`, `make gls` | The pad map, the IR report at 1.25 times the BIST load, and timed gate-level runs of BIST, JTAG and readout (outside CI) |
 | `make model` | The bank-loop model check (outside CI) |
 | `make lane-report` | Placement of each bank's lane selection against its capture registers |
+| `make period-report` | A finished database timed at another core period (`PERIOD_NS`, default 10.0) on copies of it, of sign-off's parasitics and of the constraints: failing endpoints by path class, worst paths with routed lengths, SRAM read paths, ports and clock leads |
 | `make base-reference` | Checksums of the finished design's DEF, netlist and time-stamp-free GDS |
 
 `build/` holds every result and may be a link to a cache folder. Every stage
