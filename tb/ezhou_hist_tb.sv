@@ -1929,6 +1929,7 @@ module ezhou_hist_tb;
     ro_stall_percent = 0;
     reset_in_stalled_send();
     release_under_events();
+    reset_with_core_clock_held();
     check_status_clean("reset_rst_n");
   endtask
 
@@ -2027,6 +2028,71 @@ module ezhou_hist_tb;
                    expected));
     sender_reset_log();
     wait_idle(200.0);
+  endtask
+
+  // Pulse rst_n in mid-traffic with the core clock held low, and keep it held while an event is offered at every
+  // edge after the release. The core's synchronizer cannot release without clk edges, so the event domain leaves
+  // reset first, and its port must stay closed although the frame had it open.
+  task automatic reset_with_core_clock_held();
+    localparam int EVENTS = 40;
+    localparam int HELD_EDGES = 24;
+    logic [31:0] port_drops;
+    longint release_edge;
+    int expected;
+    configure_spread();
+    start_frame();
+    sender_reset_log();
+    for (int i = 0; i < 400; i++) send_queue.push_back(spread_event());
+    send_enable = 1'b1;
+    wait_ev_edges(200);
+
+    // Hold the core clock and pulse rst_n
+    note("rst_n pulse in mid-traffic with the core clock held");
+    @(negedge clk);
+    core_clock_stopped = 1'b1;
+    rst_n = 1'b0;
+    #(1.0);
+    if (ev_afull !== 1'b1) fail("ev_afull is not high in reset with the core clock held");
+    send_enable = 1'b0;
+    send_queue.delete();
+    model_clear();
+    model_start_frame();
+    use_reset_configuration();
+
+    // Release between two event clock edges, with events offered at every edge
+    sender_reset_log();
+    for (int i = 0; i < EVENTS; i++) send_queue.push_back(spread_event());
+    send_ignore_afull = 1'b1;
+    send_enable = 1'b1;
+    #(200.0);
+    @(negedge ev_clk);
+    #(3.0);
+    rst_n = 1'b1;
+    release_edge = ev_edge;
+    repeat (HELD_EDGES) begin
+      @(posedge ev_clk);
+      #(1.0);
+      if (ev_afull !== 1'b1)
+        fail($sformatf("ev_afull falls %0d event clock edges after rst_n with the core clock held",
+                       ev_edge - release_edge));
+    end
+    note($sformatf("port closed for %0d event clock edges after the release with the core clock held", HELD_EDGES));
+
+    // Let the core leave reset, and count the ignored events
+    core_clock_stopped = 1'b0;
+    wait_sender_empty(20.0);
+    send_enable = 1'b0;
+    expected = 0;
+    foreach (sent_log[i]) if (sent_log[i].edge_index >= release_edge + 3) expected++;
+    spi_read(REG_CNT_PORT_DROP, port_drops);
+    if (port_drops != 32'(expected))
+      fail($sformatf("CNT_PORT_DROP is %0d after %0d events from the third edge after the release", port_drops,
+                     expected));
+    note($sformatf("%0d events offered, %0d from the third edge after the release counted", sent_log.size(),
+                   expected));
+    sender_reset_log();
+    wait_idle(200.0);
+    spi_expect(REG_CNT_EVENTS, 32'h0, "CNT_EVENTS after rst_n with the core clock held");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2307,9 +2373,12 @@ module ezhou_hist_tb;
 
   task automatic test_bist();
     localparam int BIST_CUT_CYCLES = 3600;
+    localparam int MARCH_CYCLES = 2 * 10 * 2048;
     logic [31:0] status;
+    realtime bist_request;
     realtime bist_start;
     realtime bist_end;
+    real busy_cycles;
     configure_spread();
 
     // Leave counts in the banks
@@ -2323,6 +2392,7 @@ module ezhou_hist_tb;
     wait_idle(50.0);
 
     // Run BIST through CTRL.BIST, and refuse a readout meanwhile
+    bist_request = $realtime;
     spi_write(REG_CTRL, CTRL_BIST);
     read_status(status);
     if (!status[ST_BIST_BUSY]) fail($sformatf("STATUS 0x%08h after CTRL.BIST, BIST_BUSY is clear", status));
@@ -2344,6 +2414,16 @@ module ezhou_hist_tb;
       if ($realtime > bist_start + 1.0e6) fail($sformatf("BIST does not finish, STATUS 0x%08h", status));
     end
     if (!status[ST_BIST_DONE]) fail($sformatf("BIST ends without BIST_DONE, STATUS 0x%08h", status));
+
+    // Check that the March sequence ran in full
+    // March C- makes ten accesses a word in each of the two data backgrounds, one a clk cycle. The time from the
+    // start of the request to the end of the first STATUS read without BIST_BUSY bounds the busy time from above.
+    busy_cycles = ($realtime - bist_request) / clk_period_ns;
+    if (busy_cycles < real'(MARCH_CYCLES))
+      fail($sformatf("BIST_BUSY falls within %0.0f clk cycles of the request, March C- takes %0d",
+                     busy_cycles, MARCH_CYCLES));
+    note($sformatf("BIST_BUSY read low %0.0f clk cycles after the request, March C- takes %0d", busy_cycles,
+                   MARCH_CYCLES));
     figure("bist_start_ns", bist_start);
     figure("bist_end_ns", bist_end);
     note($sformatf("BIST ran at least from %0.1f to %0.1f us", bist_start / 1000.0, bist_end / 1000.0));
@@ -2449,6 +2529,7 @@ module ezhou_hist_tb;
       fail($sformatf("STATUS 0x%08h after BIST through the TAP", status));
     spi_expect(REG_BIST_RESULT, faulty_banks, "BIST_RESULT after BIST through the TAP");
     note($sformatf("BIST through the TAP reports failing banks 0x%0h", faulty_banks));
+    if (faulty_banks != 0) stuck_cell_sweep();
 
     // Pulse rst_n with the core clock stopped and both toggles at 1, and scan MBIST before the clock returns
     note("rst_n pulse with the core clock stopped");
@@ -2501,6 +2582,52 @@ module ezhou_hist_tb;
     configure_spread();
     readout("readout after rst_n, all zero", 0, 0);
     check_status_clean("jtag");
+  endtask
+
+  // Build an event for one bin of the reset configuration, in segment 0, where the plane is the sum of both rings
+  function automatic logic [26:0] reset_configuration_event(input int bin, input int prompt);
+    logic [26:0] word;
+    int plane;
+    plane = bin / (64 * 128);
+    word = '0;
+    if (lor_event((bin / 128) % 64, bin % 128, plane / 2, prompt, 0, word)) word[21:18] = 4'(plane - plane / 2);
+    if (map_event(word) != bin) fail($sformatf("no event maps to bin %0d", bin));
+    return word;
+  endfunction
+
+  // Update the stuck cell of every faulty bank once after the automatic clear, then read out every word
+  // The clear writes word 2047 last, so the idle write stage still holds that word with zero data. The update must
+  // read the macro, whose stuck bit 21 (bit 5 of lane 1) reads 1, so that lane goes from 32 to 31 and reads back
+  // as 63.
+  task automatic stuck_cell_sweep();
+    localparam int STUCK_WORD = 2047;
+    localparam int STUCK_LANE = 1;
+    localparam shortint STUCK_VALUE = 16'h0020;
+    int index;
+    index = STUCK_WORD * 4 + STUCK_LANE;
+
+    // Send one delayed event to each stuck cell
+    start_frame();
+    sender_reset_log();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (faulty_banks[bank]) send_queue.push_back(reset_configuration_event(index * NUM_BANKS + bank, 0));
+    note($sformatf("one delayed event to lane %0d of word %0d in each of %0d faulty banks", STUCK_LANE, STUCK_WORD,
+                   send_queue.size()));
+    send_enable = 1'b1;
+    wait_sender_empty(20.0);
+    send_enable = 1'b0;
+    void'(log_to_model(64'h7FFF_FFFF_FFFF_FFFF));
+    spi_write(REG_CTRL, 32'h0);
+    wait_idle(50.0);
+    check_counters("frame on the stuck cells");
+
+    // Sweep every word, with the stuck bit in the update's read and in the readback
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (faulty_banks[bank]) model_banks[bank][index] = (STUCK_VALUE - 16'sd1) | STUCK_VALUE;
+    set_ro_last(STUCK_WORD);
+    ro_received.delete();
+    spi_write(REG_CTRL, CTRL_READOUT);
+    collect_readout("sweep of every word with the stuck cells updated", 4000.0);
   endtask
 
   task automatic check_no_bist(input string what);
@@ -2687,8 +2814,8 @@ module ezhou_hist_tb;
 
   task automatic test_saturation();
     localparam int SEARCH_CYCLES = 64;
-    int          limit_banks[4] = '{0, 1, NUM_BANKS / 2, NUM_BANKS / 2 + 1};
-    logic [26:0] limit_events[4];
+    int          limit_banks[NUM_BANKS];
+    logic [26:0] limit_events[NUM_BANKS];
     logic [26:0] up_event;
     logic [26:0] down_event;
     logic [31:0] status;
@@ -2699,8 +2826,10 @@ module ezhou_hist_tb;
     int first_drained;
     configure_single_view();
 
-    // Take lane 0 of word 0 in the first two banks of each strip, to +32767 in even banks and -32768 in odd ones
-    // The flags of the two strips merge on separate paths, so each strip clamps at both limits.
+    // Take lane 0 of word 0 in every bank, to +32767 in even banks and -32768 in odd ones
+    // Every bank registers its own flag and the two strips merge them on separate paths, so each bank clamps alone
+    // and each strip clamps at both limits.
+    foreach (limit_banks[i]) limit_banks[i] = i;
     foreach (limit_events[i]) limit_events[i] = event_for_bin(limit_banks[i], (limit_banks[i] % 2 == 0) ? 1 : 0, 15);
     up_event = limit_events[0];
     down_event = limit_events[1];
@@ -2714,8 +2843,7 @@ module ezhou_hist_tb;
     for (int step = 0; step < 32768; step++) begin
       foreach (limit_events[i]) if (step != 0 || limit_banks[i] % 2 != 0) send_queue.push_back(limit_events[i]);
     end
-    note($sformatf("sending %0d events to bins 0, 1, %0d and %0d", send_queue.size(), limit_banks[2],
-                   limit_banks[3]));
+    note($sformatf("sending %0d events to bins 0 to %0d", send_queue.size(), NUM_BANKS - 1));
     sender_reset_log();
     send_enable = 1'b1;
     wait_sender_empty(5000.0);
@@ -2727,10 +2855,10 @@ module ezhou_hist_tb;
     foreach (limit_banks[i])
       if (model_count(limit_banks[i]) != ((limit_banks[i] % 2 == 0) ? 32767 : -32768))
         fail("the model does not reach the limits");
-    expect_saturated(1'b0, "four bins at their limits without a clamp");
+    expect_saturated(1'b0, "a bin of every bank at its limit without a clamp");
     check_counters("frame up to the limits");
 
-    // Clamp in each of those banks alone
+    // Clamp in each bank alone
     start_frame();
     foreach (limit_events[i]) begin
       spi_write(REG_STATUS, 32'h0000_0800);
@@ -2807,7 +2935,7 @@ module ezhou_hist_tb;
     spi_write(REG_STATUS, 32'h0000_0800);
     expect_saturated(1'b0, "STATUS written with bit 11 at 1");
     set_ro_last(0);
-    readout("word 0 with four bins at their limits", 0, 0);
+    readout("word 0 with a bin of every bank at its limit", 0, 0);
     expect_saturated(1'b0, "readout of bins at the limits");
     spi_write(REG_CTRL, CTRL_CLEAR);
     wait_idle(200.0);
@@ -3008,8 +3136,9 @@ module ezhou_hist_tb;
     real limit_us;
     case (test_name)
       "single_bank": limit_us = 4000.0;
-      "saturation": limit_us = 5000.0;
-      "bist", "jtag": limit_us = 3000.0;
+      "saturation": limit_us = 8000.0;
+      "jtag": limit_us = 5000.0;
+      "bist": limit_us = 3000.0;
       default: limit_us = 2500.0;
     endcase
     #(limit_us * 1000.0);
