@@ -480,3 +480,86 @@ settles each, or says that it is open.
        patterns from its own build's chain report.
      - Ezhou-HIST integration notes, section Release 2.0
      - Done
+
+Release 3.0 plan (100 MHz speed grade)
+======================================
+
+Release 3.0 runs release 2.0's design with ``clk`` at 10.0 ns and the
+divided readout clocks at 20.0 ns, every port budget kept in nanoseconds
+(architecture, section Release 3.0: 100 MHz speed grade). The plan was read
+against the requirements before any RTL change. S1 comes from a bench run at
+10 ns made before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 28 15 14
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+     - Status
+   * - S1
+     - Run at 10 ns, release 2.0's bench fails three of its twelve runs.
+       ``core_rate`` and ``single_bank`` measure between rises of
+       ``ev_afull``, which never rises once the core keeps up with a 10 ns
+       or 20 ns sender, and the SPI case's sender that ignores ``ev_afull``
+       no longer overflows the FIFO.
+     - high
+     - Every sender that must outrun the core runs at 0.9 of the core's time
+       per update (one cycle across banks, two into one bank), taken from
+       ``+period_ns``, so each run checks and measures the same thing at any
+       period from 10 to 11.111 ns. Other cases whose meaning rests on the
+       core's speed are fixed the same way.
+     - Sign-off's bench on release 2.0's RTL at both periods (runs/bench_period.rst)
+     - Done. At ``ebbe264`` every run passes at 11.111 and 10.0 ns with
+       50.00, 1.00 and 2.00, and the default mutant draw catches 30 of 30
+       and 20 of 20 at both periods. The readout holds follow ``ro_valid``,
+       so the bench also accepts 3.0's added readout latency
+   * - S2
+     - The power, gate-level and view scripts, synthesis's delay target and
+       the four-state harness hold 11.111 ns, so a 10 ns build would be
+       measured at 90 MHz and the views' self-test would damage nothing.
+     - high
+     - Every place that times or runs the core reads the period from
+       design.json, and the views' damage is a fraction of the view's own
+       period.
+     - The 3.0 power, gate-level and view runs, with a 10 ns clock in their
+       logs
+     - Open, for the speed job
+   * - S3
+     - ``spi_miso`` is held to one core cycle, which its 4 mA pad into 5 pF
+       can't meet at 10 ns.
+     - medium
+     - ``spi_miso`` is timed to the SPI interface's own budget as a
+       multicycle path of a stated number of core cycles, with its proof or
+       an assertion.
+     - Sign-off's slack and exceptions checks at 10 ns
+     - Open, for the speed job. Release 2.0 at 10 ns misses by 0.438 ns on
+       the pad enable from ``cs_n_synced``; the data path keeps +0.11 ns and
+       must stay at one cycle to keep the specification's 43 ns valid time
+       (runs/period_10ns_2_0.rst)
+   * - S4
+     - With design.json's target at 10.0 ns, a separate 90 MHz timing run
+       fails sign-off's sdc check.
+     - medium
+     - No separate 90 MHz run. Port budgets are in nanoseconds and hold does
+       not depend on the period, so setup met at 10 ns covers 11.111 ns.
+     - The plan
+     - Open, for the speed job. One budget is not in nanoseconds alone:
+       ``spi_miso``'s 43 ns valid time counts three core cycles of
+       synchronization, so at 11.111 ns the register-to-pin time must stay
+       within 9.67 ns (runs/period_10ns_2_0.rst)
+   * - S5
+     - One bank keeps up with the event port only at exact clock ratios.
+       With the core 50 ppm slow and ``ev_clk`` 50 ppm fast, a single-bank
+       stream fills the queues in about 3 ms and ``ev_afull`` then pulses.
+     - medium
+     - The plan and the integration notes state one update per two core
+       cycles, 50 M updates/s at 100 MHz, with ``ev_afull`` still
+       throttling a faster sender.
+     - The integration notes, and the single-bank figure with the bench's
+       faster sender
+     - Open for the integration notes; the bench's single-bank sender runs
+       at 1.8 core cycles an event at any period

@@ -233,7 +233,8 @@ MBIST instruction, then shift the 18-bit MBIST data register with its start
 bit set. Poll the same register until its done bit is set. Bits 17:8 hold one
 fail flag per bank and bit 4 the any-bank flag, the same results as
 ``BIST_RESULT``. The register layout is in the Ezhou-HIST interface, section
-JTAG. A run takes about 0.43 ms at 90 MHz and destroys the bank contents.
+JTAG. A run takes 40,960 core cycles of March accesses (ten a word in each of two
+data backgrounds), about 0.46 ms at 90 MHz, and destroys the bank contents.
 
 
 Power pads and IR
