@@ -189,6 +189,15 @@ matching copy (``--only coverage,mutants -j 4``, and ``--only mutants -j 4
      - 29 of 30, 20 of 20 control (343 s)
      - 29 of 30, 20 of 20 control (259 s)
 
+Sign-off's gate-level check ran the bench at ``ebbe264`` on release 2.0's
+synthesized and final netlists (the release build), from three random starts
+and from all ones, at 11.111 ns (``--only gatesim -j 8``)::
+
+  PASS  gatesim      24 of 24 items passed, 177 s
+
+The longest gate-level run is ``saturation`` on the final netlist, about
+55 s. The gate-level check was not run at 10 ns.
+
 What failed or went unchecked
 -----------------------------
 
@@ -207,5 +216,3 @@ What failed or went unchecked
   (``make gls``, fault mask 321) about three times longer in simulated time
   (3 ms against 1 ms in the RTL run).
   ``make gls`` was not run on this bench.
-- Gate-level runs of the new bench under sign-off's ``gatesim`` check are
-  reported in the README's open items, not here.
