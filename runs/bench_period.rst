@@ -195,8 +195,12 @@ and from all ones, at 11.111 ns (``--only gatesim -j 8``)::
 
   PASS  gatesim      24 of 24 items passed, 177 s
 
+The same check on the 10 ns clone of ``da2c23c`` (the same bench) gave::
+
+  PASS  gatesim      24 of 24 items passed, 225 s
+
 The longest gate-level run is ``saturation`` on the final netlist, about
-55 s. The gate-level check was not run at 10 ns.
+55 s at 11.111 ns.
 
 What failed or went unchecked
 -----------------------------

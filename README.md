@@ -71,8 +71,8 @@ job are ready:
 
 Open before 3.0: the bench's one surviving mutant of the second draw (an
 inverted BIST write enable that the SRAM model's stuck bit can't show);
-sign-off's gate-level check of the new bench passed at 11.111 ns (24 of 24)
-and was not run at 10 ns; the timed gate-level `jtag_faults` replay now
+sign-off's gate-level check of the new bench on release 2.0's netlists passed
+at 11.111 and 10.0 ns (24 of 24 each), but no netlist of 3.0 exists yet; the timed gate-level `jtag_faults` replay now
 covers a full sweep, about three times its former simulated time, and
 `make gls` was not run on the new bench; the 3.0 plan's findings S2 to S5
 (design review, section Release 3.0 plan) are for the speed job.
