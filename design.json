@@ -75,7 +75,7 @@
       "+test=reset_rst_n",
       "+test=reset_ev",
       "+test=bist",
-      "+test=jtag +sram_fault_banks=3FF",
+      "+test=jtag +sram_fault_banks=3FD +sram_transition_banks=002",
       "+test=vectors",
       "+test=saturation"
     ]

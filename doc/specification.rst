@@ -789,7 +789,7 @@ twelfth run, ``saturation`` (see `Saturation flag`_).
      - IDCODE, BYPASS, BIST through the TAP, and a ``rst_n`` pulse after it
        that must not restart BIST. Then ``jtag_trst_n`` in mid-traffic after
        that completed BIST run: no BIST starts and the IDCODE comes first.
-       With one stuck cell in each of a few chosen banks, BIST must flag
+       With one faulty cell in each of the chosen banks, BIST must flag
        exactly those banks.
    * - ``saturation`` (release 1.1)
      - Clamps at +32767 and -32768 in both strips, a clamped counter brought
@@ -801,8 +801,11 @@ twelfth run, ``saturation`` (see `Saturation flag`_).
        including every drop rule, the ends of each configuration field, and a
        ``SPAN_HALF`` = 0 case that exercises every ring value.
 
-The bench's SRAM model behaves as the kit's, except that a plusarg can give
-chosen banks one stuck cell. Only the ``jtag`` run sets that plusarg.
+The bench's SRAM model behaves as the kit's, except that two plusargs can
+give chosen banks one faulty cell, either stuck at 1 or unable to fall from 1
+to 0 (a transition fault). A read during a write returns the written data, so
+only a read of the array shows the transition fault. Only the ``jtag`` run
+sets these plusargs.
 
 The throughput figures sit at the hardware's own limits. Each is therefore
 taken over a steady window that leaves out pipeline fill and drain, and printed

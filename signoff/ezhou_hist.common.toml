@@ -154,8 +154,8 @@ from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
 
 # Bank SRAM model for simulation
-# It behaves as the kit's behavioural model, and a plusarg gives chosen banks a stuck cell so that a bench run
-# can show that BIST finds it.
+# It behaves as the kit's behavioural model, and plusargs give chosen banks a stuck cell or a transition fault
+# so that a bench run can show that BIST finds it.
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 model = ["tb/sram_model.sv"]

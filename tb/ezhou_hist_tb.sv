@@ -130,8 +130,9 @@ module ezhou_hist_tb;
   int     seed;
   bit     spi_busy;
 
-  // Banks whose macro model holds a stuck cell, from the plusarg that the model reads too
+  // Banks whose macro model holds a stuck cell or a transition fault, from the plusargs that the model reads too
   logic [31:0] faulty_banks;
+  logic [31:0] transition_banks;
 
   // ---------------------------------------------------------------------
   // Reporting
@@ -2595,10 +2596,11 @@ module ezhou_hist_tb;
     return word;
   endfunction
 
-  // Update the stuck cell of every faulty bank once after the automatic clear, then read out every word
+  // Update the faulty cell of every faulty bank once after the automatic clear, then read out every word
   // The clear writes word 2047 last, so the idle write stage still holds that word with zero data. The update must
   // read the macro, whose stuck bit 21 (bit 5 of lane 1) reads 1, so that lane goes from 32 to 31 and reads back
-  // as 63.
+  // as 63. A cell with a transition fault keeps the 1 that BIST last wrote there through the clear and the update,
+  // so it reads the same.
   task automatic stuck_cell_sweep();
     localparam int STUCK_WORD = 2047;
     localparam int STUCK_LANE = 1;
@@ -3094,7 +3096,8 @@ module ezhou_hist_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 11.111;
     if (!$value$plusargs("sram_fault_banks=%h", faulty_banks)) faulty_banks = '0;
-    faulty_banks = faulty_banks & ((32'h1 << NUM_BANKS) - 1);
+    if (!$value$plusargs("sram_transition_banks=%h", transition_banks)) transition_banks = '0;
+    faulty_banks = (faulty_banks | transition_banks) & ((32'h1 << NUM_BANKS) - 1);
     ev_period_ns = EV_PERIOD_NS;
     void'($urandom(seed));
     note($sformatf("core clock %0.3f ns, %0d banks, seed %0d", clk_period_ns, NUM_BANKS, seed));
