@@ -513,9 +513,9 @@ against the requirements before any RTL change. S1 comes from a bench run at
        period from 10 to 11.111 ns. Other cases whose meaning rests on the
        core's speed are fixed the same way.
      - Sign-off's bench on release 2.0's RTL at both periods (runs/bench_period.rst)
-     - Done. At ``ebbe264`` every run passes at 11.111 and 10.0 ns with
-       50.00, 1.00 and 2.00, and the default mutant draw catches 30 of 30
-       and 20 of 20 at both periods. The readout holds follow ``ro_valid``,
+     - Done. At ``77a535f`` every run passes at 11.111 and 10.0 ns with
+       50.00, 1.00 and 2.00, and the default mutant draw and a second one
+       catch 30 of 30 and 20 of 20 at both periods. The readout holds follow ``ro_valid``,
        so the bench also accepts 3.0's added readout latency
    * - S2
      - The power, gate-level and view scripts, synthesis's delay target and

@@ -7,7 +7,7 @@ period, which it passes as ``+period_ns``. Release 3.0 moves that period from
 thing at any period from 10.0 to 11.111 ns before the speed job, on release
 2.0's RTL, which is unchanged. It passes every run at both periods with
 release 2.0's three throughput figures, and sign-off's mutants check catches
-every mutant of its draw at both periods.
+every mutant of its draw, and of a second draw, at both periods.
 
 Release 2.0's bench at 10 ns
 ----------------------------
@@ -92,8 +92,9 @@ survivors got better tests:
    * - bank 1 ``slice_pattern`` stuck at 1; bank 2 ``slice_men`` stuck at 0
      - BIST passes a bank without testing it; only banks 0, 5, 8 and 9 held
        a stuck cell in any run
-     - ``jtag``: every bank holds a stuck cell (``+sram_fault_banks=3FF``,
-       was 321) and ``BIST_RESULT`` must name all ten
+     - ``jtag``: every bank holds a faulty cell (stuck cells in every bank
+       but bank 1, was banks 0, 5, 8 and 9) and ``BIST_RESULT`` must name
+       all ten
    * - bank 6 ``sram_addr[5]`` inverted
      - The functional port reads another word than BIST tests
      - ``jtag``: after the automatic clear, one delayed event goes to each
@@ -106,26 +107,37 @@ survivors got better tests:
      - Bank 9 never sets ``STATUS.SATURATED``
      - ``saturation``: a bin of every bank (was four) goes to its limit and
        each bank clamps alone
+   * - bank 1 ``slice_wen`` inverted at the SRAM's ``A_BIST_WEN``
+     - The March writes do nothing and each March read becomes a write whose
+       output is the written pattern, so a read-forced stuck cell fails the
+       bank either way and the clear after BIST hides the contents
+     - ``jtag``: bank 1's cell is a transition fault instead (it cannot fall
+       from 1 to 0, and a read during a write returns the written data), so
+       only a read of the array shows it. March C- reads 0 after writing 0
+       over 1 and flags the bank; the mutant never reads the array and
+       passes it
 
-The ``jtag`` run is the only plusargs entry that changed. The ``bist`` run
-still runs without faults, so every bank is tested with and without a stuck
-cell.
+The ``jtag`` run is the only plusargs entry that changed, to ``+test=jtag
++sram_fault_banks=3FD +sram_transition_banks=002``. The SRAM model gained the
+transition fault and its plusarg, and the specification's section on the
+bench says so. The ``bist`` run still runs without faults, so every bank is
+tested with and without a faulty cell.
 
 Sign-off runs
 -------------
 
-Both bench runs were made from commit ``ebbe264``, each with its own
+Both bench runs were made from commit ``77a535f``, each with its own
 ``--out``; the 10 ns run on a clone of that commit with design.json's ``clk``
 ``period_ns`` and ``target_ns`` at 10.0::
 
   signoff run signoff/ezhou_hist.toml --only design,bench --out <folder>/b11
   PASS  design       14 of 14 items passed, 1 s
-  PASS  bench        17 of 17 items passed, 35 s
+  PASS  bench        17 of 17 items passed, 33 s
   figures: bench_event_rate_mevents=50 bench_updates_per_cycle=1 bench_bank_cycles_per_update=2 bench_bist_start_ns=1.214e+05 bench_bist_end_ns=5.5425e+05
 
   signoff run signoff/ezhou_hist.toml --only design,bench --out <folder>/b10     (clk at 10.0 ns)
   PASS  design       14 of 14 items passed, 1 s
-  PASS  bench        17 of 17 items passed, 37 s
+  PASS  bench        17 of 17 items passed, 32 s
   figures: bench_event_rate_mevents=50 bench_updates_per_cycle=1 bench_bank_cycles_per_update=2 bench_bist_start_ns=1.1714e+05 bench_bist_end_ns=5.0748e+05
 
 .. list-table::
@@ -161,17 +173,16 @@ Both bench runs were made from commit ``ebbe264``, each with its own
      - 12
    * - Sum of the twelve runs' wall times
      - 22.8 s
-     - 27.2 s
-     - 30.0 s
+     - 28.2 s
+     - 24.2 s
 
 The wall times are Verilator's, read from each run's log, all three while
-other runs shared the machine. The ``saturation`` run is the longest, 7.7 to
-8.3 s, and ``jtag`` takes 3.8 to 4.0 s with its sweep. Sign-off's 35 and
-37 s include the build.
+other runs shared the machine. The ``saturation`` run is the longest, about
+8 s, and ``jtag`` about 4 s with its sweep. Sign-off's 33 and 32 s include
+the build.
 
-Coverage and mutants on the same bench content, at each period on the
-matching copy (``--only coverage,mutants -j 4``, and ``--only mutants -j 4
---seed 2``):
+Coverage and mutants at ``77a535f``, at each period on the matching copy
+(``--only coverage,mutants -j 6``, and ``--only mutants -j 6 --seed 2``):
 
 .. list-table::
    :header-rows: 1
@@ -180,39 +191,31 @@ matching copy (``--only coverage,mutants -j 4``, and ``--only mutants -j 4
      - 11.111 ns
      - 10.0 ns
    * - Coverage, lines and branches
-     - 99.124%, 95.874% (98 s)
-     - 99.124%, 95.874% (72 s)
+     - 99.124%, 95.874% (39 s)
+     - 99.124%, 95.874% (40 s)
    * - Mutants, default draw
-     - 30 of 30, 20 of 20 control (294 s)
-     - 30 of 30, 20 of 20 control (216 s)
+     - 30 of 30, 20 of 20 control (123 s)
+     - 30 of 30, 20 of 20 control (114 s)
    * - Mutants, ``--seed 2``
-     - 29 of 30, 20 of 20 control (343 s)
-     - 29 of 30, 20 of 20 control (259 s)
+     - 30 of 30, 20 of 20 control (202 s)
+     - 30 of 30, 20 of 20 control (190 s)
 
-Sign-off's gate-level check ran the bench at ``ebbe264`` on release 2.0's
+Sign-off's gate-level check ran the bench at ``77a535f`` on release 2.0's
 synthesized and final netlists (the release build), from three random starts
-and from all ones, at 11.111 ns (``--only gatesim -j 8``)::
+and from all ones, at both periods (``--only gatesim -j 6``)::
 
-  PASS  gatesim      24 of 24 items passed, 177 s
-
-The same check on the 10 ns clone of ``da2c23c`` (the same bench) gave::
-
-  PASS  gatesim      24 of 24 items passed, 225 s
+  PASS  gatesim      24 of 24 items passed, 189 s     (11.111 ns)
+  PASS  gatesim      24 of 24 items passed, 184 s     (10.0 ns)
 
 The longest gate-level run is ``saturation`` on the final netlist, about
-55 s at 11.111 ns.
+55 s.
 
 What failed or went unchecked
 -----------------------------
 
-- One mutant of the second draw survives at both periods: bank 1's
-  ``slice_wen`` inverted at the SRAM's ``A_BIST_WEN``. The March writes then
-  do nothing and each March read writes the expected pattern and reads it
-  straight back, so every compare matches what a correct BIST sees through
-  the SRAM model's read-forced stuck bit. The contents that differ are
-  cleared after every BIST run before any port can read them. Catching it
-  would need another kind of fault in the SRAM model, such as a cell that
-  loses its written data, which was not added.
+- The SRAM model's transition fault starts at 1 when a gate-level run fills
+  the memory with ones or random values. No run reads that word before BIST,
+  which leaves the cell at 1 either way.
 - The frame-tail case and the fast senders run the event clock faster than
   the specification's 50 MHz (down to 9.0 ns at a 10 ns core), as the old
   ``core_rate`` did at 10 ns. The workload and every other case keep 20 ns.

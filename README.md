@@ -54,12 +54,12 @@ release 2.0's design; its RTL and layout are 2.0's. Two pieces of the speed
 job are ready:
 
 - The testbench measures the same thing at any core period from 10.0 to
-  11.111 ns (commit `ebbe264`): sign-off's bench passes all twelve runs at
+  11.111 ns (commit `77a535f`): sign-off's bench passes all twelve runs at
   both periods with 50.00 Mevents/s, 1.00 update a cycle and 2.00 cycles an
   update in one bank, coverage and the default mutant draw (30 of 30, 20 of
   20) pass at both, and the readout holds follow `ro_valid`, so 3.0's added
-  readout latency is accepted (runs/bench_period.rst). One mutant of a
-  second draw (`--seed 2`, 29 of 30) survives and is listed there.
+  readout latency is accepted (runs/bench_period.rst). A second mutant
+  draw (`--seed 2`) is also caught in full at both periods.
 - Release 2.0's finished database timed with `clk` at 10.0 ns (`make
   period-report`, runs/period_10ns_2_0.rst): four endpoints fail setup, the
   readout's lane selection (3, worst -1.003 ns, total -1.726 ns; an RTL
@@ -69,13 +69,12 @@ job are ready:
   read keeps +1.12 ns or more, and sign-off's own slack check on a 10 ns
   copy gives the same four endpoints.
 
-Open before 3.0: the bench's one surviving mutant of the second draw (an
-inverted BIST write enable that the SRAM model's stuck bit can't show);
-sign-off's gate-level check of the new bench on release 2.0's netlists passed
-at 11.111 and 10.0 ns (24 of 24 each), but no netlist of 3.0 exists yet; the timed gate-level `jtag_faults` replay now
-covers a full sweep, about three times its former simulated time, and
-`make gls` was not run on the new bench; the 3.0 plan's findings S2 to S5
-(design review, section Release 3.0 plan) are for the speed job.
+Sign-off's gate-level check of the new bench passed on release 2.0's
+netlists at 11.111 and 10.0 ns (24 of 24 each). Open before 3.0: `make gls`
+was not run on the new bench, whose `jtag_faults` replay now covers a full
+sweep (about three times its former simulated time), and the 3.0 plan's
+findings S2 to S5 (design review, section Release 3.0 plan) are for the
+speed job.
 
 **Signed off: release 1.1, commit `0c63d36`**, a metal-only change of
 release 1.0 that adds `STATUS.SATURATED` and raises the ID and IDCODE to
