@@ -4,6 +4,6 @@
 source [file join [file dirname [info script]] func.sdc]
 
 # Memory BIST running
-# Held high, the MBIST-active register enables every bank's BIST slice, as during a March run at
-# the core clock.
-set_case_analysis 1 [get_pins u_core.u_mbist.bist_enable_reg/Q]
+# A March run uses the functional clocks and ports, and the MBIST-active register that enables
+# every bank's BIST slice changes at the core clock, so it has no case value and this mode times
+# the same paths as func.

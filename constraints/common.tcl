@@ -59,7 +59,9 @@ set_output_delay -clock tck -max 20.0 [get_ports jtag_tdo]
 set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 
 # SPI MISO
-# MISO changes after the synchronized rising edge of SCLK and is sampled on the next one, about
-# 57 ns later at 10 MHz, so it only has to reach the pin within the core cycle.
-set_output_delay -clock clk -max 0.0 [get_ports spi_miso]
+# MISO is valid at most 43 ns after a rising edge of SCLK at the slow corner into 5 pF (the
+# specification's SPI timing). It changes two to three clk periods after that edge, which leaves
+# 43 - 3 x 11.111 = 9.67 ns from the clk edge to the pin, and with the clock's 0.3 ns setup
+# uncertainty an output delay of 1.14 ns holds the path to that. The pad enable is held to it too.
+set_output_delay -clock clk -max 1.14 [get_ports spi_miso]
 set_output_delay -clock clk -min 0.0 [get_ports spi_miso]

@@ -52,10 +52,11 @@ if {[llength $scan_data] > 0} {
   set_false_path -hold -to $scan_data
 }
 
-# Memory BIST idle
-# Held low, the MBIST-active register keeps every bank's BIST slice disabled. No SRAM arc depends
-# on A_BIST_EN, so both SRAM ports stay timed in this mode and in bist.
-set_case_analysis 0 [get_pins u_core.u_mbist.bist_enable_reg/Q]
+# Memory BIST enable
+# The MBIST-active register changes at the core clock with every BIST run, started over SPI or
+# JTAG, and each bank registers it into the A_BIST_EN pin of its SRAM, so it has no case value
+# here and its paths are timed at the core clock. No SRAM arc depends on A_BIST_EN, so both SRAM
+# ports stay timed in this mode and in bist.
 
 # Shared constraints
 source [file join [file dirname [info script]] common.tcl]

@@ -30,24 +30,11 @@ estimate_parasitics -placement
 read_constraints $sdc
 estimate_parasitics -placement
 
-# Lift the MBIST case analysis
-# Repair then sees the bank selects in their func and their bist position at once.
-if {$mode eq "func"} {
-  foreach pin $repair_lifted_case {
-    unset_case_analysis [get_pins $pin]
-  }
-}
-
 # Repair setup at the slow corner in func, and hold everywhere
 if {$corner eq $setup_corner && $mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin($mode)
-if {$mode eq "func"} {
-  foreach pin $repair_lifted_case {
-    set_case_analysis 0 [get_pins $pin]
-  }
-}
 
 # Legalize
 detailed_placement
@@ -86,25 +73,6 @@ if {$mode eq "func"} {
   report_checks -path_delay max -through $sram_outputs -group_path_count 2 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $sram_report
 
-  # Report the BIST read paths in bist
-  # The bist constraints are the func ones with the MBIST-active register held high.
-  foreach pin $repair_lifted_case {
-    set_case_analysis 1 [get_pins $pin]
-  }
-  set stream [open $sram_report a]
-  puts $stream "\nBIST read and SRAM input hold paths in bist at the $corner corner"
-  close $stream
-  report_worst_slack -max -digits 3 >> $sram_report
-  report_worst_slack -min -digits 3 >> $sram_report
-  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
-    -sort_by_slack -format end >> $sram_report
-  report_checks -path_delay max -through $sram_outputs -group_path_count 2 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $sram_report
-  report_checks -path_delay min -to $sram_inputs -group_path_count 2 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $sram_report
-  foreach pin $repair_lifted_case {
-    set_case_analysis 0 [get_pins $pin]
-  }
 }
 
 save_stage $::env(CTS_TO)

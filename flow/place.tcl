@@ -56,9 +56,9 @@ estimate_parasitics -placement
 repair_design
 
 # Repair the nets behind the case analysis
-# The func constraints hold test_mode and the MBIST-active register low, which makes the scan
-# enable and the BIST selects constants that repair_design skips, so nets that reach every flop
-# or every bank would stay unbuffered. Their case analysis is lifted for one more repair.
+# The func constraints hold test_mode low, which makes the scan enable a constant that
+# repair_design skips, so a net that reaches every flop would stay unbuffered. Its case analysis
+# is lifted for one more repair.
 foreach {object value} $case_analysis_lifted {
   unset_case_analysis $object
 }

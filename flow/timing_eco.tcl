@@ -108,7 +108,7 @@ global_route -start_incremental
 # Repair slew, capacitance, setup and hold
 # Slew, capacitance and setup are repaired at the slow corner in func, and hold in every
 # session. Slew and capacitance are repaired with the func case analysis lifted too, as at
-# placement, and timing with the MBIST case lifted in func, so that the bist paths are covered.
+# placement. The bist constraints are the func ones, so func covers the bist paths.
 if {$corner eq $setup_corner && $mode eq "func"} {
   repair_design
   foreach {object value} $case_analysis_lifted {
@@ -119,20 +119,10 @@ if {$corner eq $setup_corner && $mode eq "func"} {
     set_case_analysis $value $object
   }
 }
-if {$mode eq "func"} {
-  foreach pin $repair_lifted_case {
-    unset_case_analysis [get_pins $pin]
-  }
-}
 if {$corner eq $setup_corner && $mode eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin($mode)
-if {$mode eq "func"} {
-  foreach pin $repair_lifted_case {
-    set_case_analysis 0 [get_pins $pin]
-  }
-}
 
 # Delay the readout outputs to their hold margin at the fast corner
 # The data and the forwarded clock leave through equal pads, but the pad's rising edge is

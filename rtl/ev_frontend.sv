@@ -37,6 +37,7 @@ module ev_frontend (
 
   logic [26:0] event_data;
   logic        event_valid;
+  logic        event_open;
 
   port_state_t state;
   port_state_t state_next;
@@ -79,7 +80,8 @@ module ev_frontend (
 
   assign open_request = port_enable_synced & ~ev_reset_synced;
 
-  // Capture the pads on every edge
+  // Capture the pads on every edge, with the port state before that edge,
+  // which judges the event
   always_ff @(posedge ev_clk) begin
     event_data <= ev_data;
   end
@@ -87,12 +89,16 @@ module ev_frontend (
   always_ff @(posedge ev_clk or negedge ev_rst_n) begin
     if (!ev_rst_n) begin
       event_valid <= 1'b0;
+      event_open  <= 1'b0;
     end else begin
       event_valid <= ev_valid & ~ev_reset_synced;
+      event_open  <= (state != PORT_CLOSED);
     end
   end
 
   // Sequence the port through OPEN, TAIL and CLOSED
+  // TAIL lasts TAIL_CYCLES edges, so the events sampled at the TAIL_CYCLES edges after the
+  // port leaves OPEN are judged by TAIL.
   always_comb begin
     state_next       = state;
     phase_count_next = phase_count;
@@ -111,7 +117,7 @@ module ev_frontend (
         if (ev_reset_synced) begin
           state_next       = PORT_CLOSED;
           phase_count_next = '0;
-        end else if (phase_count == 3'(TAIL_CYCLES)) begin
+        end else if (phase_count == 3'(TAIL_CYCLES - 1)) begin
           state_next = PORT_CLOSED;
         end
       end
@@ -141,7 +147,7 @@ module ev_frontend (
   end
 
   // Accept in OPEN and TAIL, drop when the FIFO is full
-  assign write_request = event_valid & (state != PORT_CLOSED);
+  assign write_request = event_valid & event_open;
   assign fifo_full     = write_fill[4];
   assign write_en      = write_request & ~fifo_full;
 
@@ -182,7 +188,7 @@ module ev_frontend (
   end
 
   // Count ignored events in binary and Gray
-  assign port_drop     = event_valid & (state == PORT_CLOSED);
+  assign port_drop     = event_valid & ~event_open;
   assign drop_bin_next = drop_bin + 1'b1;
 
   always_ff @(posedge ev_clk or negedge ev_rst_n) begin

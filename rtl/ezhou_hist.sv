@@ -118,6 +118,7 @@ module ezhou_hist
   wire                 jtag_bist_request;
   wire                 jtag_bist_req;
   wire                 jtag_bist_ack;
+  wire                 jtag_bist_refused;
 
   // West edge, event port
   (* keep *) sg13g2_IOPadIn u_pad_ev_data_0 (.pad(ev_data[0]), .p2c(ev_data_in[0]));
@@ -354,6 +355,7 @@ module ezhou_hist
     .mbist_rst_n  (mbist_rst_n),
     .bist_request (jtag_bist_request),
     .bist_ack     (jtag_bist_ack),
+    .bist_refused (jtag_bist_refused),
     .bist_busy    (tap_bist_busy),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail)
@@ -364,8 +366,11 @@ module ezhou_hist
     .rst_n          (core_rst_n),
     .request_toggle (jtag_bist_request),
     .bist_busy      (bist_busy),
+    .bist_done      (bist_done),
+    .refused        (refused),
     .bist_req       (jtag_bist_req),
     .ack_toggle     (jtag_bist_ack),
+    .ack_refused    (jtag_bist_refused),
     .tap_bist_busy  (tap_bist_busy)
   );
 

@@ -14,6 +14,7 @@ module jtag_tap
   input  logic                 mbist_rst_n,
   output logic                 bist_request,
   input  logic                 bist_ack,
+  input  logic                 bist_refused,
   input  logic                 bist_busy,
   input  logic                 bist_done,
   input  logic [NUM_BANKS-1:0] bist_fail
@@ -25,7 +26,7 @@ module jtag_tap
   localparam logic [3:0] IR_MBIST   = 4'b1000;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
-  // The MBIST data register holds five flags, three unused bits and one result bit a bank
+  // The MBIST data register holds six flags, two unused bits and one result bit a bank
   localparam int MBIST_BITS = 8 + NUM_BANKS;
 
   // Require the MBIST data register to fit the shift register
@@ -58,6 +59,8 @@ module jtag_tap
   logic [MBIST_BITS-1:0] mbist_capture;
 
   logic                 ack_synced;
+  logic                 refused_synced;
+  logic                 answered;
   logic                 busy_synced;
   logic                 done_synced;
   logic [NUM_BANKS-1:0] fail_synced;
@@ -120,6 +123,13 @@ module jtag_tap
     .q     (ack_synced)
   );
 
+  sync2 u_sync_refused (
+    .clk   (tck),
+    .rst_n (mbist_rst_n),
+    .d     (bist_refused),
+    .q     (refused_synced)
+  );
+
   sync2 u_sync_busy (
     .clk   (tck),
     .rst_n (mbist_rst_n),
@@ -143,11 +153,16 @@ module jtag_tap
     );
   end
 
+  // Show the refusal and the done flag only once the core has answered the last request, and
+  // the done flag only for a request that it accepted
+  assign answered = (bist_request == ack_synced);
+
   assign mbist_capture = {
     fail_synced,
-    3'd0,
+    2'd0,
+    answered & refused_synced,
     |fail_synced,
-    done_synced,
+    answered & ~refused_synced & done_synced,
     busy_synced,
     ack_synced,
     bist_request
@@ -174,7 +189,7 @@ module jtag_tap
   always_ff @(posedge tck or negedge mbist_rst_n) begin
     if (!mbist_rst_n) begin
       bist_request <= 1'b0;
-    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST) & dr_shift[0] & (bist_request == ack_synced)) begin
+    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST) & dr_shift[0] & answered) begin
       bist_request <= ~bist_request;
     end
   end

@@ -108,8 +108,17 @@ module spi_slave (
     end
   end
 
-  assign spi_miso    = transmit_shift[31];
-  assign spi_miso_en = ~cs_n_synced;
+  assign spi_miso = transmit_shift[31];
+
+  // Enable the pad from a register that loads nothing else, so that, like the data, the enable
+  // leaves a register beside the pad within the valid time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_miso_en <= 1'b0;
+    end else begin
+      spi_miso_en <= ~cs_n_synced;
+    end
+  end
 
   // Decode the frame for the register file
   assign read_addr    = receive_shift[6:0];

@@ -43,11 +43,12 @@ name = ["jtag_tdo"]
 output_ns = [0.0, 20.0]
 
 # SPI MISO
-# MISO changes after the synchronized rising edge of SCLK and is sampled on the next one, about
-# 57 ns later at 10 MHz, so it is held only to reach its pin within the core cycle.
+# MISO is valid at most 43 ns after a rising edge of SCLK at the slow corner into 5 pF. It changes
+# two to three clk periods after that edge, which leaves 43 - 3 x 11.111 = 9.67 ns from the clk
+# edge to the pin, the clk period less its 0.3 ns setup uncertainty and 1.14 ns.
 [[timing.port]]
 name = ["spi_miso"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.14]
 
 # Scan ports in shift
 # Scan shifts at 25 MHz through the event and readout pads. The tester gets 40% of the period on
@@ -109,8 +110,8 @@ reason = "CNT_PORT_DROP counts in Gray code, one bit changing per dropped event;
 # JTAG MBIST handshake and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag_tap.bist_request_reg", "u_mbist_request.request_seen_reg", "u_core.u_mbist.bist_done_reg", "u_core.u_mbist.bist_fail[*]_reg", "u_mbist_request.tap_bist_busy_reg"]
-reason = "the request toggle into clk and its acknowledge toggle back into tck, and the BIST busy, done and fail levels into tck, which change once per BIST run and are read by JTAG long after"
+from = ["u_jtag_tap.bist_request_reg", "u_mbist_request.ack_toggle_reg", "u_mbist_request.ack_refused_reg", "u_core.u_mbist.bist_done_reg", "u_core.u_mbist.bist_fail[*]_reg", "u_mbist_request.tap_bist_busy_reg"]
+reason = "the request toggle into clk and its acknowledge toggle back into tck, the refusal flag that settles a clk cycle or more before the acknowledge toggles, and the BIST busy, done and fail levels into tck, which change once per BIST run and are read by JTAG long after"
 
 # SPI pins
 [[crossing]]

@@ -86,11 +86,6 @@ set setup_margin 0.1
 set hold_margin(func) 0.1
 set hold_margin(shift) 0.05
 
-# Case analysis that repair lifts
-# The func and bist constraints differ only in the MBIST-active register's value, so repair
-# runs with it free and covers both modes.
-set repair_lifted_case {u_core.u_mbist.bist_enable_reg/Q}
-
 # Repair on the routed database
 # The routed stage times the kit's extraction of its own wires, which sign-off repeats on the
 # finished database, so small margins remain for the antenna diodes and the last reroutes.

@@ -44,7 +44,6 @@ set sdc_func constraints/func.sdc
 # Case analysis of the func constraints that repair looks past
 set case_analysis_lifted {
   test_mode 0
-  u_core.u_mbist.bist_enable_reg/Q 0
 }
 
 # Routing layers
