@@ -184,6 +184,8 @@ own-checks: finish check-finish check-finish-selftest check-finish-selftest-item
 	scripts/fourstate.sh
 	scripts/fourstate.sh --selftest
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb
+	scripts/check_budgets.sh $(BUILD_DIR)/6_final.odb
+	scripts/check_budgets.sh --selftest $(BUILD_DIR)/6_final.odb
 	scripts/scan_shift.sh --selftest
 	scripts/power_compare.sh
 	scripts/power_compare.sh --selftest

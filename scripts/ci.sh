@@ -41,6 +41,10 @@ step early signoff run "$config" -j "$threads" --out build/signoff/ci_early \
 # Scan shift through every chain of the placed database
 step scan_shift scripts/scan_shift.sh build/ezhou_hist/4_place.odb
 
+# Timing budgets of the constraints on the placed database, and the check's own test
+step budgets scripts/check_budgets.sh build/ezhou_hist/4_place.odb
+step budgets_selftest scripts/check_budgets.sh --selftest build/ezhou_hist/4_place.odb
+
 # Four-state reset check on the RTL
 step fourstate scripts/fourstate.sh
 
