@@ -126,8 +126,8 @@ that the covering run needs a database that does not exist yet.
        datasheet also forbids an access next to a change of ``A_BIST_EN``.
      - medium
      - ``A_CLK`` and ``A_BIST_CLK`` share one ungated net per bank, the
-       ``bist`` case analysis sits on the MBIST-active register, and both
-       ports idle around the switch.
+       MBIST-active register is timed at the core clock in ``func`` and
+       ``bist``, and both ports idle around the switch.
      - ``bist`` on RTL and final netlist, sign-off timing in ``bist`` mode
      - Bench, every landing. The ``bist`` run on the final netlist and the
        BIST read paths in ``bist`` mode passed in release 1.0.

@@ -230,9 +230,11 @@ Memory BIST
 BIST runs March C- on all ten macros at once with ``test_mode`` low. You can
 start it over SPI (``CTRL`` = 0x10, see Running a frame) or over JTAG: load the
 MBIST instruction, then shift the 18-bit MBIST data register with its start
-bit set. Poll the same register until its done bit is set. Bits 17:8 hold one
-fail flag per bank and bit 4 the any-bank flag, the same results as
-``BIST_RESULT``. The register layout is in the Ezhou-HIST interface, section
+bit set. Poll the same register until its done bit (bit 3) or its refused bit
+(bit 5) is set. With the done bit set, bits 17:8 hold one fail flag per bank
+and bit 4 the any-bank flag of the run that your start asked for, the same
+results as ``BIST_RESULT``. With the refused bit set, nothing started, and you
+can start again once ``RUN`` is 0 and no operation or automatic clear runs. The register layout is in the Ezhou-HIST interface, section
 JTAG. A run takes 40,960 core cycles of March accesses (ten a word in each of two
 data backgrounds), about 0.46 ms at 90 MHz, and destroys the bank contents.
 

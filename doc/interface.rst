@@ -370,8 +370,9 @@ operation is pending or running, and ``STATUS.PORT_OPEN`` follows the core's
 enable for the port. Setting ``RUN`` also clears ``CNT_EVENTS``,
 ``CNT_DROPPED``, ``CNT_UPDATES`` and ``STATUS.SATURATED``. A frame ends when
 you clear ``RUN``. The port then runs its tail and closes, and the events still
-in the core drain into the banks. ``STATUS.DRAINED`` is 1 when the tail is over and the FIFO,
-addresser, dispatcher, queues and bank pipelines are empty.
+in the core drain into the banks. ``STATUS.DRAINED`` is 1 when the port is closed after its
+tail and the FIFO, addresser, dispatcher, queues and bank pipelines are empty. It is 0 while the
+port is open or in its tail.
 
 One arbiter owns the banks and runs one of three operations at a time.
 
@@ -401,9 +402,9 @@ and sets ``STATUS.REFUSED``. Otherwise the request becomes pending
 polling until ``PENDING`` and every busy bit are 0 finds the operation over. The
 refusal test uses the value of ``RUN`` that the same ``CTRL`` write stores, so
 one write of ``0x4`` ends the frame and requests its readout. While an
-operation is pending or running, the dispatcher is held, the port stays closed
-and ``ev_afull`` stays high. If you set ``RUN`` meanwhile, it is stored and the
-port opens when the operation is over.
+operation is pending, the port stays closed and ``ev_afull`` stays high while
+the core drains. While it runs, the dispatcher is held as well. If you set
+``RUN`` meanwhile, it is stored and the port opens when the operation is over.
 
 After the core leaves reset, and after every BIST run, the arbiter clears every
 word of every bank before it takes any request. ``STATUS.CLEAR_BUSY`` is 1
@@ -462,8 +463,9 @@ synchronizers on ``clk``, and the port acts on the synchronized edges.
 SPI frame
 ---------
 
-An SPI frame starts when ``spi_cs_n`` falls and carries 40 bits, most significant
-first, sampled at each rising edge of ``spi_sclk``.
+An SPI frame starts when ``spi_cs_n`` falls, or when ``rst_n`` rises while
+``spi_cs_n`` is low. It carries 40 bits, most significant first, sampled at
+each rising edge of ``spi_sclk``.
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +519,22 @@ least 45 ns, four ``clk`` periods.
      - 45 ns min
    * - ``spi_miso`` valid after rising ``spi_sclk``, slow corner, 5 pF
      - 43 ns max
+   * - ``spi_miso`` bit 31 of the read data valid after the 8th rising
+       ``spi_sclk``, slow corner, 5 pF
+     - 54.1 ns max
 
 ``spi_miso`` changes two to three ``clk`` periods after a rising edge of
 ``spi_sclk``, plus the pad delays, and so not before the master has sampled
 the previous bit. This differs from the usual mode 0 slave, which changes its
 output on the falling edge, but a mode 0 master sees no difference. At 10 MHz
-the master has about 57 ns of setup. ``spi_miso`` is driven from about three
-``clk`` periods after ``spi_cs_n`` falls until about three ``clk`` periods
-after it rises, and only while the core is out of reset.
+the master has about 57 ns of setup. Bit 31 of the read data comes one ``clk``
+period later than the other bits, because the read data is loaded one edge
+after the edge that takes the 8th bit. It changes three to four ``clk``
+periods after the 8th rising edge and is valid 4 x 11.111 + 9.67 = 54.1 ns
+after it, so at 10 MHz the master has about 46 ns of setup for it.
+``spi_miso`` is driven from about four ``clk`` periods after ``spi_cs_n``
+falls until about four ``clk`` periods after it rises, and only while the core
+is out of reset.
 
 
 Registers
@@ -600,8 +610,8 @@ The STATUS reset value shows ``DRAINED`` and ``CLEAR_BUSY``, because the
 automatic clear starts when the core leaves reset.
 
 The configuration registers XTAL, FOLD, VIEW, TOF and RO_LAST take a write only
-while ``RUN`` is 0, ``STATUS.DRAINED`` is 1 and no bank operation is pending or
-running. A write at any other time is ignored and sets ``STATUS.REFUSED``.
+while ``RUN`` is 0, ``STATUS.DRAINED`` is 1, no bank operation is pending or
+running and the automatic clear is over. A write at any other time is ignored and sets ``STATUS.REFUSED``.
 Writes to CTRL and to the W1C bits of STATUS are always taken. Writes to
 read-only registers are ignored and do not set ``REFUSED``.
 
@@ -683,7 +693,8 @@ STATUS (0x02)
      - ``DRAINED``
      - RO
      - 1
-     - The tail is over and the FIFO and core pipeline are empty.
+     - The port is closed after its tail, and the FIFO and core pipeline are
+       empty. 0 while the port is open or in its tail.
    * - 2
      - ``READOUT_BUSY``
      - RO
@@ -953,11 +964,16 @@ Data registers shift least significant bit first.
      - As in STATUS.
    * - 3
      - ``BIST_DONE``
-     - As in STATUS.
+     - As in STATUS, but 0 while ``REQ`` differs from ``ACK`` or while
+       ``REFUSED`` is 1.
    * - 4
      - ``BIST_FAIL``
      - As in STATUS.
-   * - 7:5
+   * - 5
+     - ``REFUSED``
+     - 1 when the arbiter refused the last request from this register. 0
+       while ``REQ`` differs from ``ACK``.
+   * - 7:6
      - none
      - Capture 0.
    * - 17:8
@@ -968,10 +984,15 @@ The register is 8 + ``NUM_BANKS`` bits long, one ``FAIL`` bit a bank. Update-DR
 ignores bits 17:1.
 
 To start BIST from the TAP, load MBIST and shift a DR word with bit 0 at 1. The
-core sees the toggle change through a synchronizer, treats it as a BIST request
-and copies it to ``ACK``. A request that the arbiter refuses is acknowledged
-too. In that case ``BIST_BUSY`` does not rise, ``BIST_DONE`` keeps its old
-value and ``STATUS.REFUSED`` is set. The request toggle, the core's copy of it
+core sees the toggle change through a synchronizer and treats it as a BIST
+request. It copies the toggle to ``ACK`` once the arbiter has decided. A
+refused request is acknowledged at once with ``REFUSED`` at 1, and
+``STATUS.REFUSED`` is set as for a refused SPI request. An accepted request is
+acknowledged once its run has cleared ``BIST_DONE``. Poll the DR with bit 0 at
+0 until ``BIST_DONE`` or ``REFUSED`` is 1. ``BIST_DONE`` at 1 means that the
+run your start asked for is over, and bits 17:8 and 4 are its result.
+``REFUSED`` at 1 means that nothing started, because ``RUN`` was 1, another
+operation was pending or running, or the automatic clear was running. The request toggle, the core's copy of it
 and the TAP's copies of the results are reset by ``rst_n`` only, so after
 ``rst_n`` both toggles are 0 and nothing starts.
 
@@ -1062,7 +1083,9 @@ is bypassed, see `Test mode`_.
        The event domain leaves reset at the second ``ev_clk`` edge after
        ``rst_n`` rises. The port is then CLOSED, so the event sampled at the
        third edge is the first that is ignored and counted in
-       ``CNT_PORT_DROP``. The MBIST DR captures 0.
+       ``CNT_PORT_DROP``. The MBIST DR captures 0. The MBIST registers leave
+       reset at the second ``jtag_tck`` edge after ``rst_n`` rises, so an
+       Update-DR at that edge or before it starts nothing.
    * - ``CTRL.EV_RESET``
      - The event domain's capture, state and almost-full logic. No FIFO pointer
        is reset alone.

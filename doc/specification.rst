@@ -411,9 +411,10 @@ itself. It is related to ``clk`` and timed as a synchronous clock.
 No Liberty arc of the SRAM depends on ``A_BIST_EN``, and ``A_DOUT`` has arcs
 from ``A_CLK`` only. Each bank therefore ties ``A_CLK`` and ``A_BIST_CLK`` to
 one ungated clock net, and BIST reads are timed from it. The ``func`` and
-``bist`` constraints differ by case analysis on the MBIST-active register (0 in
-``func``, 1 in ``bist``), which switches the bank-side selects between the
-update pipeline and the BIST slice.
+``bist`` constraints are the same. The MBIST-active register changes at the
+core clock with every BIST run, and each bank registers it into its SRAM's
+``A_BIST_EN``, which switches the macro between its two ports, so its hop into
+every bank is timed at one ``clk`` period in both modes.
 
 
 Resets
@@ -692,8 +693,11 @@ integration notes, section Board timing.
        round trip from ``send_lane`` to ``slot_data`` is described in the
        section Readout path
    * - ``spi_miso`` at 10 MHz
-     - 100 ns from one rising ``spi_sclk`` to the next
-     - Changes after the synchronized rising edge, about 57 ns of setup
+     - 43 ns valid after a rising ``spi_sclk``, of which three ``clk``
+       periods synchronize and shift, so 9.67 ns from the ``clk`` edge to
+       the pin (an output delay of 1.14 ns against ``clk``)
+     - Data and pad enable each leave a register of their own, about 57 ns
+       of setup
 
 Changing ``spi_miso`` on the falling edge instead would put it at the pin about
 41 ns after the edge against a 50 ns half period, and one more register would
