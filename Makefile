@@ -193,20 +193,20 @@ own-checks: finish check-finish check-finish-selftest check-finish-selftest-item
 	$(MAKE) power-final
 	$(MAKE) power-final-selftest
 
-# Every check, the project's own ones, then the kit's extra DRC rules
+# Every check, then the project's own ones beside the kit's extra DRC rules
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. Sign-off leaves the extra rules out of
 # a release run of a design this large, so their own configuration runs its drc check after the
 # main run, never beside it: two sign-off runs side by side need more than the machine's 47 GB.
-# The lines keep to themselves, without $(MAKE) where they start sign-off, so that make -n only
-# prints them.
+# The own checks run beside the extra rules. The lines keep to themselves, without $(MAKE) where
+# they start sign-off, so that make -n only prints them.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff.status
 EXTRA_SIGNOFF  := signoff/$(DESIGN)_extra.toml
 EXTRA_OUT      := build/signoff/$(DESIGN)-extra
 EXTRA_THREADS  ?= 4
 signoff: finish
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
-	$(MAKE) own-checks || echo 1 > $(SIGNOFF_STATUS)
-	signoff run $(EXTRA_SIGNOFF) -j $(EXTRA_THREADS) --only drc --out $(EXTRA_OUT) || echo 1 > $(SIGNOFF_STATUS)
+	{ signoff run $(EXTRA_SIGNOFF) -j $(EXTRA_THREADS) --only drc --out $(EXTRA_OUT) || echo 1 > $(SIGNOFF_STATUS); } & \
+	  { $(MAKE) own-checks || echo 1 > $(SIGNOFF_STATUS); }; wait
 	@exit $$(test "$$(cat $(SIGNOFF_STATUS))" = 0 && echo 0 || echo 1)
 
 clean:

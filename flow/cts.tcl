@@ -542,18 +542,19 @@ puts [format "cts: ro_div_clk registers now at %.3f ns" [mean_arrival $divided_r
 # The budgets of these pads count the whole clock insertion, so their registers take the clock
 # a little ahead of their clock's mean arrival, within the port-register skew allowed around it,
 # from the tree or straight from their clock pad's net.
-foreach register [launching_registers [get_ports $early_output_ports]] {
-  set clock [get_property [get_pins "[$register getName]/CLK"] clocks]
-  set registers [get_cells -of_objects [get_pins -of_objects \
-    [all_registers -clock $clock -edge_triggered] -filter "name==CLK"]]
-  set target [expr {[mean_arrival [lmap cell $registers {sta::sta_to_db_inst $cell}]] \
-    - $output_register_lead}]
-  if {[arrival $register CLK] <= $target} {
-    continue
+foreach {port lead} $early_output_ports {
+  foreach register [launching_registers [get_ports $port]] {
+    set clock [get_property [get_pins "[$register getName]/CLK"] clocks]
+    set registers [get_cells -of_objects [get_pins -of_objects \
+      [all_registers -clock $clock -edge_triggered] -filter "name==CLK"]]
+    set target [expr {[mean_arrival [lmap cell $registers {sta::sta_to_db_inst $cell}]] - $lead}]
+    if {[arrival $register CLK] <= $target} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]+} [$register getName] _ label
+    set pad_net [[[source_pad [get_name $clock]] findITerm p2c] getNet]
+    hang_ahead [list [$register findITerm CLK]] $register $target clk_port_$label [list $pad_net]
   }
-  regsub -all {[^A-Za-z0-9]+} [$register getName] _ label
-  set pad_net [[[source_pad [get_name $clock]] findITerm p2c] getNet]
-  hang_ahead [list [$register findITerm CLK]] $register $target clk_port_$label [list $pad_net]
 }
 
 # Remove buffers left without a load

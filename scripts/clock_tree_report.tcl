@@ -142,7 +142,7 @@ foreach clock [all_clocks] {
 # outputs ahead of their clock's mean.
 set divided_source [lindex [get_property [get_clocks ro_div_clk] sources] 0]
 set divider [launching_registers $divided_source]
-set early_registers [concat $divider [launching_registers [get_ports $early_output_ports]]]
+set early_registers [concat $divider [launching_registers [get_ports [dict keys $early_output_ports]]]]
 set early_names [lmap cell $early_registers {get_full_name $cell}]
 array set paced {}
 foreach clock [all_clocks] {
@@ -269,13 +269,15 @@ puts [format "Worst setup slack from SRAM read data %.3f ns at %s" \
   [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 
 # Output registers clocked early
-# Their target is output_register_lead ahead of their clock's mean register arrival, and a port
-# register may stand at most 0.5 ns from that mean.
+# Their target is their port's lead ahead of their clock's mean register arrival. A port register
+# may stand at most 0.5 ns from that mean unless the sign-off configuration lists it as clocked
+# apart, as it does spi_miso's.
 set port_register_limit 0.5
-puts [format "\nOutput registers clocked early at the %s corner (ns), target lead %.2f, at most %.2f from the mean" \
-  $corner $output_register_lead $port_register_limit]
+set offset_ports {spi_miso}
+puts [format "\nOutput registers clocked early at the %s corner (ns), at most %.2f from the mean unless clocked apart" \
+  $corner $port_register_limit]
 puts [format "%-10s %-38s %-7s %8s %8s %7s %8s  %s" port register clock arrival mean lead slack budget]
-foreach port $early_output_ports {
+foreach {port output_register_lead} $early_output_ports {
   set path [find_timing_paths -path_delay max -to [get_ports $port]]
   set slack [get_property $path slack]
   foreach cell [launching_registers [get_ports $port]] {
@@ -284,7 +286,8 @@ foreach port $early_output_ports {
     set arrival $insertion_of([get_full_name $pin])
     set average [mean $register_insertion($clock)]
     set lead [expr {$average - $arrival}]
-    set verdict [expr {$lead >= $output_register_lead - 5e-4 && $lead <= $port_register_limit ? "within" : "outside"}]
+    set limit [expr {$port in $offset_ports ? $output_register_lead + 0.15 : $port_register_limit}]
+    set verdict [expr {$lead >= $output_register_lead - 5e-4 && $lead <= $limit ? "within" : "outside"}]
     puts [format "%-10s %-38s %-7s %8.3f %8.3f %7.3f %8.3f  %s" $port [get_full_name $cell] $clock $arrival \
       $average $lead $slack $verdict]
   }

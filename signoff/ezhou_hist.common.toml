@@ -74,6 +74,13 @@ output_ns = [0.0, 16.0]
 name = ["u_clock_ctrl.divider_reg"]
 reason = "launches the divided readout clock and the ro_clk pad; clocked ahead of the core clock's mean by the divided clock's insertion, so that the readout port registers on ro_div_clk sit at their clock's mean arrival"
 
+# SPI MISO launch registers
+# The data and pad enable registers take the core clock about 0.6 ns ahead of its mean, since
+# their 4 mA pad takes 5.9 to 6.0 ns into 5 pF of the 9.67 ns that the SPI valid time leaves.
+[[timing.offset]]
+name = ["u_spi_slave.transmit_shift[31]_reg", "u_spi_slave.spi_miso_en_reg"]
+reason = "launch spi_miso's data and pad enable; clocked about 0.6 ns ahead of the core clock's mean, past the port-register window, so that the 4 mA pad into 5 pF meets the 9.67 ns from the clk edge to the pin that the 43 ns SPI valid time leaves"
+
 # Output pads under the board's 5 pF
 [[timing.macro_pin]]
 name = ["u_pad_ev_afull/pad", "u_pad_ro_data_*/pad", "u_pad_ro_valid/pad", "u_pad_ro_clk/pad"]

@@ -66,10 +66,12 @@ set early_net_count 2
 
 # Output registers clocked early
 # ev_afull and spi_miso have fixed budgets from their clock's pad through a slow pad into 5 pF.
-# Their launching registers are hung this much ahead of their clock's mean arrival, within the
-# 0.5 ns that port registers may stand from it.
-set early_output_ports {ev_afull spi_miso}
-set output_register_lead 0.25
+# Their launching registers are hung this much (ns) ahead of their clock's mean arrival.
+# ev_afull's stay within the 0.5 ns that port registers may stand from the mean. spi_miso's data
+# and pad enable leave 1.5 and 0.7 mm from their 4 mA pad, which takes 5.9 to 6.0 ns into 5 pF,
+# and at 0.25 ns both missed the 9.67 ns that the SPI valid time leaves by up to 0.03 ns on the
+# routed database, so they are clocked apart, as the sign-off configuration lists.
+set early_output_ports {ev_afull 0.25 spi_miso 0.6}
 
 # Branch buffer
 # A clock pin with a slow edge, and the divider's loads other than the divided clock, take a
