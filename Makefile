@@ -203,10 +203,12 @@ SIGNOFF_STATUS := $(BUILD_DIR)/signoff.status
 EXTRA_SIGNOFF  := signoff/$(DESIGN)_extra.toml
 EXTRA_OUT      := build/signoff/$(DESIGN)-extra
 EXTRA_THREADS  ?= 4
+EXTRA_RUNNING  := $(BUILD_DIR)/extra_drc.running
 signoff: finish
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
-	{ signoff run $(EXTRA_SIGNOFF) -j $(EXTRA_THREADS) --only drc --out $(EXTRA_OUT) || echo 1 > $(SIGNOFF_STATUS); } & \
-	  { $(MAKE) own-checks || echo 1 > $(SIGNOFF_STATUS); }; wait
+	touch $(EXTRA_RUNNING); { signoff run $(EXTRA_SIGNOFF) -j $(EXTRA_THREADS) --only drc --out $(EXTRA_OUT) || echo 1 > $(SIGNOFF_STATUS); rm -f $(EXTRA_RUNNING); } &
+	$(MAKE) own-checks || echo 1 > $(SIGNOFF_STATUS)
+	while [ -e $(EXTRA_RUNNING) ]; do sleep 30; done
 	@exit $$(test "$$(cat $(SIGNOFF_STATUS))" = 0 && echo 0 || echo 1)
 
 clean:
