@@ -53,8 +53,17 @@ module ezhou_hist_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
-  // MBIST data register, five flags, three zero bits and one fail flag a bank
+  // MBIST data register, six flags, two zero bits and one fail flag a bank
   localparam int MBIST_BITS = 8 + NUM_BANKS;
+  localparam int MB_REQ = 0;
+  localparam int MB_ACK = 1;
+  localparam int MB_BUSY = 2;
+  localparam int MB_DONE = 3;
+  localparam int MB_FAIL = 4;
+  localparam int MB_REFUSED = 5;
+
+  // March C- makes ten accesses a word in each of two data backgrounds, one a clk cycle
+  localparam int MARCH_CYCLES = 2 * 10 * 2048;
 
   // Board timing
   localparam real EV_PERIOD_NS = 20.0;
@@ -805,6 +814,10 @@ module ezhou_hist_tb;
     probe_tdo_released();
   endtask
 
+  // Times of the last Capture-DR and Update-DR edges
+  realtime dr_capture_time;
+  realtime dr_update_time;
+
   // Shift a data register of up to 32 bits from Run-Test/Idle back to Run-Test/Idle
   task automatic tap_shift_dr(input logic [31:0] data_in, input int length, output logic [31:0] data_out);
     logic tdo;
@@ -812,12 +825,14 @@ module ezhou_hist_tb;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
+    dr_capture_time = $realtime;
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data_in[i], tdo);
       data_out[i] = tdo;
     end
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
+    dr_update_time = $realtime;
     probe_tdo_released();
   endtask
 
@@ -837,7 +852,77 @@ module ezhou_hist_tb;
     logic [31:0] value;
     tap_shift_dr({31'h0, start}, MBIST_BITS, value);
     captured = value[MBIST_BITS-1:0];
-    if (captured[7:5] != 3'b000) fail($sformatf("MBIST reads 0x%0h, bits 7:5 are not zero", captured));
+    check_mbist_capture(captured);
+  endtask
+
+  function automatic void check_mbist_capture(input logic [MBIST_BITS-1:0] captured);
+    if (captured[7:6] != 2'b00) fail($sformatf("MBIST reads 0x%0h, bits 7:6 are not zero", captured));
+    if (captured[MB_DONE] && captured[MB_REFUSED])
+      fail($sformatf("MBIST reads 0x%0h, BIST_DONE and REFUSED both set", captured));
+    if (captured[MB_REQ] != captured[MB_ACK] && (captured[MB_DONE] || captured[MB_REFUSED]))
+      fail($sformatf("MBIST reads 0x%0h, BIST_DONE or REFUSED set while REQ differs from ACK", captured));
+  endfunction
+
+  // Start BIST and poll without passing Run-Test/Idle: from the start scan's Update-DR the TAP goes straight to
+  // Select-DR-Scan and Capture-DR
+  task automatic tap_mbist_start_poll(output logic [MBIST_BITS-1:0] start_captured,
+                                      output logic [MBIST_BITS-1:0] poll_captured);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_step(i == MBIST_BITS - 1, i == 0, tdo);
+      start_captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+
+    // Leave Update-DR for Select-DR-Scan, then capture
+    tap_step(1'b1, 1'b0, tdo);
+    dr_update_time = $realtime;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    dr_capture_time = $realtime;
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_step(i == MBIST_BITS - 1, 1'b0, tdo);
+      poll_captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    probe_tdo_released();
+    if (start_captured[7:6] != 2'b00 || poll_captured[7:6] != 2'b00)
+      fail($sformatf("MBIST reads 0x%0h and 0x%0h, bits 7:6 are not zero", start_captured, poll_captured));
+  endtask
+
+  // Poll the MBIST register as the host does after a start, until BIST_DONE or REFUSED is 1, with a STATUS read
+  // between polls. The run that the start asked for can begin no earlier than run_from, and no poll may show
+  // BIST_DONE before it can have ended. busy_seen tells whether a poll or a STATUS read showed BIST_BUSY.
+  task automatic tap_poll_answer(input string what, input bit refusal_expected, input realtime run_from,
+                                 input real timeout_us, output logic [MBIST_BITS-1:0] captured, output bit busy_seen);
+    logic [31:0] status;
+    realtime limit;
+    int polls;
+    limit = $realtime + timeout_us * 1000.0;
+    busy_seen = 1'b0;
+    polls = 0;
+    forever begin
+      tap_mbist(1'b0, captured);
+      polls++;
+      if (captured[MB_BUSY]) busy_seen = 1'b1;
+      if (captured[MB_DONE] && refusal_expected)
+        fail($sformatf("%s: poll %0d reads 0x%0h, BIST_DONE of an earlier run after a refused start", what, polls,
+                       captured));
+      if (captured[MB_DONE] && dr_capture_time < run_from + real'(MARCH_CYCLES) * clk_period_ns)
+        fail($sformatf("%s: poll %0d reads 0x%0h, BIST_DONE %0.0f clk cycles after the run could start, March C- %0d",
+                       what, polls, captured, (dr_capture_time - run_from) / clk_period_ns, MARCH_CYCLES));
+      if (captured[MB_REFUSED] && !refusal_expected)
+        fail($sformatf("%s: poll %0d reads 0x%0h, the start was refused", what, polls, captured));
+      if (captured[MB_DONE] || captured[MB_REFUSED]) break;
+      if ($realtime > limit) fail($sformatf("%s: no answer after %0d polls, MBIST reads 0x%0h", what, polls, captured));
+      read_status(status);
+      if (status[ST_BIST_BUSY]) busy_seen = 1'b1;
+    end
+    note($sformatf("%s: poll %0d reads 0x%0h", what, polls, captured));
   endtask
 
   // Assert rst_n 1 ns after the Update-DR edge that flips the BIST request
@@ -855,19 +940,19 @@ module ezhou_hist_tb;
     @(posedge jtag_tck);
   endtask
 
-  // Poll the MBIST register until the acknowledgement matches the request and BIST is done
-  task automatic tap_wait_bist(input real timeout_us);
+  // Poll until the run that a start asked for is over, and check its result
+  task automatic tap_wait_bist(input string what, input realtime start_time, input real timeout_us,
+                               output logic [31:0] status);
     logic [MBIST_BITS-1:0] captured;
-    realtime limit;
-    limit = $realtime + timeout_us * 1000.0;
-    forever begin
-      tap_mbist(1'b0, captured);
-      if (captured[0] == captured[1] && !captured[2] && captured[3]) break;
-      if ($realtime > limit) fail($sformatf("BIST through the TAP does not complete, MBIST reads 0x%0h", captured));
-      #(5000.0);
-    end
-    if (captured[4] != (faulty_banks != 0) || captured[MBIST_BITS-1:8] != faulty_banks[NUM_BANKS-1:0])
-      fail($sformatf("MBIST reads 0x%0h after BIST, expected failing banks 0x%0h", captured, faulty_banks));
+    bit busy_seen;
+    tap_poll_answer(what, 1'b0, start_time, timeout_us, captured, busy_seen);
+    if (!busy_seen) fail($sformatf("%s: BIST_DONE read without BIST_BUSY seen since the start", what));
+    if (captured[MB_BUSY] || captured[MB_FAIL] != (faulty_banks != 0) ||
+        captured[MBIST_BITS-1:8] != faulty_banks[NUM_BANKS-1:0])
+      fail($sformatf("%s: MBIST reads 0x%0h after BIST, expected failing banks 0x%0h", what, captured, faulty_banks));
+    read_status(status);
+    if (!status[ST_BIST_DONE] || status[ST_BIST_BUSY] || status[ST_BIST_FAIL] != (faulty_banks != 0))
+      fail($sformatf("%s: STATUS 0x%08h after the TAP read BIST_DONE", what, status));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1530,9 +1615,9 @@ module ezhou_hist_tb;
       tap_mbist(1'b1, captured);
       expect_refused($sformatf("a BIST start from the TAP at the %s", where));
       tap_mbist(1'b0, captured);
-      if (captured[0] != captured[1] || captured[2] || captured[3])
-        fail($sformatf("MBIST reads 0x%0h after a TAP request at the %s, expected it acknowledged", captured,
-                       where));
+      if (captured[MB_REQ] != captured[MB_ACK] || captured[MB_BUSY] || captured[MB_DONE] || !captured[MB_REFUSED])
+        fail($sformatf("MBIST reads 0x%0h after a TAP request at the %s, expected it acknowledged with REFUSED",
+                       captured, where));
     end
     if (ev_afull !== 1'b1) fail($sformatf("ev_afull is low while the port holds the %s", where));
     note($sformatf("every request refused while the port holds the %s", where));
@@ -2374,7 +2459,6 @@ module ezhou_hist_tb;
 
   task automatic test_bist();
     localparam int BIST_CUT_CYCLES = 3600;
-    localparam int MARCH_CYCLES = 2 * 10 * 2048;
     logic [31:0] status;
     realtime bist_request;
     realtime bist_start;
@@ -2417,8 +2501,8 @@ module ezhou_hist_tb;
     if (!status[ST_BIST_DONE]) fail($sformatf("BIST ends without BIST_DONE, STATUS 0x%08h", status));
 
     // Check that the March sequence ran in full
-    // March C- makes ten accesses a word in each of the two data backgrounds, one a clk cycle. The time from the
-    // start of the request to the end of the first STATUS read without BIST_BUSY bounds the busy time from above.
+    // The time from the start of the request to the end of the first STATUS read without BIST_BUSY bounds the busy
+    // time from above.
     busy_cycles = ($realtime - bist_request) / clk_period_ns;
     if (busy_cycles < real'(MARCH_CYCLES))
       fail($sformatf("BIST_BUSY falls within %0.0f clk cycles of the request, March C- takes %0d",
@@ -2490,6 +2574,7 @@ module ezhou_hist_tb;
     logic [MBIST_BITS-1:0] captured;
     logic [31:0] status;
     logic [31:0] pattern;
+    realtime start_time;
 
     // IDCODE after the TAP reset, then selected by instruction
     tap_reset();
@@ -2519,18 +2604,21 @@ module ezhou_hist_tb;
     tap_mbist(1'b0, captured);
     if (captured[2:0] != 3'b000) fail($sformatf("MBIST reads 0x%0h before any request", captured));
     tap_mbist(1'b1, captured);
+    start_time = dr_update_time;
     read_status(status);
     if (!status[ST_BIST_BUSY]) fail($sformatf("STATUS 0x%08h after the TAP started BIST", status));
     tap_mbist(1'b0, captured);
-    if (!captured[2]) fail($sformatf("MBIST reads 0x%0h during BIST, BIST_BUSY is clear", captured));
-    tap_wait_bist(1000.0);
+    if (!captured[MB_BUSY]) fail($sformatf("MBIST reads 0x%0h during BIST, BIST_BUSY is clear", captured));
+    tap_wait_bist("first run through the TAP", start_time, 1000.0, status);
     wait_idle(200.0);
     read_status(status);
     if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL] != (faulty_banks != 0) || status[ST_REFUSED])
       fail($sformatf("STATUS 0x%08h after BIST through the TAP", status));
     spi_expect(REG_BIST_RESULT, faulty_banks, "BIST_RESULT after BIST through the TAP");
     note($sformatf("BIST through the TAP reports failing banks 0x%0h", faulty_banks));
+    tap_restart();
     if (faulty_banks != 0) stuck_cell_sweep();
+    tap_start_pending();
 
     // Pulse rst_n with the core clock stopped and both toggles at 1, and scan MBIST before the clock returns
     note("rst_n pulse with the core clock stopped");
@@ -2558,8 +2646,8 @@ module ezhou_hist_tb;
     if (!status[ST_REFUSED] || status[ST_BIST_BUSY])
       fail($sformatf("STATUS 0x%08h after a BIST request from the TAP while RUN is set", status));
     tap_mbist(1'b0, captured);
-    if (captured[0] != captured[1] || captured[2])
-      fail($sformatf("MBIST reads 0x%0h after a refused request, expected it acknowledged", captured));
+    if (captured[MB_REQ] != captured[MB_ACK] || captured[MB_BUSY] || !captured[MB_REFUSED])
+      fail($sformatf("MBIST reads 0x%0h after a refused request, expected it acknowledged with REFUSED", captured));
     spi_write(REG_STATUS, 32'h0000_0100);
     wait_sender_empty(100.0);
     send_enable = 1'b0;
@@ -2583,6 +2671,107 @@ module ezhou_hist_tb;
     configure_spread();
     readout("readout after rst_n, all zero", 0, 0);
     check_status_clean("jtag");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run jtag, part: the answer that a poll shows belongs to the last start
+
+  // Start a second run once the first run's automatic clear is over, and poll straight from the start's Update-DR.
+  // Then start a third during the second run's automatic clear, which the arbiter refuses.
+  task automatic tap_restart();
+    logic [MBIST_BITS-1:0] start_captured;
+    logic [MBIST_BITS-1:0] captured;
+    logic [31:0] status;
+    realtime start_time;
+    bit busy_seen;
+    read_status(status);
+    if (!status[ST_BIST_DONE] || status[ST_BIST_BUSY] || status[ST_CLEAR_BUSY] || status[ST_PENDING])
+      fail($sformatf("STATUS 0x%08h before the second start, expected the first run's BIST_DONE alone", status));
+    tap_mbist_start_poll(start_captured, captured);
+    start_time = dr_update_time;
+    note($sformatf("second start: the start scan reads 0x%0h, the poll from its Update-DR 0x%0h", start_captured,
+                   captured));
+    if (!start_captured[MB_DONE] || start_captured[MB_REQ] != start_captured[MB_ACK])
+      fail($sformatf("the second start scan reads 0x%0h, expected the first run's answer", start_captured));
+    if (captured[MB_REQ] == start_captured[MB_REQ])
+      fail($sformatf("the poll after the second start reads 0x%0h, the request did not toggle", captured));
+    if (captured[MB_DONE] || captured[MB_REFUSED])
+      fail($sformatf("the poll from the second start's Update-DR reads 0x%0h, BIST_DONE %0d, REFUSED %0d",
+                     captured, captured[MB_DONE], captured[MB_REFUSED]));
+    check_mbist_capture(captured);
+    read_status(status);
+    if (!status[ST_BIST_BUSY] || status[ST_BIST_DONE])
+      fail($sformatf("STATUS 0x%08h after the second start, expected BIST_BUSY without BIST_DONE", status));
+    tap_wait_bist("second run", start_time, 1000.0, status);
+    if (!status[ST_CLEAR_BUSY]) fail($sformatf("STATUS 0x%08h, the second run's automatic clear is over", status));
+
+    // Start during the automatic clear
+    tap_mbist(1'b1, captured);
+    tap_poll_answer("start during the automatic clear", 1'b1, dr_update_time, 100.0, captured, busy_seen);
+    read_status(status);
+    if (busy_seen || !status[ST_REFUSED] || !status[ST_BIST_DONE] || status[ST_BIST_BUSY] || status[ST_PENDING])
+      fail($sformatf("STATUS 0x%08h after a start during the automatic clear, expected it refused", status));
+    spi_write(REG_STATUS, 32'h0000_0100);
+    wait_idle(200.0);
+
+    // Keep REFUSED in the register until the next start
+    tap_mbist(1'b0, captured);
+    if (!captured[MB_REFUSED] || captured[MB_DONE] || captured[MBIST_BITS-1:8] != faulty_banks[NUM_BANKS-1:0])
+      fail($sformatf("MBIST reads 0x%0h after the clear, expected REFUSED and the second run's result", captured));
+    spi_expect(REG_BIST_RESULT, faulty_banks, "BIST_RESULT after the refused start");
+    note("a start during the automatic clear is refused, and the second run's result stays");
+  endtask
+
+  // Start BIST from the TAP while RUN is 1, then while a frame's tail cannot end, both with BIST_DONE still set by
+  // the last run. The first start is refused. The second is taken but waits for DRAINED, and no poll may show
+  // BIST_DONE until its own run has ended.
+  task automatic tap_start_pending();
+    localparam int PENDING_POLLS = 4;
+    logic [MBIST_BITS-1:0] captured;
+    logic [31:0] status;
+    realtime release_time;
+    bit busy_seen;
+    configure_spread();
+    start_frame();
+    tap_mbist(1'b1, captured);
+    tap_poll_answer("start while RUN is 1", 1'b1, dr_update_time, 100.0, captured, busy_seen);
+    read_status(status);
+    if (busy_seen || !status[ST_REFUSED] || !status[ST_BIST_DONE] || status[ST_BIST_BUSY] || status[ST_PENDING])
+      fail($sformatf("STATUS 0x%08h after a start while RUN is 1, expected it refused", status));
+    spi_write(REG_STATUS, 32'h0000_0100);
+
+    // End the frame with the event clock stopped in the tail, so that DRAINED stays 0
+    hold_in_tail(spread_event());
+    #(200.0);
+    read_status(status);
+    if (status[ST_DRAINED] || status[ST_PENDING] || !status[ST_BIST_DONE] || status[ST_REFUSED])
+      fail($sformatf("STATUS 0x%08h with the tail held, expected BIST_DONE without DRAINED", status));
+    tap_mbist(1'b1, captured);
+    read_status(status);
+    if (!status[ST_PENDING] || !status[ST_BIST_DONE] || status[ST_BIST_BUSY] || status[ST_REFUSED])
+      fail($sformatf("STATUS 0x%08h after a start with the tail held, expected the request pending", status));
+
+    // Poll while the request waits
+    for (int poll = 1; poll <= PENDING_POLLS; poll++) begin
+      tap_mbist(1'b0, captured);
+      if (captured[MB_DONE] || captured[MB_REFUSED] || captured[MB_REQ] == captured[MB_ACK])
+        fail($sformatf("poll %0d of a pending start reads 0x%0h, expected no answer before its run", poll, captured));
+      #(5000.0);
+    end
+    read_status(status);
+    if (!status[ST_PENDING] || !status[ST_BIST_DONE])
+      fail($sformatf("STATUS 0x%08h after the polls, expected the request still pending", status));
+    note($sformatf("%0d polls of a pending start read no answer while STATUS.BIST_DONE is the last run's",
+                   PENDING_POLLS));
+
+    // Release the event clock, which lets the tail end and the run start
+    release_time = $realtime;
+    ev_clock_stopped = 1'b0;
+    tap_wait_bist("pending start", release_time, 1000.0, status);
+    wait_idle(200.0);
+    sender_reset_log();
+    model_clear();
+    note("the pending start answered with its own run");
   endtask
 
   // Build an event for one bin of the reset configuration, in segment 0, where the plane is the sum of both rings
@@ -2642,7 +2831,7 @@ module ezhou_hist_tb;
         fail($sformatf("%s: STATUS 0x%08h, BIST runs", what, status));
     end
     tap_mbist(1'b0, captured);
-    if (captured[4:0] != 5'b00000 || captured[MBIST_BITS-1:8] != '0)
+    if (captured[5:0] != 6'b000000 || captured[MBIST_BITS-1:8] != '0)
       fail($sformatf("%s: MBIST reads 0x%0h, expected no request and no result", what, captured));
     note($sformatf("%s: no BIST", what));
   endtask
@@ -3140,7 +3329,7 @@ module ezhou_hist_tb;
     case (test_name)
       "single_bank": limit_us = 4000.0;
       "saturation": limit_us = 8000.0;
-      "jtag": limit_us = 5000.0;
+      "jtag": limit_us = 6000.0;
       "bist": limit_us = 3000.0;
       default: limit_us = 2500.0;
     endcase
