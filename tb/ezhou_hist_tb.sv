@@ -486,6 +486,9 @@ module ezhou_hist_tb;
   longint      afull_fall_edge;
   bit          tail_armed;
   longint      tail_edge;
+  bit          open_armed;
+  longint      open_edge;
+  int          open_stop_offset;
   int          tail_start_offset;
   int          tail_stop_offset;
   int          tail_clock_stop_offset;
@@ -510,7 +513,13 @@ module ezhou_hist_tb;
         if (tail_stop_offset >= 0) send_stop_edge = ev_edge + tail_stop_offset;
       end
     end
-    if (afull_history[1:0] == 2'b10) afull_fall_edge = ev_edge;
+    if (afull_history[1:0] == 2'b10) begin
+      afull_fall_edge = ev_edge;
+      if (open_armed && open_edge < 0) begin
+        open_edge = ev_edge;
+        if (open_stop_offset >= 0) send_stop_edge = ev_edge + open_stop_offset;
+      end
+    end
     if (tail_edge >= 0 && tail_clock_stop_offset >= 0 && ev_edge == tail_edge + tail_clock_stop_offset)
       ev_clock_stopped = 1'b1;
 
@@ -547,6 +556,9 @@ module ezhou_hist_tb;
     tail_start_offset = -1;
     tail_stop_offset = -1;
     tail_clock_stop_offset = -1;
+    open_armed = 1'b0;
+    open_edge = -1;
+    open_stop_offset = -1;
     send_start_edge = 0;
     send_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     send_ignore_afull = 1'b0;
@@ -1904,7 +1916,218 @@ module ezhou_hist_tb;
     readout("sweep after the RUN rise steps", 0, 0);
   endtask
 
+  // ---------------------------------------------------------------------
+  // Run frame_tail, part: the first events that an opening port takes
+
+  localparam int OPEN_TAKEN = 5;
+
+  // Plane 0 of views 0 to 19 fills words 0 to 63 with FOLD 0x101, VIEW 0x1300 and RO_LAST 63
+  localparam int OPEN_BINS = 20 * 128;
+
+  task automatic configure_opening();
+    configure(0, 0, 1, 1, 0, 19, 0, 15, 63);
+    spi_expect(REG_FOLD, 32'h0000_0101, "FOLD of the opening frames");
+    spi_expect(REG_VIEW, 32'h0000_1300, "VIEW of the opening frames");
+  endtask
+
+  // Offer a mapped prompt event at every edge, and stop stop_offset edges after the edge that launches ev_afull
+  // low, or never when stop_offset is negative
+  task automatic send_through_opening(input int events, input int stop_offset);
+    sender_reset_log();
+    send_queue.delete();
+    for (int i = 0; i < events; i++) send_queue.push_back(draw_event(0, OPEN_BINS, -1, 0, 1, 100));
+    open_armed = 1'b1;
+    open_stop_offset = stop_offset;
+    send_ignore_afull = 1'b1;
+    send_enable = 1'b1;
+  endtask
+
+  task automatic wait_opening(input string what, input real timeout_us);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (open_edge < 0) begin
+      if ($realtime > limit) fail($sformatf("%s: ev_afull stays high, the event port does not open", what));
+      @(posedge ev_clk);
+    end
+  endtask
+
+  // Stop the sender after last_edge, and check that it offered an event at every edge up to there
+  task automatic stop_sender(input string what, input longint last_edge);
+    wait (ev_edge > last_edge + 1);
+    send_enable = 1'b0;
+    send_queue.delete();
+    foreach (sent_log[i])
+      if (sent_log[i].edge_index != sent_log[0].edge_index + i)
+        fail($sformatf("%s: the sender missed edge %0d", what, sent_log[0].edge_index + i));
+    if (sent_log.size() == 0 || sent_log[sent_log.size() - 1].edge_index != last_edge)
+      fail($sformatf("%s: the sender ran dry before edge %0d", what, last_edge));
+  endtask
+
+  // Apply the logged events of edges first_edge to last_edge to the model, and count the others
+  function automatic void split_log(input longint first_edge, input longint last_edge, output int taken,
+                                    output int ignored);
+    taken = 0;
+    ignored = 0;
+    foreach (sent_log[i]) begin
+      if (sent_log[i].edge_index >= first_edge && sent_log[i].edge_index <= last_edge) begin
+        model_add(sent_log[i].word);
+        taken++;
+      end else begin
+        ignored++;
+      end
+    end
+  endfunction
+
+  task automatic expect_port_drops(input string what, input logic [31:0] count_before, input int low,
+                                  input int high);
+    logic [31:0] after;
+    int grown;
+    spi_read(REG_CNT_PORT_DROP, after);
+    grown = int'(16'(after - count_before));
+    if (grown < low || grown > high) begin
+      if (low == high) fail($sformatf("%s: CNT_PORT_DROP grew by %0d, expected %0d", what, grown, low));
+      else fail($sformatf("%s: CNT_PORT_DROP grew by %0d, expected %0d to %0d", what, grown, low, high));
+    end
+    note($sformatf("%s: CNT_PORT_DROP grew by %0d", what, grown));
+  endtask
+
+  task automatic end_opening_frame(input string what, input int taken, input int ignored);
+    note($sformatf("%s: ev_afull fell at event edge %0d, %0d events sent up to it, %0d taken after it", what,
+                   open_edge, ignored, taken));
+    spi_write(REG_CTRL, 32'h0);
+    wait_idle(50.0);
+    check_counters(what);
+  endtask
+
+  // Open the port by setting RUN, with the CTRL write starting phase_ns after an event clock edge
+  task automatic open_by_run(input real phase_ns);
+    string what;
+    logic [31:0] drops_before;
+    int taken;
+    int ignored;
+    what = $sformatf("RUN set %0.1f ns after an event clock edge", phase_ns);
+    spi_read(REG_CNT_PORT_DROP, drops_before);
+    model_start_frame();
+    send_through_opening(400, OPEN_TAKEN);
+    wait_ev_edges(8);
+    @(posedge ev_clk);
+    #(phase_ns);
+    spi_write(REG_CTRL, CTRL_RUN);
+    wait_opening(what, 20.0);
+    stop_sender(what, open_edge + OPEN_TAKEN);
+    split_log(open_edge + 1, open_edge + OPEN_TAKEN, taken, ignored);
+    end_opening_frame(what, taken, ignored);
+    expect_port_drops(what, drops_before, ignored, ignored);
+  endtask
+
+  // Open the port by clearing EV_RESET with RUN at 1
+  // Events sampled under EV_RESET are neither taken nor counted. The event domain leaves it after the write's last
+  // rising SCLK edge and before edge j, so the events counted are the one at edge j and at most those after that
+  // SCLK edge.
+  task automatic open_by_ev_reset();
+    string what;
+    logic [31:0] drops_before;
+    longint write_edge;
+    int taken;
+    int ignored;
+    int late;
+    what = "EV_RESET cleared with RUN at 1";
+    model_start_frame();
+    spi_write(REG_CTRL, CTRL_RUN | CTRL_EV_RESET);
+    wait_status(32'h0000_0080, 32'h0000_0080, 50.0, "waiting for FLUSH_DONE");
+    spi_read(REG_CNT_PORT_DROP, drops_before);
+    send_through_opening(400, OPEN_TAKEN);
+    wait_ev_edges(8);
+    fork
+      spi_write(REG_CTRL, CTRL_RUN);
+    join_none
+    repeat (40) @(posedge spi_sclk);
+    write_edge = ev_edge;
+    wait_opening(what, 20.0);
+    stop_sender(what, open_edge + OPEN_TAKEN);
+    wait (!spi_request_valid);
+    split_log(open_edge + 1, open_edge + OPEN_TAKEN, taken, ignored);
+    late = 0;
+    foreach (sent_log[i]) if (sent_log[i].edge_index > write_edge && sent_log[i].edge_index <= open_edge) late++;
+    end_opening_frame(what, taken, ignored);
+    expect_port_drops(what, drops_before, 1, late);
+  endtask
+
+  // Open the port at the end of a readout that ro_ready holds, with RUN written during the readout
+  task automatic open_after_readout();
+    string what;
+    logic [31:0] drops_before;
+    logic [31:0] status;
+    int taken;
+    int ignored;
+    what = "RUN written during a held readout";
+    ro_received.delete();
+    ro_stall_at = readout_length(cfg_ro_last) - 7;
+    spi_write(REG_CTRL, CTRL_READOUT);
+    wait (ro_received.size() == ro_stall_at);
+    wait_port_holds($sformatf("counter %0d with ro_ready low", ro_stall_at), 4);
+    spi_read(REG_CNT_PORT_DROP, drops_before);
+    send_through_opening(1000, OPEN_TAKEN);
+    wait_ev_edges(8);
+    model_start_frame();
+    spi_write(REG_CTRL, CTRL_RUN);
+    read_status(status);
+    if (!status[ST_READOUT_BUSY] || status[ST_PORT_OPEN] || ev_afull !== 1'b1 || open_edge >= 0)
+      fail($sformatf("%s: STATUS 0x%08h and ev_afull %b while the readout is held", what, status, ev_afull));
+
+    // Release the port, and take the readout before the new frame's events reach the model
+    ro_stall_at = -1;
+    collect_readout("readout held with ro_ready low", 200.0);
+    wait_opening(what, 50.0);
+    stop_sender(what, open_edge + OPEN_TAKEN);
+    split_log(open_edge + 1, open_edge + OPEN_TAKEN, taken, ignored);
+    end_opening_frame(what, taken, ignored);
+    expect_port_drops(what, drops_before, ignored, ignored);
+  endtask
+
+  // Open and close the port in one frame with an event at every edge, so that both ends of the frame are exact
+  task automatic open_and_close();
+    string what;
+    logic [31:0] drops_before;
+    int taken;
+    int ignored;
+    what = "frame opened and closed under an event at every edge";
+    spi_read(REG_CNT_PORT_DROP, drops_before);
+    model_start_frame();
+    send_through_opening(1000, -1);
+    wait_ev_edges(8);
+    spi_write(REG_CTRL, CTRL_RUN);
+    wait_opening(what, 20.0);
+    wait_ev_edges(60);
+    if (rise_edge.size() != 0) fail("ev_afull rose before RUN fell");
+
+    // Clear RUN and send through the tail up to edge k+8
+    tail_armed = 1'b1;
+    tail_stop_offset = 4 + 4;
+    spi_write(REG_CTRL, 32'h0);
+    wait (tail_edge >= 0);
+    stop_sender(what, tail_edge + 8);
+    split_log(open_edge + 1, tail_edge + 4, taken, ignored);
+    note($sformatf("%s: ev_afull fell at event edge %0d and rose at %0d, %0d taken from edge %0d to %0d, %0d ignored",
+                   what, open_edge, tail_edge, taken, open_edge + 1, tail_edge + 4, ignored));
+    wait_idle(50.0);
+    check_counters(what);
+    expect_port_drops(what, drops_before, ignored, ignored);
+  endtask
+
+  task automatic port_opening_frames();
+    localparam int PHASES = 5;
+    configure_opening();
+    for (int phase = 0; phase < PHASES; phase++) open_by_run(ev_period_ns * real'(phase) / real'(PHASES));
+    open_by_ev_reset();
+    open_after_readout();
+    open_and_close();
+    readout("sweep of the opening frames", 20, 0);
+    sender_reset_log();
+  endtask
+
   task automatic test_frame_tail();
+    port_opening_frames();
     ev_period_ns = TAIL_EV_CYCLES * clk_period_ns;
     configure_spread();
     tail_frame("frame with the tail", -1);
