@@ -2950,6 +2950,7 @@ module ezhou_hist_tb;
   // BIST_DONE until its own run has ended.
   task automatic tap_start_pending();
     localparam int PENDING_POLLS = 4;
+    logic [MBIST_BITS-1:0] start_captured;
     logic [MBIST_BITS-1:0] captured;
     logic [31:0] status;
     realtime release_time;
@@ -2969,7 +2970,20 @@ module ezhou_hist_tb;
     read_status(status);
     if (status[ST_DRAINED] || status[ST_PENDING] || !status[ST_BIST_DONE] || status[ST_REFUSED])
       fail($sformatf("STATUS 0x%08h with the tail held, expected BIST_DONE without DRAINED", status));
-    tap_mbist(1'b1, captured);
+
+    // Start and poll straight from Update-DR, before the core can have answered, while the register still holds
+    // the refusal of the start before
+    tap_mbist_start_poll(start_captured, captured);
+    note($sformatf("start with the tail held: the start scan reads 0x%0h, the poll from its Update-DR 0x%0h",
+                   start_captured, captured));
+    if (!start_captured[MB_REFUSED] || start_captured[MB_DONE])
+      fail($sformatf("the start scan reads 0x%0h, expected the refusal of the start while RUN is 1", start_captured));
+    if (captured[MB_REQ] == start_captured[MB_REQ])
+      fail($sformatf("the poll after the start with the tail held reads 0x%0h, the request did not toggle", captured));
+    if (captured[MB_DONE] || captured[MB_REFUSED])
+      fail($sformatf("the poll from the pending start's Update-DR reads 0x%0h, BIST_DONE %0d, REFUSED %0d", captured,
+                     captured[MB_DONE], captured[MB_REFUSED]));
+    check_mbist_capture(captured);
     read_status(status);
     if (!status[ST_PENDING] || !status[ST_BIST_DONE] || status[ST_BIST_BUSY] || status[ST_REFUSED])
       fail($sformatf("STATUS 0x%08h after a start with the tail held, expected the request pending", status));
