@@ -481,6 +481,67 @@ settles each, or says that it is open.
      - Ezhou-HIST integration notes, section Release 2.0
      - Done
 
+Release 2.1 corrections
+=======================
+
+Release 2.0 was read against the interface after its sign-off. Two rules were
+broken in the RTL and two budgets were held by no constraint. Release 2.1 is
+a new layout with these four mended and no other change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 28 15 14
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+     - Status
+   * - C1
+     - The event sampled at the edge at which the port opens is taken and
+       counted, where the port rule judges it by the state before that edge
+       and ignores it. A legal sender never sends there.
+     - low
+     - The capture register takes the port state before its edge with the
+       event, and the tail state is one edge shorter, so the same tail
+       edges are taken.
+     - ``frame_tail``, openings by ``RUN``, ``EV_RESET`` and a readout's
+       end at five ``ev_clk`` phases
+     - Done in release 2.1
+   * - C2
+     - A TAP poll right after a start returns the previous run's
+       ``BIST_DONE`` and fail flags, and a refused start looks like a
+       finished run to a JTAG-only host.
+     - medium
+     - The core acknowledges a start only once the arbiter has refused it
+       (with a new ``REFUSED`` bit) or its run has cleared ``BIST_DONE``,
+       and the register shows ``BIST_DONE`` only for an answered, accepted
+       start.
+     - ``jtag``: second start polled from its Update-DR, refusals during the
+       automatic clear and while ``RUN`` is 1, a pending start
+     - Done in release 2.1
+   * - C3
+     - ``spi_miso`` had an output delay of 0 against ``clk``, so nothing
+       held the 9.67 ns from the ``clk`` edge to the pin that the 43 ns
+       valid time leaves.
+     - medium
+     - An output delay of 1.14 ns. The pad enable leaves a register of its
+       own, and both launching registers take the clock about 0.6 ns ahead
+       of the mean, listed as clocked apart.
+     - Sign-off's slack and sdc checks, and the budget check with its
+       self-test (``scripts/check_budgets.sh``)
+     - Done in release 2.1
+   * - C4
+     - Case analysis on the MBIST-active register made its hop into every
+       bank a constant in ``func`` and ``bist``, so it was never timed at the
+       core clock.
+     - medium
+     - No case value on the register. Both modes time the hop at one
+       ``clk`` period.
+     - Sign-off's slack check, and the budget check with its self-test
+     - Done in release 2.1
+
 Release 3.0 plan (100 MHz speed grade)
 ======================================
 
@@ -550,7 +611,8 @@ against the requirements before any RTL change. S1 comes from a bench run at
      - Open, for the speed job. One budget is not in nanoseconds alone:
        ``spi_miso``'s 43 ns valid time counts three core cycles of
        synchronization, so at 11.111 ns the register-to-pin time must stay
-       within 9.67 ns (runs/period_10ns_2_0.rst)
+       within 9.67 ns (runs/period_10ns_2_0.rst). Release 2.1 holds it with
+       an output delay of 1.14 ns against ``clk`` (C3)
    * - S5
      - One bank keeps up with the event port only at exact clock ratios.
        With the core 50 ppm slow and ``ev_clk`` 50 ppm fast, a single-bank

@@ -17,9 +17,13 @@ that depend on the parameter are given as formulas of it. The pin timing that
 the board must meet is in the Ezhou-HIST integration notes, section Board
 timing.
 
-This text describes release 1.1. Release 1.0 differs in two points only: its ID
-register and JTAG IDCODE read 0x1E201001, and its STATUS bit 11 reads 0 and
-ignores writes. Everything else holds for both releases.
+This text describes release 2.1. Releases 1.1 and 2.0 differ in three points:
+the event sampled at the edge at which the port opens is taken, the MBIST data
+register has no ``REFUSED`` bit and acknowledges a start before the arbiter
+decides on it, and the ``spi_miso`` pad is driven and released one ``clk``
+period earlier. Release 1.0 differs from them as well in that its ID register
+and JTAG IDCODE read 0x1E201001 and its STATUS bit 11 reads 0 and ignores
+writes. The ID and IDCODE of releases 1.1 to 2.1 are the same.
 
 
 Top-level ports
@@ -992,7 +996,8 @@ acknowledged once its run has cleared ``BIST_DONE``. Poll the DR with bit 0 at
 0 until ``BIST_DONE`` or ``REFUSED`` is 1. ``BIST_DONE`` at 1 means that the
 run your start asked for is over, and bits 17:8 and 4 are its result.
 ``REFUSED`` at 1 means that nothing started, because ``RUN`` was 1, another
-operation was pending or running, or the automatic clear was running. The request toggle, the core's copy of it
+operation was pending or running, the automatic clear was running, or an SPI
+readout or clear request came in the same cycle. The request toggle, the core's copy of it
 and the TAP's copies of the results are reset by ``rst_n`` only, so after
 ``rst_n`` both toggles are 0 and nothing starts.
 

@@ -765,8 +765,13 @@ twelfth run, ``saturation`` (see `Saturation flag`_).
        BIST from the TAP must be refused. The last word must arrive intact,
        and a readout requested right after the end must be taken.
    * - ``frame_tail``
-     - Events up to the fall of ``RUN`` and through the sender's tail, every
-       frame's totals against the model, ``CNT_PORT_DROP``. Then 40 short
+     - An event at every edge while the port is closed, then the port opened
+       by ``RUN``, by the end of ``EV_RESET`` and at the end of a readout,
+       with the ``CTRL`` write at five phases of ``ev_clk``: exactly the
+       events from the edge after the opening edge are taken and the earlier
+       ones counted in ``CNT_PORT_DROP``. Events up to the fall of ``RUN``
+       and through the sender's tail, every frame's totals against the
+       model, ``CNT_PORT_DROP``. Then 40 short
        frames, each ending with one event in the last tail cycle while a
        readout is pending, to each lane of each bank of word 0 in turn. Then
        a held event released against a rise of ``RUN`` moved one core cycle a
@@ -791,7 +796,11 @@ twelfth run, ``saturation`` (see `Saturation flag`_).
        clear after it. Sign-off power workload.
    * - ``jtag``
      - IDCODE, BYPASS, BIST through the TAP, and a ``rst_n`` pulse after it
-       that must not restart BIST. Then ``jtag_trst_n`` in mid-traffic after
+       that must not restart BIST. A second start polled straight from its
+       Update-DR, a start refused during the automatic clear and one refused
+       while ``RUN`` is 1, and a start left pending while the tail cannot
+       end: no poll may show ``BIST_DONE`` before the start's own run is over,
+       and a refused start must end with ``REFUSED``. Then ``jtag_trst_n`` in mid-traffic after
        that completed BIST run: no BIST starts and the IDCODE comes first.
        With one faulty cell in each of the chosen banks, BIST must flag
        exactly those banks.
