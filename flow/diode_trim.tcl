@@ -360,8 +360,9 @@ proc trim_union_area {boxes} {
 # Encode a net's wire again without some of its shapes
 # The wire graph drops every patch, so the patches that stay are appended after it. The shapes
 # are then read back and must equal the old ones less those removed, compared by description, so
-# a shape id that points at another shape also stops the trim.
-proc trim_rewrite_wire {net shapes removed} {
+# a shape id that points at another shape also stops the trim. With a saved graph of the whole
+# wire and nothing removed, the wire is put back as it was.
+proc trim_rewrite_wire {net shapes removed {saved ""}} {
   set wire [$net getWire]
   set gone [dict create]
   foreach entry $removed {
@@ -369,19 +370,23 @@ proc trim_rewrite_wire {net shapes removed} {
   }
 
   # Delete the segments and vias
-  set graph [odb::new_dbWireGraph]
-  odb::dbWireGraph_decode $graph $wire
-  set edges {}
-  foreach entry $removed {
-    if {[lindex $entry 1] ne "patch"} {
-      lappend edges [odb::dbWireGraph_getEdge $graph [lindex $entry 0]]
+  if {$saved ne ""} {
+    odb::dbWireGraph_encode $saved $wire
+  } else {
+    set graph [odb::new_dbWireGraph]
+    odb::dbWireGraph_decode $graph $wire
+    set edges {}
+    foreach entry $removed {
+      if {[lindex $entry 1] ne "patch"} {
+        lappend edges [odb::dbWireGraph_getEdge $graph [lindex $entry 0]]
+      }
     }
+    foreach edge $edges {
+      odb::dbWireGraph_deleteEdge $graph $edge
+    }
+    odb::dbWireGraph_encode $graph $wire
+    odb::delete_dbWireGraph $graph
   }
-  foreach edge $edges {
-    odb::dbWireGraph_deleteEdge $graph $edge
-  }
-  odb::dbWireGraph_encode $graph $wire
-  odb::delete_dbWireGraph $graph
 
   # Append the patches that stay
   set patches {}
@@ -477,6 +482,7 @@ proc trim_unneeded_diodes {report_path} {
   set needed 0
   set carrying_count 0
   set unclean_count 0
+  set parting_count 0
   set done 0
   dict for {name insts} $diodes {
     set net [$block findNet $name]
@@ -489,6 +495,7 @@ proc trim_unneeded_diodes {report_path} {
       set progress 0
       set carrying {}
       set unclean {}
+      set parting {}
       foreach inst $pending {
         set iterm [$inst findITerm A]
 
@@ -513,7 +520,22 @@ proc trim_unneeded_diodes {report_path} {
           lappend unclean $inst
           continue
         }
+        # Put the wire back when the cut parts a pin
+        # A pin can meet the stub in mid-segment, where the wire graph has no junction.
+        set saved [odb::new_dbWireGraph]
+        odb::dbWireGraph_decode $saved [$net getWire]
         trim_rewrite_wire $net $shapes $stub
+        if {[llength [reroute_open_pins $net]] > 0} {
+          trim_rewrite_wire $net $shapes {} $saved
+          odb::delete_dbWireGraph $saved
+          $iterm connect $net
+          if {[llength [reroute_open_pins $net]] > 0} {
+            utl::error FLW 343 "trim: $name stays parted with its wire put back"
+          }
+          lappend parting $inst
+          continue
+        }
+        odb::delete_dbWireGraph $saved
         set descriptions {}
         foreach entry $stub {
           lappend descriptions [trim_describe $entry $scale]
@@ -524,10 +546,11 @@ proc trim_unneeded_diodes {report_path} {
         set progress 1
         dict set changed $name 1
       }
-      set pending [concat $carrying $unclean]
+      set pending [concat $carrying $unclean $parting]
     }
     incr carrying_count [llength $carrying]
     incr unclean_count [llength $unclean]
+    incr parting_count [llength $parting]
     incr done
     if {$done % 25 == 0 || $done == [dict size $diodes]} {
       puts "trim: $done of [dict size $diodes] nets done, $removed diodes removed"
@@ -558,6 +581,6 @@ proc trim_unneeded_diodes {report_path} {
   }
   puts "trim: $removed of $read diodes removed from [dict size $changed] nets, see $report_path"
   puts "trim: $needed diodes kept for the antenna rules, $carrying_count that join other pins,\
-    $unclean_count whose stub would not come off cleanly"
+    $unclean_count whose stub would not come off cleanly, $parting_count whose stub cut parts a pin"
   return [list $read $removed [dict size $changed]]
 }
