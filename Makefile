@@ -103,7 +103,7 @@ route-eco: timing-eco
 # Fill cells, seal ring, GDS and metal fill
 finish: route-eco
 	@$(STAMP) --threads $(FINISH_THREADS) 6_final $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds -- \
-	  flow/finish.tcl flow/decap.tcl $(REROUTE) flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
+	  flow/finish.tcl flow/hold_check.tcl flow/decap.tcl $(REROUTE) flow/timing_eco.tcl flow/gds.py flow/fill.py $(FLOW_SETUP) $(SDC) $(BUILD_DIR)/6_3_antenna_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Finished design against the utilization, spare cell and decap targets

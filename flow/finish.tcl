@@ -33,6 +33,16 @@ set macro_slew_share 0.97
 set strong_buffer sg13g2_buf_8
 set repair_passes 3
 
+# Hold on the extraction
+# The routed repair times its own estimate of the nets that it adds, and their routes can take a
+# hold path under its margin: in one build an input in shift at the slow corner ended 0.065 ns
+# short. Each pass times hold in func and shift at the slow and the fast corner, each in a session
+# of its own, and puts a delay cell before every register pin under the margin whose setup slack
+# in func at the slow corner can take it. The bist constraints are func's.
+set hold_delay_cell sg13g2_dlygate4sd3_1
+set final_hold_margin 0.02
+set hold_setup_room 1.5
+
 # Find the next drive strength of a cell, or nothing
 proc stronger_master {master} {
   global dont_use_cells
@@ -135,18 +145,90 @@ proc find_repairs {report} {
   }
 }
 
-# Extract the routes of the current database
+# Extract the routes of the current database, and keep it for the hold sessions
 proc extract_current {name} {
   global finish_dir setup_corner
   write_db $finish_dir/$name.odb
   exec env ECO_EXTRACT=$finish_dir/$name.odb ECO_SPEF=$finish_dir/$name \
     openroad -no_init -no_splash -exit flow/timing_eco.tcl >@ stdout 2>@ stderr
   read_spef $finish_dir/${name}_$setup_corner.spef
-  file delete $finish_dir/$name.odb
 }
 
-# Strengthen the drivers and legalize them
-proc apply_repairs {pass} {
+# List the pins under the hold margin in every mode and corner, with their worst slack
+proc find_holds {odb spef} {
+  global finish_dir final_hold_margin
+  set commands {}
+  set lists {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set list $finish_dir/hold_${mode}_$corner.txt
+      file delete $list
+      lappend lists $list
+      lappend commands "env HOLD_DB=$odb HOLD_SPEF=$spef HOLD_MODE=$mode HOLD_CORNER=$corner\
+        HOLD_OUT=$list HOLD_MARGIN=$final_hold_margin THREADS=3\
+        openroad -no_init -no_splash -exit flow/hold_check.tcl > $list.log 2>&1 &"
+    }
+  }
+  lappend commands wait
+  exec bash -c [join $commands "\n"]
+  set holds [dict create]
+  foreach list $lists {
+    if {![file exists $list]} {
+      utl::error FLW 85 "finish: no hold list $list, see $list.log"
+    }
+    set stream [open $list]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line kind pin slack
+      if {$kind eq "port"} {
+        utl::warn FLW 86 "finish: port $pin keeps $slack ns of hold, which a delay cell here does not mend"
+        continue
+      }
+      if {![dict exists $holds $pin] || $slack < [dict get $holds $pin]} {
+        dict set holds $pin $slack
+      }
+    }
+    close $stream
+  }
+  return $holds
+}
+
+# Put a delay cell before each pin short of hold whose setup can take it
+proc delay_holds {holds} {
+  global block hold_delay_cell hold_setup_room report_dir pass
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $report_dir/6_final_holds_pass$pass.rpt w]
+  puts $stream "Pins short of hold in pass $pass of the finishing stage: pin, hold slack, setup slack in func at the slow corner, action"
+  set delayed 0
+  dict for {pin_name slack} $holds {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 87 "finish: no pin $pin_name"
+    }
+    set paths [find_timing_paths -path_delay max -to $pin]
+    set setup [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 1e9}]
+    if {$setup < $hold_setup_room} {
+      puts $stream [format "%s %.3f %.3f kept, too little setup" $pin_name $slack $setup]
+      utl::warn FLW 88 [format "finish: %s keeps %.3f ns of hold, with %.3f ns of setup" $pin_name $slack $setup]
+      continue
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name finish_hold_ -net_name finish_hold_net_
+    puts $stream [format "%s %.3f %.3f delay cell" $pin_name $slack $setup]
+    puts [format "finish: %s before %s, %.3f ns of hold" $hold_delay_cell $pin_name $slack]
+    incr delayed
+  }
+  close $stream
+  return $delayed
+}
+
+# Strengthen the drivers, delay the pins short of hold, and legalize them
+proc apply_repairs {pass holds} {
   global repairs block report_dir strong_buffer
   set held {}
   foreach inst [$block getInsts] {
@@ -210,6 +292,7 @@ proc apply_repairs {pass} {
     puts $repair_stream "[$inst getName]  $change  ($pin_name, $reason)"
   }
   close $repair_stream
+  delay_holds $holds
   global_connect
   detailed_placement
   foreach inst $held {
@@ -231,6 +314,10 @@ while {$pass < $repair_passes} {
   incr pass
   if {$pass > 1} {
     extract_current pass$pass
+    set holds [find_holds $finish_dir/pass$pass.odb $finish_dir/pass$pass]
+    file delete $finish_dir/pass$pass.odb
+  } else {
+    set holds [find_holds $build_dir/6_3_antenna_eco.odb $finish_dir/routed]
   }
   find_repairs $report_dir/6_final_drv_pass$pass.rpt
   set antenna_report $report_dir/6_final_antennas_pass$pass.rpt
@@ -245,13 +332,14 @@ while {$pass < $repair_passes} {
     }
     set antenna_nets 0
   }
-  puts "finish: pass $pass, [dict size $repairs] drivers to strengthen, $antenna_nets nets over the antenna rules"
-  if {[dict size $repairs] == 0 && $antenna_nets == 0} {
+  puts "finish: pass $pass, [dict size $repairs] drivers to strengthen, $antenna_nets nets over the antenna rules,\
+    [dict size $holds] pins short of hold"
+  if {[dict size $repairs] == 0 && $antenna_nets == 0 && [dict size $holds] == 0} {
     break
   }
   set snapshot [reroute_snapshot]
-  if {[dict size $repairs] > 0} {
-    apply_repairs $pass
+  if {[dict size $repairs] > 0 || [dict size $holds] > 0} {
+    apply_repairs $pass $holds
   }
   set anchors {}
   if {$antenna_nets > 0} {
@@ -295,6 +383,9 @@ extract_current final
 find_repairs $report_dir/6_final_drv.rpt
 set left [dict size $repairs]
 puts "finish: $left drivers left over a limit, or into SRAM inputs near theirs, at the $setup_corner corner after $pass passes"
+set holds [find_holds $finish_dir/final.odb $finish_dir/final]
+file delete $finish_dir/final.odb
+puts "finish: [dict size $holds] pins left under $final_hold_margin ns of hold in func and shift at both corners"
 puts "finish: [check_antennas -report_file $report_dir/6_final_antennas.rpt] nets over the antenna rules"
 
 # Rename the nets that share a cell's name

@@ -401,11 +401,11 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (lock, bench, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation and the four-state reset check |
+| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (lock, bench, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation, the timing budget check with its self-test and the four-state reset check |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and shared tie cells |
 | `make cts`, `make route` | Clock tree with the spare cells, buffers sized to their loads, and repair at one corner and mode a session; routing with repair on the global routes |
 | `make timing-eco`, `make route-eco`, `make finish` | Repair on the extracted routes, the antenna ECO, and the finishing passes (drivers still over a limit on the extraction, diodes), fill, seal ring and GDS |
-| `make signoff` | Every stage from a clean checkout to GDS, the full sign-off run, the project's own checks with their self-tests, then the kit's extra DRC rules in a run of their own (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Every stage from a clean checkout to GDS, the full sign-off run, then the project's own checks with their self-tests beside the kit's extra DRC rules in a run of their own (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make power-final` | The workload's power on the final netlist with sign-off's typical parasitics, against release 1.1's baseline |
 | `make cell-kinds`, `make clock-tree-report`, `make diode-causes`, `make fanout-causes` | Standard cells by kind, the clock tree's insertion, skew and leads at one corner, and the diodes and fanout buffers whose cause holds each alone |
 | `make views`, `make check-views` | Hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC per mode) and their read-back check |
