@@ -506,8 +506,8 @@ a new layout with these four mended and no other change.
      - The capture register takes the port state before its edge with the
        event, and the tail state is one edge shorter, so the same tail
        edges are taken.
-     - ``frame_tail``, openings by ``RUN``, ``EV_RESET`` and a readout's
-       end at five ``ev_clk`` phases
+     - ``frame_tail``, openings by ``RUN`` at five ``ev_clk`` phases, by
+       the end of ``EV_RESET`` and at a readout's end
      - Done in release 2.1
    * - C2
      - A TAP poll right after a start returns the previous run's

@@ -615,9 +615,10 @@ automatic clear starts when the core leaves reset.
 
 The configuration registers XTAL, FOLD, VIEW, TOF and RO_LAST take a write only
 while ``RUN`` is 0, ``STATUS.DRAINED`` is 1, no bank operation is pending or
-running and the automatic clear is over. A write at any other time is ignored and sets ``STATUS.REFUSED``.
-Writes to CTRL and to the W1C bits of STATUS are always taken. Writes to
-read-only registers are ignored and do not set ``REFUSED``.
+running and the automatic clear is over. A write at any other time is ignored
+and sets ``STATUS.REFUSED``. Writes to CTRL and to the W1C bits of STATUS are
+always taken. Writes to read-only registers are ignored and do not set
+``REFUSED``.
 
 ID (0x00)
 ---------

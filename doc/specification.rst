@@ -766,8 +766,8 @@ twelfth run, ``saturation`` (see `Saturation flag`_).
        and a readout requested right after the end must be taken.
    * - ``frame_tail``
      - An event at every edge while the port is closed, then the port opened
-       by ``RUN``, by the end of ``EV_RESET`` and at the end of a readout,
-       with the ``CTRL`` write at five phases of ``ev_clk``: exactly the
+       by ``RUN`` (with the ``CTRL`` write at five phases of ``ev_clk``), by
+       the end of ``EV_RESET`` and at the end of a readout: exactly the
        events from the edge after the opening edge are taken and the earlier
        ones counted in ``CNT_PORT_DROP``. Events up to the fall of ``RUN``
        and through the sender's tail, every frame's totals against the

@@ -316,3 +316,25 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 526,871
      - 52.0%
      - Release 2.0 timed at 10 ns
+   * - 2.1 first build
+     - 70610ba
+     - stopped in timing repair; ``spi_miso`` with its new 1.14 ns output delay missed on the routed database (data -0.031 ns, enable -0.007 ns) and repair could not mend the data
+     - -0.031 (routed, before repair)
+     - -0.031
+     - +0.228
+     - 0
+     - -
+     - -
+     - -
+     - Release 2.1, section Layout
+   * - 2.1 release
+     - c951bef (built in steps from 70610ba, cde6d42, 2979d3b, 6fb3179)
+     - finished GDS; make signoff with --release: SIGNOFF PASS (30 checks, record included); own checks pass; extra rules PASS (0 counted, 5,629 s)
+     - +0.079
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 526,140
+     - 51.9%
+     - Release 2.1

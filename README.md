@@ -9,16 +9,42 @@ cleared and sent out on a 16-bit valid/ready port on the east edge with a
 forwarded 45 MHz clock. Configuration is over SPI, memory test through MBIST
 and a JTAG TAP. The die is one flat level, `ezhou_hist`, in a 79-pad ring.
 
-![Finished layout of release 2.0](runs/final_2_0.png)
+![Finished layout of release 2.1](runs/final_2_1.png)
 
-The picture is the finished layout of release 2.0, the design that the head
-builds, drawn from its release build by `make picture-final`: two strips of
-five SRAMs under their Metal5 straps, the bank logic at the SRAM pin edges,
-the dispatcher, readout and control in the channel, the clock tree and the
-spare clusters over the rows, and the 79-pad ring. Decap and fill are left
-out of the picture. Release 1.0's layout is runs/final.png.
+The picture is the finished layout of release 2.1, the design that the head
+builds, drawn from its release build with `make picture-final`'s script: two
+strips of five SRAMs under their Metal5 straps, the bank logic at the SRAM pin
+edges, the dispatcher, readout and control in the channel, the clock tree and
+the spare clusters over the rows, and the 79-pad ring. Decap and fill are left
+out of the picture. The layouts of releases 1.0 and 2.0 are runs/final.png and
+runs/final_2_0.png.
 
 ## Status
+
+**Signed off: release 2.1, commit `c951bef`.** Release 2.1 is a new layout
+of release 2.0's design with four corrections: the event sampled at the edge
+at which the port opens is ignored and counted as a drop, a TAP poll never
+shows an earlier BIST run's result (a start is answered once the arbiter has
+refused it, with a new `REFUSED` bit, or once its run has cleared
+`BIST_DONE`), the `spi_miso` valid time is held by an output delay of 1.14 ns
+against `clk` and met, and the MBIST enable's hop into the banks is timed at
+the core clock. Its release run was `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` in a clean checkout of `c951bef`, on the release
+build made in that checkout (section Release 2.1). The make ended with status
+0, and its two verdict lines are
+
+    SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 5629 s   (signoff/ezhou_hist_extra.toml, --only drc)
+
+The project's own checks passed in the same make beside the extra rules
+(finish check, four-state check, scan shift on every chain, the timing budget
+check, the power comparison and the workload power, each with its
+self-test). Sign-off took 3,271 s, and the own checks (about 2,150 s) ran beside the
+extra rules (5,629 s), which are PARTIAL by design, since that run has only
+its drc check; sign-off noted 914 Pad.fR markers inside the kit's bond pad
+and I/O cells and counted none. The figures in this
+README's Release 2.1 table come from that build and run, and
+runs/release_2_1.rst gives the changes, the build and the run.
 
 **Signed off: release 2.0, commit `2add613`.** Release 2.0 is a new layout of
 every layer with release 1.1's function, which recovers standard-cell area
@@ -50,8 +76,8 @@ figures and open items are listed under Release 2.0 below, and
 runs/release_2_0.rst (section Release build and release run) gives the run.
 
 **Before release 3.0 (100 MHz speed grade, not begun).** The head builds
-release 2.0's design; its RTL and layout are 2.0's. Two pieces of the speed
-job are ready:
+release 2.1's design. Two pieces of the speed job are ready, both made on
+release 2.0:
 
 - The testbench measures the same thing at any core period from 10.0 to
   11.111 ns (commit `77a535f`): sign-off's bench passes all twelve runs at
@@ -113,6 +139,7 @@ an empty folder:
 | 1.0 | `e8f8584` | `make route-eco THREADS=10`, then `make signoff THREADS=14`, which builds the finishing stage at 14 threads and runs sign-off (the commit pins no thread count) |
 | 1.1 | `0c63d36` | `make signoff THREADS=14` (release 1.0's stages at their pinned counts, the ECO, and both sign-off runs one after the other) |
 | 2.0 | `2add613` | `make signoff THREADS=14 SIGNOFF_FLAGS=--release` (every stage at its pinned count, sign-off, the own checks, then the extra rules; 15,194 s from empty) |
+| 2.1 | `c951bef` | `make signoff THREADS=14 SIGNOFF_FLAGS=--release` (every stage at its pinned count, sign-off, then the own checks beside the extra rules) |
 
 ## Targets and measured results, release 1.0
 
@@ -186,6 +213,12 @@ Release 2.0 is signed off at `2add613` with its own hand-off on the release
 build: views read back (69 of 69), the pad map equal to release 1.0's, the IR
 report at 1.25 times the BIST load, timed gate-level runs at both corners
 (8 of 8) and the lane report (section Release 2.0 below).
+Release 2.1 is signed off at `c951bef`: the event port's opening edge, the
+TAP's BIST answer with its new `REFUSED` bit, the `spi_miso` valid time held
+by an output delay and met, and the MBIST enable's hop timed at the core
+clock, each with a test that failed on release 2.0 (section Release 2.1
+below). Its hand-off views, pad map, IR report and timed gate-level runs were
+not made again.
 
 Listed in the sign-off configuration, with their reasons:
 
@@ -233,6 +266,70 @@ Open:
   stage stops after three repair passes, each a detailed route of the whole
   die, so a design that needed a fourth would leave its last pins to
   sign-off.
+
+## Release 2.1
+
+Release 2.1 is a new layout of release 2.0's design with four corrections
+and no other change of function (design review, section Release 2.1
+corrections; runs/release_2_1.rst):
+
+| Item | Release 2.0 | Release 2.1 | Test that failed on 2.0 and passes on 2.1 |
+|---|---|---|---|
+| C1, event port opening edge | the event sampled at the opening edge was taken and counted | judged by the state before its edge, so it is ignored and counted in `CNT_PORT_DROP` | bench `frame_tail`: `RUN set 0.0 ns after an event clock edge: CNT_EVENTS is 6, expected 5` |
+| C2, TAP BIST answer | a poll right after a start showed the previous run's `BIST_DONE`; a refused start looked finished | the acknowledge returns once the arbiter refuses (new `REFUSED`, DR bit 5) or the run has cleared `BIST_DONE`; the host polls for `BIST_DONE` or `REFUSED` | bench `jtag`: `the poll from the second start's Update-DR reads 0x3ff1a, BIST_DONE 1, REFUSED 0`; `readout`: a refused TAP start must show `REFUSED` |
+| C3, `spi_miso` valid time | output delay 0, so up to 10.81 ns from `clk` to the pin | output delay 1.14 ns (9.67 ns); the pad enable from a register of its own; both launching registers clocked 0.6 ns ahead of the mean, listed as clocked apart | `scripts/check_budgets.sh` (CI and own checks): release 2.0's constraints give `required 10.811 ns against clk, budget 9.667 ns` |
+| C4, MBIST enable hop | case analysis made it a constant in `func` and `bist` | no case value; timed at one `clk` period in both modes | `scripts/check_budgets.sh`: release 2.0's constraints give `the MBIST enable hop to u_core.gen_bank[0].u_bank.slice_enable_reg is not timed for setup` |
+
+The figures below come from the release build in a clean checkout and its
+release run at `c951bef`, unless a row names another run.
+
+| Target | Specification or plan | Release 2.0 | Release 2.1 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (record included) | release run |
+| Bench runs on RTL | all pass | 17 of 17 | 17 of 17, run sum 32.6 s | release run (bench) |
+| Event rate, core-side rate, single-bank rate | 50.0 / 1.0 / 2.0 | 50.00 / 1.00 / 2.00 | 50.00 / 1.00 / 2.00 | release run (bench) |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 95.9% | 99.1% / 96.0% | release run |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% | release run |
+| Gate-level runs in sign-off | pass | 24 of 24 | 24 of 24 | release run (gatesim) |
+| `spi_miso` from the `clk` edge to the pin, slow, 5 pF | at most 9.67 ns | 9.59 ns, held by no constraint | data 9.592 ns (+0.079 ns), enable 9.347 ns (+0.324 ns) | sign-off's extraction of the release build |
+| MBIST enable hop into the banks | timed at the core clock | not timed in `func` or `bist` | timed in both at one `clk` period | budget check in the release run's own checks |
+| Setup / hold, extracted, every mode and corner | at least 0 | +0.108 / +0.045 ns | +0.079 / +0.025 ns (setup on `spi_miso`; hold in func at the fast corner) | release run |
+| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 526,871 um2 | 526,140 um2 | release run (goals) |
+| Power, BIST workload, typical (sign-off) | BIST the heavier | 126.0 mW | 126.2 mW (clock 7.2 mW) | release run |
+| Routing, antennas, DRC (main rules and density), LVS | no marker, pass | 0, 0, 0, pass | 0, 0, 0, pass (25 of 25) | release run |
+| Static IR drop at the BIST load | at most 1.6% | 1.02% | 1.02% (12.2 mV) | release run |
+| Scan shift, four-state check, budget check, power comparison and workload power, finish check | pass | pass | pass: 0 gaps, 811 tie cells, 470 spares within 259 um; 16 chains; 24 budget items; BIST 120.69 mW against a workload bound of 29.87 mW; workload 15.568 mW without macros and pads (80.2% of 1.1's 19.410 mW); each self-test | release run's own checks |
+| DRC, the kit's extra rules | no counted marker | 0 counted | 0 counted (914 Pad.fR inside the kit's pad cells noted, not counted), 5,629 s beside the own checks | `signoff/ezhou_hist_extra.toml` in the release run |
+
+Not redone for 2.1 (release 2.0's stand, and none is a check of the
+release): the hand-off views and their read-back, the pad map (the pads are
+unchanged), the IR report at 1.25 times the BIST load, the timed gate-level
+runs of `make gls`, the lane report, the clock-tree report and the cell-kind
+and cause reports.
+
+Open for 2.1:
+
+- FLUSH_DONE can rise before the event domain has entered `EV_RESET`: with
+  `ev_clk` stopped and an event captured, CTRL = 0x3 set `FLUSH_DONE` while
+  `ev_afull` was 0, and after the release that event was counted. The
+  interface says that events under `EV_RESET` are discarded. Release 2.0
+  does the same. Found by a probe while the 2.1 bench was written, and left
+  alone, since this release mends the four items above only; no bench case
+  holds it.
+- The ID and IDCODE stay 0x2E201001, so a host cannot tell release 2.1 from
+  1.1 or 2.0 by reading them.
+- The MBIST data register's fail bits (17:8 and 4) are not masked while a
+  start is outstanding; the host rule reads them only with `BIST_DONE` at 1.
+- The bench checks the drops around the end of `EV_RESET` within a range,
+  since the interface gives no edge for it.
+- The release build was made in steps in one checkout as the commits landed
+  (runs/release_2_1.rst, section Layout); every stage's stamp matches the
+  release commit's files, but no build from an empty folder at that commit
+  was made.
+- The items still open for 2.0 below (repair buffers not judged for
+  removal, diodes kept in sets, bank 5's SRAM clock lead, the finishing
+  stage's three passes, the die's incremental route for the large changes)
+  hold for 2.1's flow as well; their 2.0 figures were not measured again.
 
 ## Release 2.0
 
