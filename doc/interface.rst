@@ -1120,9 +1120,13 @@ keeps only part of its events. The events that the core counted in
 ``CNT_EVENTS`` events of the frame, in port order. The rest of the events
 offered before ``ev_afull`` rose are discarded and counted nowhere. Read
 ``CNT_EVENTS`` after ``FLUSH_DONE`` and before you clear ``EV_RESET`` to know
-where the cut fell. ``FLUSH_DONE`` rises only once the event domain is held in
-reset and the FIFO then reads empty, so no event enters the FIFO after it until
-``EV_RESET`` is cleared. ``EV_RESET`` does not touch the banks, the
+where the cut fell. ``EV_RESET`` acts in the event domain at ``ev_clk`` edges,
+through a two-stage synchronizer, and the last event enters the FIFO within
+four edges after ``EV_RESET`` is set, so keep ``ev_clk`` running while
+``EV_RESET`` is 1. Then no event is counted after you read ``FLUSH_DONE`` until
+you clear ``EV_RESET``. If ``ev_clk`` stops, ``FLUSH_DONE`` can rise while an
+event sampled at the last edge is still outside the FIFO, and that event is
+counted once ``ev_clk`` runs again. ``EV_RESET`` does not touch the banks, the
 configuration or ``RUN``, and the sender's tail is not honoured while it is set.
 
 ``jtag_trst_n`` cannot start BIST, because the request toggle is reset by

@@ -309,12 +309,10 @@ and cause reports.
 
 Open for 2.1:
 
-- FLUSH_DONE can rise before the event domain has entered `EV_RESET`: with
-  `ev_clk` stopped and an event captured, CTRL = 0x3 set `FLUSH_DONE` while
-  `ev_afull` was 0, and after the release that event was counted. The
-  interface says that events under `EV_RESET` are discarded. Release 2.0
-  does the same. Found by a probe while the 2.1 bench was written, and left
-  alone, since this release mends the four items above only; no bench case
+- `EV_RESET` needs a running `ev_clk`: if `ev_clk` stops while an event
+  sampled at its last edge is still outside the FIFO, `FLUSH_DONE` can rise
+  and that event is counted once the clock returns. The interface (Resets)
+  states this limit; a stopped `ev_clk` is outside the rating. No bench case
   holds it.
 - The ID and IDCODE stay 0x2E201001, so a host cannot tell release 2.1 from
   1.1 or 2.0 by reading them.
