@@ -1125,8 +1125,9 @@ through a two-stage synchronizer, and the last event enters the FIFO within
 four edges after ``EV_RESET`` is set, so keep ``ev_clk`` running while
 ``EV_RESET`` is 1. Then no event is counted after you read ``FLUSH_DONE`` until
 you clear ``EV_RESET``. If ``ev_clk`` stops, ``FLUSH_DONE`` can rise while an
-event sampled at the last edge is still outside the FIFO, and that event is
-counted once ``ev_clk`` runs again. ``EV_RESET`` does not touch the banks, the
+event sampled at the last edge is still outside the FIFO; that event is counted
+if ``ev_clk`` returns after ``EV_RESET`` is cleared, and discarded if it returns
+while ``EV_RESET`` is 1. ``EV_RESET`` does not touch the banks, the
 configuration or ``RUN``, and the sender's tail is not honoured while it is set.
 
 ``jtag_trst_n`` cannot start BIST, because the request toggle is reset by

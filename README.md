@@ -309,11 +309,9 @@ and cause reports.
 
 Open for 2.1:
 
-- `EV_RESET` needs a running `ev_clk`: if `ev_clk` stops while an event
-  sampled at its last edge is still outside the FIFO, `FLUSH_DONE` can rise
-  and that event is counted once the clock returns. The interface (Resets)
-  states this limit; a stopped `ev_clk` is outside the rating. No bench case
-  holds it.
+- `EV_RESET` needs a running `ev_clk`; the interface (Resets) states this
+  limit and what a stopped `ev_clk` does to the last sampled event. A stopped
+  `ev_clk` is outside the rating. No bench case holds it.
 - The ID and IDCODE stay 0x2E201001, so a host cannot tell release 2.1 from
   1.1 or 2.0 by reading them.
 - The MBIST data register's fail bits (17:8 and 4) are not masked while a
