@@ -4,8 +4,11 @@ source flow/common.tcl
 load_stage $build_dir/2_floorplan.odb
 
 # Core ring on the top metals, fed by the supply pads
+# The VDD and VSS rings are 10 um wide and run the length of the core side by side, so they keep
+# the kit's recommended TopMetal2 space beside a line wider than 5 um over a run of more than
+# 50 um (TM2.bR, 5.0 um) on both top metals.
 set ring_width 10.0
-set ring_spacing 3.0
+set ring_spacing 5.0
 set ring_offset 4.5
 
 # Core straps
