@@ -190,6 +190,7 @@ own-checks: finish check-finish check-finish-selftest check-finish-selftest-item
 	scripts/power_compare.sh
 	scripts/power_compare.sh --selftest
 	$(MAKE) fill-selftest
+	$(MAKE) topmetal2-selftest
 	$(MAKE) power-final
 	$(MAKE) power-final-selftest
 

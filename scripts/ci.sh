@@ -48,6 +48,9 @@ step budgets_selftest scripts/check_budgets.sh --selftest build/ezhou_hist/4_pla
 # Four-state reset check on the RTL
 step fourstate scripts/fourstate.sh
 
+# The TopMetal2 wide-line space deck that sign-off runs as an own deck, on small layouts
+step topmetal2_selftest make topmetal2-selftest
+
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
