@@ -197,14 +197,35 @@ proc reroute_changes {snapshot {anchors {}}} {
         continue
       }
 
-      # One branch for each pin with an anchor of its own, one for the others
+      # One branch for each anchor, one for the pins without
+      # Pins anchored at the same box share a branch, which names each of their anchor pins. Two
+      # diodes for two gates on one Metal2 island get the same box, and two anchors at one place
+      # are two pins at one place, which the global router refuses (GRT-0080).
       set plain {}
+      set anchored [dict create]
       foreach pin $gained {
         if {[dict exists $anchors $pin]} {
-          lappend branches [list $name [list $pin] [dict get $anchors $pin]]
+          set anchor [dict get $anchors $pin]
+          set boxes [lsearch -all -inline -index 0 -exact $anchor box]
+          set place [expr {[llength $boxes] > 0 ? $boxes : [list $pin]}]
+          if {![dict exists $anchored $place]} {
+            dict set anchored $place [list {} $boxes]
+          }
+          lassign [dict get $anchored $place] pins named
+          lappend pins $pin
+          foreach entry $anchor {
+            if {[lindex $entry 0] ne "box" && [lsearch -exact $named $entry] < 0} {
+              set named [linsert $named end-[llength $boxes] $entry]
+            }
+          }
+          dict set anchored $place [list $pins $named]
         } else {
           lappend plain $pin
         }
+      }
+      dict for {place entry} $anchored {
+        lassign $entry pins named
+        lappend branches [list $name $pins $named]
       }
       if {[llength $plain] > 0} {
         lappend branches [list $name $plain {}]

@@ -79,6 +79,29 @@ expect "the diode's net found as a branch" \
          && [llength [dict get $changes whole]] == 0}]
 odb::dbInst_destroy $diode
 
+# Find one branch for two diodes anchored at one box
+# Two diodes for two gates on one Metal2 island get the same anchor box, and as two branches they
+# would put two pins at one place, which the global router refuses (GRT-0080).
+set diodes {}
+set anchors [dict create]
+set anchor_box [list box Metal2 {*}[lrange [lindex [reroute_pin_shapes [lindex [$victim getITerms] 0]] 0] 1 end]]
+foreach index {1 2} {
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] reroute_selftest_diode_$index]
+  $diode setLocation {*}[$inst getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $victim
+  lappend diodes $diode
+  dict set anchors reroute_selftest_diode_$index/A [list gate_$index $anchor_box]
+}
+set changes [reroute_changes $snapshot $anchors]
+set branches [dict get $changes branches]
+expect "two diodes anchored at one box found as one branch" \
+  [expr {[llength $branches] == 1 && [llength [lindex $branches 0 1]] == 2
+         && [lindex $branches 0 2] eq [list gate_1 gate_2 $anchor_box]}]
+foreach diode $diodes {
+  odb::dbInst_destroy $diode
+}
+
 # Find every pin joined on the database as it is
 set sums [reroute_wire_sums]
 expect "the routed net joins its pins" [expr {[llength [reroute_check_joined [list [$victim getName]]]] == 0}]
