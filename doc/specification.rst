@@ -613,7 +613,10 @@ channel and Metal5 with the power grid.
 Power grid
 ----------
 
-A TopMetal1 and TopMetal2 core ring is fed by the 5 VDD and 5 VSS pads.
+A TopMetal1 and TopMetal2 core ring is fed by the 5 VDD and 5 VSS pads. Its
+VDD and VSS lines are 10 um wide and 5 um apart, the kit's recommended
+TopMetal2 space beside a line wider than 5 um over a run of more than 50 um
+(TM2.bR).
 TopMetal1 straps run vertically and TopMetal2 straps horizontally over the
 whole core, Metal1 follow-pins run in the rows, and Metal5 straps over the SRAM
 strips cross the macros' Metal4 power pins. Strap widths and pitches come from

@@ -494,7 +494,7 @@ the project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (lock, bench, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation, the timing budget check with its self-test and the four-state reset check |
+| `make ci` | The test command (`scripts/ci.sh`): sign-off's function checks on the RTL (lock, bench, coverage, mutants), the flow through global placement with the floorplan check and its self-test, sign-off's early check on the placed database, the scan shift simulation, the timing budget check with its self-test, the four-state reset check and the TopMetal2 deck's self-test |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and shared tie cells |
 | `make cts`, `make route` | Clock tree with the spare cells, buffers sized to their loads, and repair at one corner and mode a session; routing with repair on the global routes |
 | `make timing-eco`, `make route-eco`, `make finish` | Repair on the extracted routes, the antenna ECO, and the finishing passes (drivers still over a limit on the extraction, diodes), fill, seal ring and GDS |
@@ -526,7 +526,8 @@ are built from their own commits (section Building the releases).
 | `flow/` | The Tcl flow, one script per stage |
 | `blocks/ezhou_hist/` | The block's setup, floorplan, clock and wire-parasitic settings |
 | `scripts/` | The project's own checks, hand-off views, pad map, IR report and gate-level runs |
-| `mk/` | Make targets of the hand-off views, pad map, IR report, gate-level runs, lane report, power, cell kinds, fill self-test and reference checksums |
+| `mk/` | Make targets of the hand-off views, pad map, IR report, gate-level runs, lane report, power, cell kinds, fill and TopMetal2 deck self-tests and reference checksums |
+| `rules/` | The own KLayout deck that sign-off's drc check runs: the kit's recommended TopMetal2 space beside a wide line (TM2.bR) as its rule table states it |
 | `signoff/` | Sign-off configurations (main run and the extra DRC rules), their shared settings and the locked limits; the open-item list is `tb/pending` beside the locked bench |
 | `doc/` | Specification, interface, design review, integration notes, pad map |
 | `runs/` | Run table, run records, layout pictures, report excerpts |
