@@ -167,8 +167,9 @@ picture: place
 	  -rd def=$(BUILD_DIR)/4_place.def -rd image=runs/placed.png
 
 # Layout picture of the finished design
-# runs/final.png and runs/final_2_0.png are releases 1.0 and 2.0, kept for their records.
-FINAL_PICTURE ?= runs/final_2_1.png
+# runs/final.png, runs/final_2_0.png and runs/final_2_1.png are releases 1.0, 2.0 and 2.1, kept
+# for their records.
+FINAL_PICTURE ?= runs/final_2_2.png
 picture-final: finish
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture.py \
 	  -rd def=$(BUILD_DIR)/6_final.def -rd image=$(FINAL_PICTURE) -rd width=1400

@@ -338,3 +338,25 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - 526,140
      - 51.9%
      - Release 2.1
+   * - 2.2 first build
+     - 6013e10
+     - stopped in the routing stage's antenna round: two diodes anchored at one box on ``net12785``, refused by the global router (GRT-0080)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - Release 2.2, section Flow fault on the way
+   * - 2.2 release
+     - 74c59c0 (built in steps from 6dcefd5, 7da0446)
+     - finished GDS; make signoff with --release: SIGNOFF PASS (30 checks, record included, own TopMetal2 deck passed); own checks pass; extra rules not ended when this row was written
+     - +0.084
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 526,170
+     - 51.9%
+     - Release 2.2

@@ -9,19 +9,44 @@ cleared and sent out on a 16-bit valid/ready port on the east edge with a
 forwarded 45 MHz clock. Configuration is over SPI, memory test through MBIST
 and a JTAG TAP. The die is one flat level, `ezhou_hist`, in a 79-pad ring.
 
-![Finished layout of release 2.1](runs/final_2_1.png)
+![Finished layout of release 2.2](runs/final_2_2.png)
 
-The picture is the finished layout of release 2.1, the design that the head
+The picture is the finished layout of release 2.2, the design that the head
 builds, drawn from its release build with `make picture-final`'s script: two
 strips of five SRAMs under their Metal5 straps, the bank logic at the SRAM pin
 edges, the dispatcher, readout and control in the channel, the clock tree and
 the spare clusters over the rows, and the 79-pad ring. Decap and fill are left
-out of the picture. The layouts of releases 1.0 and 2.0 are runs/final.png and
-runs/final_2_0.png.
+out of the picture. The layouts of releases 1.0, 2.0 and 2.1 are
+runs/final.png, runs/final_2_0.png and runs/final_2_1.png.
 
 ## Status
 
-**Signed off: release 2.1, commit `c951bef`.** Release 2.1 is a new layout
+**Signed off: release 2.2, commit `74c59c0`.** Release 2.2 is a new layout
+of release 2.1's design in which the VDD and VSS core rings are 5.0 um apart
+instead of 3.0 um, so that their 10 um wide TopMetal2 sides keep the kit's
+recommended space beside a wide line (TM2.bR: 5.0 um beside a line wider than
+5.0 um over a run of more than 50.0 um). Sign-off's drc check also runs an
+own deck, `rules/topmetal2.drc`, which checks that rule as the kit's rule
+table states it, since the kit's deck gives no marker where both lines are
+wide; releases 1.0 to 2.1 break the rule (Known issues). The RTL,
+constraints, pads, core and macro placement are release 2.1's. Its release
+run was `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a clean checkout
+of `74c59c0`, on the build made from the same files in the working checkout
+(section Release 2.2). Sign-off's verdict line is
+
+    SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with `own/topmetal2` among the drc check's 4 items (1 rule ran, no marker).
+The project's own checks passed in the same make. The kit's extra DRC rules
+(`signoff/ezhou_hist_extra.toml`, run beside the own checks) had not ended
+when this text was written, so their result is not given here.
+The figures in the Release 2.2 table come from that build and run, and
+runs/release_2_2.rst gives the finding, the changes, the build and the run.
+
+**Signed off: release 2.1, commit `c951bef`.** Its core rings break the kit's
+recommended TM2.bR, and releases 1.0 to 2.0 draw the same rings (Known
+issues).
+Release 2.1 is a new layout
 of release 2.0's design with four corrections: the event sampled at the edge
 at which the port opens is ignored and counted as a drop, a TAP poll never
 shows an earlier BIST run's result (a start is answered once the arbiter has
@@ -129,6 +154,20 @@ project's own checks on both, with the two verdict lines above, in about 100
 minutes. runs/release_1_0.rst gives release 1.0's first release run,
 runs/rebuild_1_0.rst its rebuild, and runs/eco_1_1.rst release 1.1.
 
+### Known issues
+
+- `ezhou_hist:drc:rule/TM2.bR`, the kit's recommended TopMetal2 space beside
+  a wide line: releases 1.0, 1.1, 2.0 and 2.1 draw the VDD and VSS core
+  rings 10 um wide and 3.0 um apart, so the rings' bottom and top sides on
+  TopMetal2 are two pairs of wide lines 3.0 um apart over 3,980 um, where the
+  rule asks 5.0 um: 2 markers, centred at (2341.44, 354.44) and
+  (2341.44, 3043.78) um. Those releases' sign-off runs did not find them:
+  sign-off runs the kit's deck with its recommended rules, and the deck
+  checks this one only from a line to the wide parts, which gives no marker
+  where both lines are wide. The own deck finds both on release 2.1's
+  power grid; releases 1.0 to 2.0 have the same floorplan and ring settings
+  and were not checked. Release 2.2 meets the rule (runs/release_2_2.rst).
+
 ### Building the releases
 
 Each release is built from its own commit, with `build/` empty or a link to
@@ -140,6 +179,7 @@ an empty folder:
 | 1.1 | `0c63d36` | `make signoff THREADS=14` (release 1.0's stages at their pinned counts, the ECO, and both sign-off runs one after the other) |
 | 2.0 | `2add613` | `make signoff THREADS=14 SIGNOFF_FLAGS=--release` (every stage at its pinned count, sign-off, the own checks, then the extra rules; 15,194 s from empty) |
 | 2.1 | `c951bef` | `make signoff THREADS=14 SIGNOFF_FLAGS=--release` (every stage at its pinned count, sign-off, then the own checks beside the extra rules) |
+| 2.2 | `74c59c0` | `make signoff THREADS=14 SIGNOFF_FLAGS=--release` (every stage at its pinned count, sign-off with the own TopMetal2 deck, then the own checks beside the extra rules) |
 
 ## Targets and measured results, release 1.0
 
@@ -219,6 +259,12 @@ by an output delay and met, and the MBIST enable's hop timed at the core
 clock, each with a test that failed on release 2.0 (section Release 2.1
 below). Its hand-off views, pad map, IR report and timed gate-level runs were
 not made again.
+Release 2.2 is signed off at `74c59c0`: release 2.1's design with the core
+rings 5.0 um apart, which meets the kit's recommended TopMetal2 space beside
+a wide line (TM2.bR), and sign-off's drc check runs an own deck for that
+rule, with a self-test in CI and in the own checks (section Release 2.2
+below). Its hand-off views, pad map, IR report at 1.25 times the BIST load
+and timed gate-level runs were not made again.
 
 Listed in the sign-off configuration, with their reasons:
 
@@ -266,6 +312,56 @@ Open:
   stage stops after three repair passes, each a detailed route of the whole
   die, so a design that needed a fourth would leave its last pins to
   sign-off.
+
+## Release 2.2
+
+Release 2.2 is a new layout of release 2.1's design with the VDD and VSS
+core rings 5.0 um apart instead of 3.0 um, and no other change of the design
+(runs/release_2_2.rst). The inner ring keeps its offset from the core, so the
+core, rows, straps and macro placement are release 2.1's. Two changes of the
+flow and checks came with it: sign-off runs the own deck
+`rules/topmetal2.drc` (TM2.bR as the kit's rule table states it, held to five
+small layouts by `make topmetal2-selftest`), and the routing of changed nets
+in held rounds gives pins anchored at one place a single branch, since this
+build's first antenna round put two diodes on one Metal2 island and the
+global router refused their two anchors at one place (GRT-0080).
+
+The figures below come from the build and the release run at `74c59c0`.
+
+| Target | Specification or plan | Release 2.1 | Release 2.2 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (record 20 of 20) | release run |
+| TopMetal2 space beside a wide line (TM2.bR) | 5.0 um | 2 markers (rings 3.0 um apart), not found by sign-off's deck | no marker (`own/topmetal2`, 1 rule ran) | release run (drc) |
+| Bench runs on RTL | all pass | 17 of 17 | 17 of 17 | release run (bench) |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 96.0% | 99.1% / 96.0% | release run |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% (30 of 30, 20 of 20) | release run |
+| Gate-level runs in sign-off | pass | 24 of 24 | 24 of 24 | release run (gatesim) |
+| Setup / hold, extracted, every mode and corner | at least 0 | +0.079 / +0.025 ns | +0.084 / +0.024 ns (setup on `spi_miso`; hold on `ro_data[3]` in func at the fast corner) | release run |
+| Standard-cell area (`cell_area_um2`) | at most 550,000 um2 | 526,140 um2 | 526,170 um2 | release run (goals) |
+| Wire length | recorded | 2,359,780 um | 2,333,100 um | release run |
+| Power, BIST workload, typical (sign-off) | BIST the heavier | 126.2 mW (clock 7.2 mW) | 126.2 mW (clock 7.2 mW) | release run |
+| Routing, antennas, DRC (main rules, density, own deck), LVS | no marker, pass | 0, 0, 0, pass | 0, 0, 0, pass (25 of 25) | release run |
+| Static IR drop at the BIST load | at most 1.6% | 1.02% (12.2 mV) | 1.02% (12.3 mV) | release run |
+| Scan shift, four-state check, budget check, power comparison and workload power, finish check, reroute and TopMetal2 deck self-tests | pass | pass | pass: 0 gaps, 811 tie cells, 470 spares within 259 um; 16 chains; budgets met; BIST 120.69 mW against a workload bound of 29.87 mW; workload 15.566 mW without macros and pads (80.2% of 1.1's 19.410 mW); each self-test | release run's own checks |
+| DRC, the kit's extra rules | no counted marker | 0 counted, 5,629 s | not ended when this table was written | `signoff/ezhou_hist_extra.toml` in the release run |
+
+Not redone for 2.2 (release 2.0's stand, and none is a check of the
+release): the hand-off views and their read-back, the pad map (the pads are
+unchanged), the IR report at 1.25 times the BIST load, the timed gate-level
+runs of `make gls`, the lane report, the clock-tree report and the cell-kind
+and cause reports.
+
+Open for 2.2:
+
+- The items open for 2.1 below hold for 2.2.
+- The release build was made in the working checkout as the commits landed
+  (runs/release_2_2.rst, section Build); every stage's stamp matches the
+  release commit's files, and the release run's make found every stage up
+  to date, but no build from an empty folder at that commit was made.
+- The own deck checks TM2.bR alone of the kit's recommended rules. The
+  others are Pad.fR, which sign-off notes inside the kit's bond pad and I/O
+  cells, and rules of the npn and MIM devices, which the design does not
+  use; sign-off runs them in the kit's deck.
 
 ## Release 2.1
 
