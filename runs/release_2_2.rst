@@ -209,3 +209,12 @@ power comparison (BIST 120.69 mW against a workload bound of 29.87 mW), the
 fill and TopMetal2 deck self-tests, and the workload power, 15.566 mW
 without macros and pads, 80.2% of release 1.1's 19.410 mW (limit 85%). Each
 self-test failed on its fault.
+
+The kit's extra rules (``signoff/ezhou_hist_extra.toml``, ``--only drc``)
+ran beside the own checks and ended::
+
+  PASS  drc          3 of 3 items passed, 5295 s
+  SIGNOFF PARTIAL ezhou_hist-extra (not signed off): 1 passed; not run: ...
+
+PARTIAL by design, since that run has only its drc check; it noted the same
+914 Pad.fR markers and counted none. The make ended with status 0.

@@ -351,7 +351,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
      - Release 2.2, section Flow fault on the way
    * - 2.2 release
      - 74c59c0 (built in steps from 6dcefd5, 7da0446)
-     - finished GDS; make signoff with --release: SIGNOFF PASS (30 checks, record included, own TopMetal2 deck passed); own checks pass; extra rules not ended when this row was written
+     - finished GDS; make signoff with --release: SIGNOFF PASS (30 checks, record included, own TopMetal2 deck passed); own checks pass; extra rules PASS (0 counted, 5,295 s)
      - +0.084
      - 0
      - +0.024

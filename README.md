@@ -32,14 +32,17 @@ wide; releases 1.0 to 2.1 break the rule (Known issues). The RTL,
 constraints, pads, core and macro placement are release 2.1's. Its release
 run was `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a clean checkout
 of `74c59c0`, on the build made from the same files in the working checkout
-(section Release 2.2). Sign-off's verdict line is
+(section Release 2.2). The make ended with status 0, and its two verdict
+lines are
 
     SIGNOFF PASS ezhou_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 5295 s   (signoff/ezhou_hist_extra.toml, --only drc)
 
-with `own/topmetal2` among the drc check's 4 items (1 rule ran, no marker).
-The project's own checks passed in the same make. The kit's extra DRC rules
-(`signoff/ezhou_hist_extra.toml`, run beside the own checks) had not ended
-when this text was written, so their result is not given here.
+with `own/topmetal2` among the main run's 4 drc items (1 rule ran, no
+marker). The project's own checks passed in the same make beside the extra
+rules, which are PARTIAL by design, since that run has only its drc check;
+both runs noted 914 Pad.fR markers inside the kit's bond pad and I/O cells
+and counted none.
 The figures in the Release 2.2 table come from that build and run, and
 runs/release_2_2.rst gives the finding, the changes, the build and the run.
 
@@ -343,7 +346,7 @@ The figures below come from the build and the release run at `74c59c0`.
 | Routing, antennas, DRC (main rules, density, own deck), LVS | no marker, pass | 0, 0, 0, pass | 0, 0, 0, pass (25 of 25) | release run |
 | Static IR drop at the BIST load | at most 1.6% | 1.02% (12.2 mV) | 1.02% (12.3 mV) | release run |
 | Scan shift, four-state check, budget check, power comparison and workload power, finish check, reroute and TopMetal2 deck self-tests | pass | pass | pass: 0 gaps, 811 tie cells, 470 spares within 259 um; 16 chains; budgets met; BIST 120.69 mW against a workload bound of 29.87 mW; workload 15.566 mW without macros and pads (80.2% of 1.1's 19.410 mW); each self-test | release run's own checks |
-| DRC, the kit's extra rules | no counted marker | 0 counted, 5,629 s | not ended when this table was written | `signoff/ezhou_hist_extra.toml` in the release run |
+| DRC, the kit's extra rules | no counted marker | 0 counted, 5,629 s | 0 counted (914 Pad.fR inside the kit's pad cells noted, not counted), 5,295 s beside the own checks | `signoff/ezhou_hist_extra.toml` in the release run |
 
 Not redone for 2.2 (release 2.0's stand, and none is a check of the
 release): the hand-off views and their read-back, the pad map (the pads are
